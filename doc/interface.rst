@@ -1,0 +1,525 @@
+Interface
+=========
+
+Wrangell-RDC returns whole 64-byte lines for host reads of one to four lines.
+This chapter specifies what is seen at the ports and registers of ``rdc_top``
+and of the channel partition ``rdc_chan``, fully enough to verify the design
+from it.
+Bit 0 is the least significant bit of every bus.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk_core``
+     - in
+     - core clock, 1.000 ns
+   * - ``clk_ch0`` to ``clk_ch3``
+     - in
+     - channel clocks, 0.93765 ns (1066.5 MHz), asynchronous to every other clock
+   * - ``hclk``
+     - in
+     - AHB clock, 4.000 ns, asynchronous
+   * - ``scan_clk``
+     - in
+     - scan shift clock, 10.000 ns
+   * - ``rst_core_n``
+     - in
+     - core reset, active low, asynchronous to ``clk_core``
+   * - ``rst_ch0_n`` to ``rst_ch3_n``
+     - in
+     - channel resets, active low, asynchronous
+   * - ``hresetn``
+     - in
+     - AHB reset, active low, asynchronous
+   * - ``scan_mode``
+     - in
+     - 1 selects ``scan_clk`` at the root of every functional clock
+   * - ``scan_en``
+     - in
+     - scan shift enable (scan flop SE and clock gate test enable)
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+     - in, out
+     - scan chains; chains 6k to 6k+5 belong to partition k, chains 24 to 26
+       are the top's ``clk_core`` chains and chain 27 its ``hclk`` chain
+
+Every reset must be held low for at least 64 ns.
+That covers a three-stage synchronizer in the slowest clock (``hclk``, 12 ns),
+the cross-domain hand-over of reset state in each partition and the flush
+pipelines, with margin.
+All flops use synchronous reset behind reset synchronizers, so the
+reset takes effect a few cycles after the pin falls and ends a few cycles
+after it rises.
+Functional simulation holds ``scan_mode``, ``scan_en`` and ``scan_in`` at 0.
+
+Host request port
+-----------------
+
+Clock ``clk_core``.
+A request is transferred in a cycle where ``req_valid`` and ``req_ready`` are
+both high.
+While ``req_valid`` is high and ``req_ready`` low, the request fields must stay
+unchanged and ``req_valid`` must stay high.
+``req_ready`` is driven from a flop and may be low for any number of cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``req_valid``
+     - in
+     - request valid
+   * - ``req_ready``
+     - out
+     - request accepted in this cycle if ``req_valid`` is high
+   * - ``req_addr[45:6]``
+     - in
+     - address A of the first line (A[5:0] are zero and not carried)
+   * - ``req_lines[1:0]``
+     - in
+     - number of lines minus one; line i (0 to req_lines) has address A + 64 i
+   * - ``req_tag[15:0]``
+     - in
+     - host tag, returned with every line of the request
+   * - ``req_opcode[3:0]``
+     - in
+     - host opcode, returned with every line; bits 1:0 are sent to the
+       channels as the command kind
+
+Line addresses wrap modulo 2^46.
+Tags need not be unique; the design never compares them.
+
+Host response port
+------------------
+
+Clock ``clk_core``.
+A response is transferred in a cycle where ``rsp_valid`` and ``rsp_ready``
+are both high.
+Once ``rsp_valid`` is high it stays high, with every field unchanged, until
+the response is transferred.
+Each line of each accepted request is returned exactly once, unless
+``rst_core_n`` is asserted before it is returned, in which case it is not
+returned at all.
+Lines return in any order, also between the lines of one request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``rsp_valid``
+     - out
+     - response valid
+   * - ``rsp_ready``
+     - in
+     - host takes the response; ``rsp_ready`` reaches only flops
+   * - ``rsp_data[511:0]``
+     - out
+     - line data; bytes 0 to 31 of the line (fragment half 0) in bits 255:0,
+       bytes 32 to 63 (half 1) in bits 511:256
+   * - ``rsp_tag[15:0]``
+     - out
+     - ``req_tag`` of the request
+   * - ``rsp_opcode[3:0]``
+     - out
+     - ``req_opcode`` of the request
+   * - ``rsp_lines[1:0]``
+     - out
+     - ``req_lines`` of the request
+   * - ``rsp_index[1:0]``
+     - out
+     - line index i within the request
+   * - ``rsp_poison``
+     - out
+     - 1 when either fragment of the line completed with a read error, timed
+       out, or was flushed; ``rsp_data`` is then undefined
+
+Latency bound: when no other line is waiting in the response path and
+``rsp_ready`` is high, a line is transferred on the response port at most
+8 ``clk_core`` cycles after the first cycle in which ``fill_valid`` of its
+last fragment is high at the top (the clock edge that first samples it is
+cycle 0; the transfer happens at an edge numbered 8 or less).
+
+Throughput: one line can enter and one line can leave in every core cycle.
+
+Fragments and channels
+----------------------
+
+A line at address A has two 32-byte fragments.
+Fragment half h (0 or 1) holds bytes 32h to 32h+31 of the line and is read
+from channel N = 2 A[6] + h at channel address A[45:7] (39 bits).
+So channel N holds, at channel address C, the 32 bytes at host address
+``{C, N[1], 6'b0} + 32 N[0]``.
+
+Each line is given one of 256 completion slots while it is in flight.
+Slots are in two pools of 128, selected by slot[1] = A[6].
+A pool with no free slot holds ``req_ready`` low until a slot is released.
+
+Channel command port (one per channel N)
+----------------------------------------
+
+Clock ``clk_chN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``chN_cmd_valid``
+     - out
+     - one command in this cycle; the command uses one credit
+   * - ``chN_cmd_data[47:0]``
+     - out
+     - bits 47:41 tag, bits 40:39 kind (``req_opcode[1:0]``), bits 38:0
+       channel address
+   * - ``chN_cmd_credit``
+     - in
+     - one-cycle pulse that returns one credit
+
+There is no ready: a command may be sent only while the design holds a
+credit.
+The credit count is zero after ``rst_chN_n`` and is raised by one for each
+cycle in which ``chN_cmd_credit`` is high.
+The channel grants at most 64 credits in total.
+Tags are 0 to OUTSTANDING-1 and a tag is never reused while the channel may
+still return a beat for it.
+
+Channel read port (one per channel N)
+-------------------------------------
+
+Clock ``clk_chN``.
+There is no backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``chN_rd_valid``
+     - in
+     - one beat in this cycle
+   * - ``chN_rd_tag[6:0]``
+     - in
+     - command tag of the beat
+   * - ``chN_rd_beat``
+     - in
+     - 0 for the first 16 bytes of the fragment, 1 for the last 16
+   * - ``chN_rd_data[127:0]``
+     - in
+     - beat data
+   * - ``chN_rd_error``
+     - in
+     - read error on this beat
+
+Each command is answered by exactly two beats, beat 0 before beat 1.
+Beats of different tags may interleave in any order.
+The fragment is ``{beat 1 data, beat 0 data}``.
+A fragment completes as a read error when either beat has ``chN_rd_error``
+high.
+
+The channel's obligations around ``rst_chN_n`` are part of this interface:
+
+* while ``rst_chN_n`` is low, and after it rises, the channel returns no beat
+  for any command accepted before the reset (it discards them);
+* its credit state is reset with ``rst_chN_n``, and it sends its initial
+  credits no earlier than 16 ``clk_chN`` cycles after ``rst_chN_n`` rises;
+* it ignores ``chN_cmd_valid`` while ``rst_chN_n`` is low.
+
+Timeouts, late and unexpected beats
+-----------------------------------
+
+The channel side keeps an age timer per outstanding tag, counted in ticks of
+16 ``clk_chN`` cycles.
+With TIMEOUT = T (1 to 255), a fragment whose beat 1 has not arrived when its
+tag's age reaches T ticks completes with status timeout.
+The age is counted from the cycle its command is sent; the timeout is
+reported between 16(T-1)+1 and 16(T+1) cycles after that, depending on the
+phase of the tick.
+A beat 1 that arrives in the cycle in which its tag times out completes the
+fragment as good with its data, and no timeout is reported.
+T = 0 disables every timer and the down detection.
+
+A timed-out tag stays allocated until its beat 1 arrives, or until
+``rst_chN_n``.
+A beat of a timed-out tag is a late beat: it is dropped and counted in
+LATE_BEATS (beat 0 and beat 1 each count).
+A beat for a tag that is not outstanding, or a beat 1 of a tag without its
+beat 0, or a second beat 0, is an unexpected beat: it is dropped and counted
+in UNEXP_BEATS and changes no tag.
+
+Channel down: when the oldest request waiting to be sent on channel N has
+waited T ticks or more for a tag or a credit, the channel is down.
+A down channel sends no more commands, is treated by the top exactly like a
+channel in reset (next section) until ``rst_chN_n``, and is counted in
+DOWN_EVENTS.
+A dead channel therefore never stops the host port.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect seen at the ports
+   * - ``rst_core_n``
+     - All slots are freed and every line in flight is lost (never returned).
+       ``req_ready`` and ``rsp_valid`` are low while the core is in reset.
+       Each channel keeps its credits.
+       Tags whose beat 1 had already arrived are freed; tags still waiting
+       for beat 1 become orphans, whose beats are dropped without being
+       counted, and are freed by their beat 1.
+       After the reset and the drain of the orphans every tag is free.
+   * - ``rst_chN_n``
+     - Channel N's side of partition N is cleared: no tags, credits zero,
+       counters of channel N cleared.
+       Every fragment in flight on channel N completes as flushed, so its
+       line is returned with ``rsp_poison`` high.
+       Requests that reach channel N while it is in reset or down complete
+       at once as flushed.
+       Other channels and the host ports keep running.
+   * - ``hresetn``
+     - Registers return to their reset values and the configuration is sent
+       again to every clock domain.
+       Traffic continues and uses the reset values once they arrive.
+
+After any reset ends, the configuration held in every clock domain equals
+the register block within 200 ns.
+No port accepts a transfer while the logic behind it is in reset: a request
+presented in the first cycle after ``rst_core_n`` rises is accepted once the
+design raises ``req_ready``.
+
+Configuration registers (AHB-Lite)
+----------------------------------
+
+Clock ``hclk``, 32-bit AHB-Lite slave, 12-bit address.
+Every access completes with zero wait states (``ahb_hreadyout`` is always 1)
+and an OKAY response (``ahb_hresp`` is always 0).
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are high in the address phase.
+``ahb_hsize`` is not decoded: every access reads or writes the whole word.
+Read data is driven in the data phase.
+Writes to read-only or unmapped addresses are ignored; reads of unmapped
+addresses return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x52444301
+     - identification
+   * - 0x004
+     - CH_ENABLE
+     - RW
+     - 0x0000000F
+     - bits 3:0, channel N enabled; a request fragment for a disabled
+       channel completes at once as flushed (its line is poisoned);
+       fragments already sent are unaffected
+   * - 0x008
+     - TIMEOUT
+     - RW
+     - 0x00000040
+     - bits 7:0, T in ticks of 16 channel cycles; 0 disables timeouts and
+       down detection
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - bits 3:0, channel N down
+   * - 0x100 + 0x20 N
+     - TIMEOUTS
+     - RO
+     - 0
+     - bits 15:0, fragments of channel N that timed out
+   * - 0x104 + 0x20 N
+     - RD_ERRORS
+     - RO
+     - 0
+     - bits 15:0, fragments of channel N that completed with a read error
+   * - 0x108 + 0x20 N
+     - LATE_BEATS
+     - RO
+     - 0
+     - bits 15:0, late beats on channel N
+   * - 0x10C + 0x20 N
+     - UNEXP_BEATS
+     - RO
+     - 0
+     - bits 15:0, unexpected beats on channel N
+   * - 0x110 + 0x20 N
+     - DOWN_EVENTS
+     - RO
+     - 0
+     - bits 15:0, times channel N went down
+
+Counters wrap at 2^16.
+The four counters of channel N (all but DOWN_EVENTS) are cleared by
+``rst_chN_n``; a read during that reset or in the 200 ns after it may return
+any value.
+DOWN_EVENTS is cleared by ``hresetn``.
+A write of CH_ENABLE or TIMEOUT takes effect in every clock domain within
+200 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``ahb_hsel``
+     - in
+     - slave select
+   * - ``ahb_haddr[11:0]``
+     - in
+     - byte address
+   * - ``ahb_htrans[1:0]``
+     - in
+     - transfer type; NONSEQ and SEQ start a transfer
+   * - ``ahb_hwrite``
+     - in
+     - 1 for a write
+   * - ``ahb_hsize[2:0]``
+     - in
+     - not decoded
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - previous transfer completed
+   * - ``ahb_hreadyout``
+     - out
+     - always 1
+   * - ``ahb_hresp``
+     - out
+     - always 0
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - read data, in the data phase
+
+Where requests meet on one resource
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two lines in flight at the same address
+     - independent; each gets its own slot and fragments, and each returns
+       the channel's data for its own commands
+   * - picker read and fill write to one bank in one cycle
+     - the read goes first; the write goes in the next cycle, ahead of any
+       newer write of that stream
+   * - read and write of one tag memory word in one cycle
+     - cannot happen: a slot is read only after both fragments are done,
+       and written only at allocation
+   * - fill and flush of one fragment in one cycle
+     - the fragment is completed once, as flushed; the fill is dropped
+   * - beat 1 and the timeout of its tag in one cycle
+     - the fragment completes as good
+   * - slot release and allocation in one cycle
+     - the released slot may be allocated in the next cycle at the
+       earliest
+   * - credit pulse and command in one cycle
+     - both take effect; the count is unchanged
+
+Partition ``rdc_chan``
+----------------------
+
+``rdc_chan`` has parameter ``OUTSTANDING`` (48 to 96), the number of tags.
+Every port is registered inside the partition next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - description
+   * - ``clk_core``
+     - in
+     -
+     - the top's gated core branch for this partition
+   * - ``rst_core_n``
+     - in
+     - clk_core
+     - core-side reset, synchronous, from the top (low during ``rst_core_n``,
+       the top's synchronized ``rst_chN_n`` and down)
+   * - ``clk_ch``
+     - in
+     -
+     - channel clock from the top's scan mux
+   * - ``rst_ch_n``
+     - in
+     - async
+     - raw ``rst_chN_n`` pin, synchronized inside
+   * - ``issue_valid``, ``issue_ready``
+     - in, out
+     - clk_core
+     - fragment issue; ``issue_ready`` is a flop that is high when the
+       request FIFO has two free entries
+   * - ``issue_slot[7:0]``, ``issue_half``, ``issue_addr[38:0]``, ``issue_kind[1:0]``
+     - in
+     - clk_core
+     - slot, half, channel address and kind of the fragment
+   * - ``fill_valid``, ``fill_ready``
+     - out, in
+     - clk_core
+     - completed fragment, from a two-entry skid buffer; ``fill_ready`` reaches
+       only flops
+   * - ``fill_slot[7:0]``, ``fill_half``, ``fill_status[1:0]``, ``fill_data[255:0]``
+     - out
+     - clk_core
+     - status 0 good, 1 read error, 2 timeout
+   * - ``cfg_timeout[7:0]``, ``cfg_load``
+     - in
+     - clk_core
+     - TIMEOUT value, held by the top; ``cfg_load`` pulses for one cycle when it
+       changes. The partition sends the value to its channel side after each
+       ``cfg_load`` and after either of its resets ends.
+   * - ``stat_busy``
+     - out
+     - clk_core
+     - the core side holds a request, a fill or a configuration transfer
+   * - ``stat_down``
+     - out
+     - clk_ch
+     - channel down, level, until ``rst_ch_n``
+   * - ``wake``
+     - out
+     - clk_ch
+     - the completion queue is not empty
+   * - ``stat_timeout_gray[15:0]``, ``stat_error_gray[15:0]``, ``stat_late_gray[15:0]``, ``stat_unexp_gray[15:0]``
+     - out
+     - clk_ch
+     - Gray-coded event counts, from flops, one bit changing at a time
+   * - ``cmd_valid``, ``cmd_data[47:0]``, ``cmd_credit``
+     - out, out, in
+     - clk_ch
+     - channel command port
+   * - ``rd_valid``, ``rd_tag[6:0]``, ``rd_beat``, ``rd_data[127:0]``, ``rd_error``
+     - in
+     - clk_ch
+     - channel read port
+   * - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, in, out
+     -
+     - scan; chain 0 on ``clk_core``, chains 1 to 5 on ``clk_ch``
