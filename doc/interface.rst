@@ -2,9 +2,8 @@ Interface
 =========
 
 Wrangell-RDC returns whole 64-byte lines for host reads of one to four lines.
-This chapter specifies what is seen at the ports and registers of ``rdc_top``
-and of the channel partition ``rdc_chan``, fully enough to verify the design
-from it.
+The ports and registers of ``rdc_top`` are given here, followed by the ports
+of the channel partition ``rdc_chan``.
 Bit 0 is the least significant bit of every bus.
 
 Clocks and resets
@@ -45,16 +44,14 @@ Clocks and resets
      - scan shift enable (scan flop SE and clock gate test enable)
    * - ``scan_in[27:0]``, ``scan_out[27:0]``
      - in, out
-     - scan chains; chains 6k to 6k+5 belong to partition k, chains 24 to 26
-       are the top's ``clk_core`` chains and chain 27 its ``hclk`` chain
+     - Scan chains.
+       Chains 6k to 6k+5 belong to partition k, chains 24 to 26 are the
+       top's ``clk_core`` chains and chain 27 is its ``hclk`` chain.
 
-Every reset must be held low for at least 64 ns.
-That covers a three-stage synchronizer in the slowest clock (``hclk``, 12 ns),
-the cross-domain hand-over of reset state in each partition and the flush
-pipelines, with margin.
-All flops use synchronous reset behind reset synchronizers, so the
-reset takes effect a few cycles after the pin falls and ends a few cycles
-after it rises.
+All flops use synchronous reset behind reset synchronizers.
+A reset therefore takes effect a few cycles after its pin falls and ends a
+few cycles after it rises, and the clocks must run while it is held.
+The minimum length of each reset is given in section Resets.
 Functional simulation holds ``scan_mode``, ``scan_en`` and ``scan_in`` at 0.
 
 Host request port
@@ -84,17 +81,18 @@ unchanged and ``req_valid`` must stay high.
      - address A of the first line (A[5:0] are zero and not carried)
    * - ``req_lines[1:0]``
      - in
-     - number of lines minus one; line i (0 to req_lines) has address A + 64 i
+     - Number of lines minus one.
+       Line i (0 to req_lines) has address A + 64 i.
    * - ``req_tag[15:0]``
      - in
      - host tag, returned with every line of the request
    * - ``req_opcode[3:0]``
      - in
-     - host opcode, returned with every line; bits 1:0 are sent to the
-       channels as the command kind
+     - Host opcode, returned with every line.
+       Bits 1:0 are sent to the channels as the command kind.
 
 Line addresses wrap modulo 2^46.
-Tags need not be unique; the design never compares them.
+Tags need not be unique, since the design never compares them.
 
 Host response port
 ------------------
@@ -105,7 +103,7 @@ are both high.
 Once ``rsp_valid`` is high it stays high, with every field unchanged, until
 the response is transferred.
 Each line of each accepted request is returned exactly once, unless
-``rst_core_n`` is asserted before it is returned, in which case it is not
+``rst_core_n`` takes effect before it is returned, in which case it is not
 returned at all.
 Lines return in any order, also between the lines of one request.
 
@@ -120,11 +118,11 @@ Lines return in any order, also between the lines of one request.
      - response valid
    * - ``rsp_ready``
      - in
-     - host takes the response; ``rsp_ready`` reaches only flops
+     - host takes the response (``rsp_ready`` reaches only flops)
    * - ``rsp_data[511:0]``
      - out
-     - line data; bytes 0 to 31 of the line (fragment half 0) in bits 255:0,
-       bytes 32 to 63 (half 1) in bits 511:256
+     - line data, with bytes 0 to 31 of the line (fragment half 0) in bits
+       255:0 and bytes 32 to 63 (half 1) in bits 511:256
    * - ``rsp_tag[15:0]``
      - out
      - ``req_tag`` of the request
@@ -140,15 +138,16 @@ Lines return in any order, also between the lines of one request.
    * - ``rsp_poison``
      - out
      - 1 when either fragment of the line completed with a read error, timed
-       out, or was flushed; ``rsp_data`` is then undefined
+       out, or was flushed, in which case ``rsp_data`` is undefined
 
-Latency bound: when no other line is waiting in the response path and
-``rsp_ready`` is high, a line is transferred on the response port at most
-8 ``clk_core`` cycles after the first cycle in which ``fill_valid`` of its
-last fragment is high at the top (the clock edge that first samples it is
-cycle 0; the transfer happens at an edge numbered 8 or less).
+When no other line is waiting in the response path and ``rsp_ready`` is
+high, a line is transferred on the response port at most 8 ``clk_core``
+cycles after the first cycle in which ``fill_valid`` of its last fragment is
+high at the top.
+The clock edge that first samples that ``fill_valid`` is cycle 0, and the
+transfer happens at an edge numbered 8 or less.
 
-Throughput: one line can enter and one line can leave in every core cycle.
+One line can enter and one line can leave in every core cycle.
 
 Fragments and channels
 ----------------------
@@ -176,7 +175,7 @@ Clock ``clk_chN``.
      - description
    * - ``chN_cmd_valid``
      - out
-     - one command in this cycle; the command uses one credit
+     - one command in this cycle, which uses one credit
    * - ``chN_cmd_data[47:0]``
      - out
      - bits 47:41 tag, bits 40:39 kind (``req_opcode[1:0]``), bits 38:0
@@ -185,12 +184,12 @@ Clock ``clk_chN``.
      - in
      - one-cycle pulse that returns one credit
 
-There is no ready: a command may be sent only while the design holds a
+The port has no ready, and a command is sent only while the design holds a
 credit.
 The credit count is zero after ``rst_chN_n`` and is raised by one for each
 cycle in which ``chN_cmd_credit`` is high.
 The channel grants at most 64 credits in total.
-Tags are 0 to OUTSTANDING-1 and a tag is never reused while the channel may
+Tags are 0 to OUTSTANDING-1, and a tag is never reused while the channel may
 still return a beat for it.
 
 Channel read port (one per channel N)
@@ -229,11 +228,11 @@ high.
 
 The channel's obligations around ``rst_chN_n`` are part of this interface:
 
-* while ``rst_chN_n`` is low, and after it rises, the channel returns no beat
-  for any command accepted before the reset (it discards them);
-* its credit state is reset with ``rst_chN_n``, and it sends its initial
-  credits no earlier than 16 ``clk_chN`` cycles after ``rst_chN_n`` rises;
-* it ignores ``chN_cmd_valid`` while ``rst_chN_n`` is low.
+* While ``rst_chN_n`` is low, and after it rises, the channel returns no beat
+  for any command accepted before the reset, because it discards them.
+* Its credit state is reset with ``rst_chN_n``, and it sends its initial
+  credits no earlier than 16 ``clk_chN`` cycles after ``rst_chN_n`` rises.
+* It ignores ``chN_cmd_valid`` while ``rst_chN_n`` is low.
 
 Timeouts, late and unexpected beats
 -----------------------------------
@@ -242,23 +241,23 @@ The channel side keeps an age timer per outstanding tag, counted in ticks of
 16 ``clk_chN`` cycles.
 With TIMEOUT = T (1 to 255), a fragment whose beat 1 has not arrived when its
 tag's age reaches T ticks completes with status timeout.
-The age is counted from the cycle its command is sent; the timeout is
-reported between 16(T-1)+1 and 16(T+1) cycles after that, depending on the
-phase of the tick.
+The age is counted from the cycle its command is sent.
+The timeout is reported between 16(T-1)+1 and 16(T+1) cycles after that,
+depending on the phase of the tick.
 A beat 1 that arrives in the cycle in which its tag times out completes the
 fragment as good with its data, and no timeout is reported.
 T = 0 disables every timer and the down detection.
 
 A timed-out tag stays allocated until its beat 1 arrives, or until
 ``rst_chN_n``.
-A beat of a timed-out tag is a late beat: it is dropped and counted in
-LATE_BEATS (beat 0 and beat 1 each count).
-A beat for a tag that is not outstanding, or a beat 1 of a tag without its
-beat 0, or a second beat 0, is an unexpected beat: it is dropped and counted
-in UNEXP_BEATS and changes no tag.
+A beat of a timed-out tag is a late beat.
+It is dropped and counted in LATE_BEATS, where beat 0 and beat 1 each count.
+A beat for a tag that is not outstanding, a beat 1 of a tag without its
+beat 0, or a second beat 0 is an unexpected beat.
+It is dropped, counted in UNEXP_BEATS, and changes no tag.
 
-Channel down: when the oldest request waiting to be sent on channel N has
-waited T ticks or more for a tag or a credit, the channel is down.
+When the oldest request waiting to be sent on channel N has waited T ticks
+or more for a tag or a credit, the channel is down.
 A down channel sends no more commands, is treated by the top exactly like a
 channel in reset (next section) until ``rst_chN_n``, and is counted in
 DOWN_EVENTS.
@@ -276,13 +275,13 @@ Resets
      - All slots are freed and every line in flight is lost (never returned).
        ``req_ready`` and ``rsp_valid`` are low while the core is in reset.
        Each channel keeps its credits.
-       Tags whose beat 1 had already arrived are freed; tags still waiting
-       for beat 1 become orphans, whose beats are dropped without being
-       counted, and are freed by their beat 1.
+       Tags whose beat 1 had already arrived are freed.
+       Tags still waiting for beat 1 become orphans, whose beats are dropped
+       without being counted, and are freed by their beat 1.
        After the reset and the drain of the orphans every tag is free.
    * - ``rst_chN_n``
-     - Channel N's side of partition N is cleared: no tags, credits zero,
-       counters of channel N cleared.
+     - Channel N's side of partition N is cleared, with no tag allocated,
+       zero credits and the counters of channel N at zero.
        Every fragment in flight on channel N completes as flushed, so its
        line is returned with ``rsp_poison`` high.
        Requests that reach channel N while it is in reset or down complete
@@ -293,11 +292,57 @@ Resets
        again to every clock domain.
        Traffic continues and uses the reset values once they arrive.
 
+A reset takes effect at most 8 cycles after its pin falls, counted in each
+clock that it clears.
+A line transferred on the response port before ``rst_core_n`` has taken
+effect counts as returned.
 After any reset ends, the configuration held in every clock domain equals
 the register block within 200 ns.
-No port accepts a transfer while the logic behind it is in reset: a request
-presented in the first cycle after ``rst_core_n`` rises is accepted once the
-design raises ``req_ready``.
+No port accepts a transfer while the logic behind it is in reset.
+A request presented in the first cycle after ``rst_core_n`` rises is
+accepted once the design raises ``req_ready``.
+
+Every reset (``rst_core_n``, ``rst_ch0_n`` to ``rst_ch3_n`` and ``hresetn``)
+must be held low for at least 64 ns, with every clock running.
+Within that time every synchronizer that the reset passes must settle, the
+two sides of each partition must see each other's reset, the slot table
+must be flushed, and the configuration handshake must be cleared so that it
+can be resent.
+The steps are added in series below, which bounds every overlap of the
+resets.
+Each synchronizer is counted as three stages plus one cycle for the phase of
+its input.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+   :widths: 58 24 18
+
+   * - step
+     - cycles
+     - time
+   * - slowest synchronizer, three ``hclk`` stages (12 ns) and the pin's phase
+     - 4 ``hclk``
+     - 16 ns
+   * - hand-over between a partition's two sides: the top's synchronizer,
+       the two registers that drive the partition's ``rst_core_n``, the
+       partition's input register, the channel side's synchronizer, the
+       acknowledgement back into ``clk_core``, and the flush of both sides'
+       Gray pointer synchronizers
+     - 14 ``clk_core``, 7 ``clk_chN``
+     - 21 ns
+   * - flush of the slot table: the gate's enable register, a full cycle of
+       open gate, the flush and the free vector update
+     - 4 ``clk_core``
+     - 4 ns
+   * - configuration resend: the core's reset state into ``hclk``, and the
+       cleared handshake through the core's synchronizer
+     - 4 ``hclk``, 4 ``clk_core``
+     - 20 ns
+   * - total
+     -
+     - 61 ns
+
+The total is rounded up to 16 ``hclk`` cycles, 64 ns.
 
 Configuration registers (AHB-Lite)
 ----------------------------------
@@ -307,10 +352,11 @@ Every access completes with zero wait states (``ahb_hreadyout`` is always 1)
 and an OKAY response (``ahb_hresp`` is always 0).
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high in the address phase.
-``ahb_hsize`` is not decoded: every access reads or writes the whole word.
+``ahb_hsize`` is not decoded, and every access reads or writes the whole
+word.
 Read data is driven in the data phase.
-Writes to read-only or unmapped addresses are ignored; reads of unmapped
-addresses return 0.
+Writes to read-only or unmapped addresses are ignored.
+Reads of unmapped addresses return 0.
 
 .. list-table::
    :header-rows: 1
@@ -329,15 +375,16 @@ addresses return 0.
      - CH_ENABLE
      - RW
      - 0x0000000F
-     - bits 3:0, channel N enabled; a request fragment for a disabled
-       channel completes at once as flushed (its line is poisoned);
-       fragments already sent are unaffected
+     - Bits 3:0, channel N enabled.
+       A request fragment for a disabled channel completes at once as
+       flushed, and its line is poisoned.
+       Fragments already sent are unaffected.
    * - 0x008
      - TIMEOUT
      - RW
      - 0x00000040
-     - bits 7:0, T in ticks of 16 channel cycles; 0 disables timeouts and
-       down detection
+     - Bits 7:0, T in ticks of 16 channel cycles.
+       0 disables timeouts and down detection.
    * - 0x00C
      - STATUS
      - RO
@@ -371,8 +418,8 @@ addresses return 0.
 
 Counters wrap at 2^16.
 The four counters of channel N (all but DOWN_EVENTS) are cleared by
-``rst_chN_n``; a read during that reset or in the 200 ns after it may return
-any value.
+``rst_chN_n``.
+A read during that reset or in the 200 ns after it may return any value.
 DOWN_EVENTS is cleared by ``hresetn``.
 A write of CH_ENABLE or TIMEOUT takes effect in every clock domain within
 200 ns.
@@ -391,7 +438,7 @@ A write of CH_ENABLE or TIMEOUT takes effect in every clock domain within
      - byte address
    * - ``ahb_htrans[1:0]``
      - in
-     - transfer type; NONSEQ and SEQ start a transfer
+     - transfer type (NONSEQ and SEQ start a transfer)
    * - ``ahb_hwrite``
      - in
      - 1 for a write
@@ -419,27 +466,62 @@ Where requests meet on one resource
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
    * - case
      - outcome
    * - two lines in flight at the same address
-     - independent; each gets its own slot and fragments, and each returns
-       the channel's data for its own commands
+     - Independent.
+       Each gets its own slot and fragments and returns the channel's data
+       for its own commands.
+   * - fills of both halves of one slot in one cycle
+     - Both are written, and the line is complete once both bank writes have
+       taken place.
    * - picker read and fill write to one bank in one cycle
-     - the read goes first; the write goes in the next cycle, ahead of any
-       newer write of that stream
-   * - read and write of one tag memory word in one cycle
-     - cannot happen: a slot is read only after both fragments are done,
-       and written only at allocation
-   * - fill and flush of one fragment in one cycle
-     - the fragment is completed once, as flushed; the fill is dropped
-   * - beat 1 and the timeout of its tag in one cycle
-     - the fragment completes as good
+     - The read goes first.
+       The write goes in the next cycle, ahead of any newer write of that
+       stream.
+   * - read and write of one bank word
+     - Cannot happen.
+       A slot is picked only after both of its bank writes have taken place,
+       and its words are written again only after it has been released and
+       allocated anew.
+   * - read and write of one slot's entry in the tag memory in one cycle
+     - Cannot happen.
+       A slot is read only after both fragments are done, and written only
+       at allocation.
+   * - allocation of one slot and picker read of the other slot of the same
+       tag memory word in one cycle
+     - Both take effect.
+       The write mask covers only the allocated slot's half, and the read
+       returns the other half as stored.
    * - slot release and allocation in one cycle
-     - the released slot may be allocated in the next cycle at the
-       earliest
+     - The released slot may be allocated in the next cycle at the earliest.
+   * - allocation of a slot and the flush of a channel in one cycle
+     - The new line is not flushed.
+       Its fragment for that channel, issued while the channel is in reset
+       or down, completes at once as flushed.
+   * - CH_ENABLE cleared between the two fragment issues of one line
+     - The fragment already sent completes normally, the other completes as
+       flushed, and the line is returned with ``rsp_poison`` high.
+   * - fill and flush of one fragment in one cycle
+     - The fragment is completed once, as flushed, and the fill is dropped.
+   * - beat 1 and the timeout of its tag in one cycle
+     - The fragment completes as good.
+   * - beat 0 and the timeout of its tag in one cycle
+     - The fragment completes as timeout.
+       The beat 0 is not a late beat, and the tag's beat 1 is.
+   * - beat for a tag in the cycle in which its command is sent
+     - The beat is unexpected, because the tag is not outstanding before its
+       command.
+       The new command is unaffected.
+   * - late beat 1 and allocation of its tag
+     - The late beat 1 frees the tag, which can be allocated in a later
+       cycle at the earliest.
    * - credit pulse and command in one cycle
-     - both take effect; the count is unchanged
+     - Both take effect, and the count is unchanged.
+   * - counter read while the counter changes
+     - The read returns the value from before or after the change.
 
 Partition ``rdc_chan``
 ----------------------
@@ -474,8 +556,9 @@ Every port is registered inside the partition next to its pin.
    * - ``issue_valid``, ``issue_ready``
      - in, out
      - clk_core
-     - fragment issue; ``issue_ready`` is a flop that is high when the
-       request FIFO has two free entries
+     - Fragment issue.
+       ``issue_ready`` is a flop, high when the request FIFO has two free
+       entries.
    * - ``issue_slot[7:0]``, ``issue_half``, ``issue_addr[38:0]``, ``issue_kind[1:0]``
      - in
      - clk_core
@@ -483,8 +566,8 @@ Every port is registered inside the partition next to its pin.
    * - ``fill_valid``, ``fill_ready``
      - out, in
      - clk_core
-     - completed fragment, from a two-entry skid buffer; ``fill_ready`` reaches
-       only flops
+     - Completed fragment, from a two-entry skid buffer.
+       ``fill_ready`` reaches only flops.
    * - ``fill_slot[7:0]``, ``fill_half``, ``fill_status[1:0]``, ``fill_data[255:0]``
      - out
      - clk_core
@@ -492,8 +575,9 @@ Every port is registered inside the partition next to its pin.
    * - ``cfg_timeout[7:0]``, ``cfg_load``
      - in
      - clk_core
-     - TIMEOUT value, held by the top; ``cfg_load`` pulses for one cycle when it
-       changes. The partition sends the value to its channel side after each
+     - TIMEOUT value, held by the top.
+       ``cfg_load`` pulses for one cycle when it changes.
+       The partition sends the value to its channel side after each
        ``cfg_load`` and after either of its resets ends.
    * - ``stat_busy``
      - out
@@ -502,7 +586,7 @@ Every port is registered inside the partition next to its pin.
    * - ``stat_down``
      - out
      - clk_ch
-     - channel down, level, until ``rst_ch_n``
+     - channel down, a level held until ``rst_ch_n``
    * - ``wake``
      - out
      - clk_ch
@@ -510,7 +594,7 @@ Every port is registered inside the partition next to its pin.
    * - ``stat_timeout_gray[15:0]``, ``stat_error_gray[15:0]``, ``stat_late_gray[15:0]``, ``stat_unexp_gray[15:0]``
      - out
      - clk_ch
-     - Gray-coded event counts, from flops, one bit changing at a time
+     - Gray-coded event counts from flops, one bit changing at a time
    * - ``cmd_valid``, ``cmd_data[47:0]``, ``cmd_credit``
      - out, out, in
      - clk_ch
@@ -522,4 +606,4 @@ Every port is registered inside the partition next to its pin.
    * - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, in, out
      -
-     - scan; chain 0 on ``clk_core``, chains 1 to 5 on ``clk_ch``
+     - scan chains, chain 0 on ``clk_core`` and chains 1 to 5 on ``clk_ch``
