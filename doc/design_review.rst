@@ -1,0 +1,214 @@
+Design review
+=============
+
+Each row is a fault of the plan, shown by a concrete failing case, and the
+change that removed it.
+A high fault loses, repeats or corrupts a line, hangs a port or misses a
+target.
+A medium fault costs margin, area or routing, or makes the outcome depend on
+history.
+Rows O cover ordinary operation, rows L limits, errors and mode changes, and
+rows B the budgets.
+The covering test or run is named in the last column and is marked planned
+until it exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - high
+     - With a two-entry response queue, the picker starts a read in cycle t
+       without knowing whether a line leaves in t or in t+1.
+       It can then read only two lines in three cycles or three in four,
+       43 to 48 GB/s against the goal of 60.
+     - Four-entry response queue, filled against a free-entry count.
+     - test=workload (``read_gbps`` at least 60), planned
+   * - O2
+     - high
+     - A registered ``fill_ready`` over a one-entry output register passes a
+       fragment every second cycle, about 55 GB/s over four partitions.
+       The fill FIFO then overflows and a fragment is lost.
+     - The fill port leaves through a two-entry skid buffer, and
+       ``issue_ready`` means two free entries.
+     - test=workload and a fill port throughput assertion, planned
+   * - O3
+     - high
+     - With gate enables taken only from the region's own flops, a request
+       after idle cannot open the splitter, a fill cannot open its pair, and
+       ``rdc_slots`` misses updates.
+       Reads hang and slots leak.
+     - Enable sources per gate as in the Design plan, section Clocking.
+       The picker with ``rdc_slots`` and each pair stay open while any of
+       their slots is allocated.
+       Ready outputs are qualified by the enable register.
+     - test=wake, and the slot leak check at the end of every run, planned
+   * - O4
+     - high
+     - With only slots 5 and 9 finished, picker stage 1 finds slot 5 again
+       while stage 2 still resolves it.
+       Slot 5 is sent and released twice, and a live request is later
+       answered with another request's data.
+     - Stage 1 masks the slot held in stage 2, and the slot is released
+       after the tag and pair reads.
+     - scoreboard rule of exactly one response per line in every run, and
+       test=wake with one or two finished slots, planned
+   * - O5
+     - medium
+     - The kit's 128x64 model is a different single-port macro that ORs its
+       writes, and the 64x256 is an empty stub.
+       A slot written with tag 0x0F00 after 0x00F0 would read 0x0FF0.
+     - Own behavioural models of both macros from their Liberty pins, with a
+       stated outcome for a read and a write of one word.
+     - test=exhaust (every slot used at least twice with different tags),
+       planned
+   * - O6
+     - high
+     - Every slot is released while a line waits in the response queue with
+       ``rsp_ready`` low.
+       The picker gate closes, the response register freezes with
+       ``rsp_valid`` high, and the host takes the same line again and again.
+     - The picker gate stays open while a selected slot, a bank read, a line
+       in the response queue or the response register is held.
+     - test=wake, planned
+   * - L1
+     - high
+     - ``rst_chN_n`` cleared only the channel half of the Gray FIFOs.
+       The core half kept write pointer 13, so 13 stale requests were sent
+       again, and the fill pointer jumped by three Gray bits at once.
+     - Either reset of a partition holds both halves of the request FIFO and
+       the completion queue until each side has seen the other's reset.
+     - test=resets (each channel reset alone in mid-traffic at the minimum
+       length), planned
+   * - L2
+     - high
+     - The flush at ``rst_chN_n`` ran while a fill from before the reset was
+       still in the partition's core half.
+       Slot 5 was flushed, released and allocated again, and the stale fill
+       then completed the new line with old data and no poison.
+     - The top's synchronized ``rst_chN_n`` holds partition N's core side in
+       reset and ignores its fill port, and the flush runs one cycle later.
+     - test=resets with fills in flight, and the scoreboard's data check,
+       planned
+   * - L3
+     - high
+     - With beats of many tags interleaved (every beat 0 before any beat 1),
+       fragments complete at 1.07 per ns against a drain of 0.6 to 1 per
+       ns.
+       An 8-entry fill FIFO overflows after 11 to 40 fragments, and a beat
+       is lost because the read port has no backpressure.
+     - Fragment store of OUTSTANDING x 256 bits written by tag, and a
+       completion queue of tags OUTSTANDING deep, which cannot overflow.
+     - test=interleave with ``rsp_ready`` stalls, planned
+   * - L4
+     - high
+     - A channel stops answering.
+       Its tags time out but stay allocated, fragment 65 waits with no tag
+       and no timer, the request FIFO fills, the splitter stalls in order,
+       and the whole host port hangs.
+     - Timer on the head of the request FIFO.
+       A channel that cannot issue within the timeout is down, acts as a
+       channel in reset for the core side until ``rst_chN_n``, and is
+       counted.
+     - test=dead (other channels keep answering, every line to the dead one
+       is poisoned), planned
+   * - L5
+     - medium
+     - Toggle handshakes were reset with their own domains.
+       After ``hresetn`` or a channel reset, a copy was reloaded or not
+       depending on the parity of earlier writes.
+     - Full configuration resend after any reset.
+       A receiver ignores the handshake while it sees the sender in reset.
+     - test=resets (read-back and effect of the configuration after each
+       reset alone) and test=ahb, planned
+   * - L6
+     - high
+     - After ``rst_chN_n`` the channel still returns beats of a read from
+       before the reset.
+       A new read that was given the same tag completes with those beats,
+       with old data and no poison.
+     - The interface requires the channel to discard every read accepted
+       before the reset (Interface chapter, section Channel read port).
+     - test=resets, planned
+   * - L7
+     - high
+     - ``rst_core_n`` orphaned every outstanding tag, including those whose
+       beat 1 had already arrived.
+       No further beat comes for them, so they are never freed, and each
+       core reset leaves the channel with fewer tags until it runs below
+       rate or goes down.
+     - At the flush, tags whose beat 1 has arrived are freed, and only tags
+       still waiting for beat 1 become orphans.
+     - test=resets (full rate and no channel down after a core reset),
+       planned
+   * - L8
+     - high
+     - Across ``rst_chN_n`` the channel and the partition disagree on the
+       credit count.
+       Credits returned before the reset or during it are lost or counted
+       twice, and the channel either stalls or is overrun.
+     - The channel resets its credit state with ``rst_chN_n`` and sends its
+       initial credits no earlier than 16 ``clk_chN`` cycles after the
+       release, when the partition's channel side is out of reset.
+     - test=resets, planned
+   * - B1
+     - high
+     - Enable registers and synchronizers on the free-running clock were
+       clocked about 400 ps before every other ``clk_core`` sink, 400 ps of
+       skew against the limit of 100, with hold and port register
+       consequences.
+     - An ungated branch balanced to the latency of all other sinks.
+       The enable path to each gate then has about 600 ps.
+     - own insertion and skew script over all ``clk_core`` sinks, planned
+   * - B2
+     - high
+     - The 8-cycle bound was counted from fill acceptance, so three cycles
+       of gate wake-up could put a line 11 cycles after its last fragment
+       reached the top.
+     - The bound counts from the first cycle of ``fill_valid`` at the top,
+       and the picker and pair gates stay open while their slots are
+       allocated.
+     - latency assertion in the testbench, and test=wake with a single line
+       after idle, planned
+   * - B3
+     - medium
+     - With pair = slot[1:0] independent of the channel, all four 256-bit
+       fill streams cross the middle partitions, 1,072 wires on about 1,240
+       free M6 tracks.
+     - Slot pools by A[6] (slot[1] = A[6]), so each stream writes only its
+       two banks and crosses at most one partition width.
+     - placement and global route congestion of the top, planned
+   * - B4
+     - medium
+     - The partitions cover the south edge, so the channel port buffers and
+       ``clk_chN`` muxes have no top rows except in the 12 um channels.
+     - A strip of top rows about 4 um high along the south edge, under the
+       partition row.
+     - floorplan check script (port buffers placed under their pins),
+       planned
+   * - B5
+     - medium
+     - With four chains per partition, one of them on ``clk_core``, and each
+       chain inside one clock tree, the 11,000 and more ``clk_ch`` flops need
+       chains of over 3,600 flops.
+     - Six chains per partition (one on ``clk_core``, five on ``clk_ch``)
+       and four at the top, at most about 4,000 flops each, on 28 scan
+       ports.
+     - scan shift simulation through every chain, and the floorplan and
+       scan check script, planned
+   * - B6
+     - medium
+     - The host port budgets count from our mean clock arrival, while the
+       controller's ``clk_core`` flops land near 595 ps.
+       With ours at 520 ps, a request reaches our register 75 ps later than
+       budgeted, and a response can change 75 ps before the controller's
+       hold window closes.
+     - The ``func`` constraints also time the host ports against a virtual
+       controller clock with 595 ps of latency at the slow corner, for setup
+       and hold.
+     - timing runs of the ``func`` mode, planned

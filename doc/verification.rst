@@ -1,0 +1,174 @@
+Verification plan
+=================
+
+Wrangell-RDC is verified at the ports of ``rdc_top`` against the Interface
+chapter.
+A self-checking top-level testbench drives the host, channel and AHB ports,
+and a reference model predicts every response and register value from what
+the testbench sent and what its channel models returned.
+The testbench is written from the specification, not from the RTL.
+The partition is tested where it stands, in all four copies, by the same
+runs.
+
+Reference model
+---------------
+
+The reference model works at the level of transfers.
+For every accepted request it expects lines 0 to ``req_lines``, each with the
+request's tag, opcode and line count and its own index.
+Each line's two fragments are mapped to their channels and channel addresses
+by the rule of the Interface chapter, section Fragments and channels.
+The model follows every command that a channel model receives and how it was
+answered (good, read error, timeout window, late, discarded by a reset, or
+never sent), and from that gives each line its expected data and poison.
+It also keeps the expected value of every register, including the event
+counters of each channel, which it clears at the resets that clear them.
+
+Testbench
+---------
+
+The host driver presents requests of one to four lines with random
+addresses, tags and opcodes, and drives ``rsp_ready`` with a pattern set by
+the run.
+Each of the four channel models holds 64 credits and returns each one a few
+cycles after its command, so credits bind only where a run withholds them.
+A channel model answers each command with two beats after a loaded latency
+set by the run, at most one beat a channel cycle.
+Its data encodes the channel, the channel address and the sequence number of
+the command on that channel, so stale or exchanged data is recognized.
+It can reorder and interleave beats, set ``chN_rd_error``, hold back beats
+past the timeout, send late and unexpected beats, and stop answering.
+Around ``rst_chN_n`` it keeps the channel obligations of the Interface
+chapter, section Channel read port.
+The AHB master uses back-to-back transfers with random idle cycles.
+Clocks run at their specified periods with random phases, and a watchdog
+ends every run.
+
+Scoreboard rules
+----------------
+
+* Every line of every accepted request is returned exactly once, in any
+  order, unless ``rst_core_n`` takes effect first.
+* ``rsp_tag``, ``rsp_opcode`` and ``rsp_lines`` equal those of the line's
+  request, and ``rsp_index`` is its index.
+* When ``rsp_poison`` is low, each half of ``rsp_data`` carries its own
+  channel and channel address, and the sequence number of a command that was
+  sent after the request was accepted, answered since the last reset of that
+  channel, and used by no other line.
+* ``rsp_poison`` must be high when a fragment's command had a read error,
+  timed out past the window of the Interface chapter, was discarded by a
+  channel reset, or was never sent.
+  It may be high inside the timeout window and for fragments issued while a
+  channel reset, a channel down or a change of CH_ENABLE takes effect.
+  Runs without injected faults allow no poison at all.
+* While ``rsp_valid`` is high and ``rsp_ready`` low, every response field
+  holds.
+* A channel never receives more commands than it granted credits since its
+  reset, and never a command with a tag that is still outstanding.
+* ``req_ready`` and ``rsp_valid`` are low from 8 cycles after ``rst_core_n``
+  falls until it rises.
+* Whenever its condition holds, the latency bound of the Interface chapter,
+  section Host response port, is asserted.
+* Register reads return the model's values, apart from the counters of a
+  channel during its reset and the 200 ns after it.
+* At the start of every run, after the first reset, the testbench holds
+  ``rsp_ready`` low and counts the lines that each pool accepts while the
+  channels answer.
+  The same count is taken at the end of the run, and a smaller count is a
+  leaked slot.
+
+Runs
+----
+
+There are twelve runs, under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - run
+     - stimulus
+     - checks beyond the scoreboard
+   * - test=workload
+     - Back-to-back requests of random length and address, ``rsp_ready``
+       high, every channel at 80 ns loaded latency and one beat a channel
+       cycle.
+     - Prints ``FIGURE read_gbps``, which must be at least 60.
+       The run gives the activity for power.
+   * - test=workload_110
+     - As test=workload at 110 ns loaded latency.
+     - Prints ``FIGURE read_gbps_110`` for the record.
+   * - test=random
+     - Random lengths and addresses with repeated addresses and tags,
+       random ``rsp_ready`` stalls, random latencies and beat order.
+     - Response stability under stalls, and the latency bound wherever it
+       applies.
+   * - test=interleave
+     - Every channel returns every beat 0 of its outstanding tags before any
+       beat 1, at one beat a cycle, with ``rsp_ready`` stalls.
+     - No fragment is lost while completions outrun the drain.
+   * - test=timeout
+     - Small TIMEOUT values, beats held past the window, late beats, and
+       beat 0 or beat 1 in the cycle in which its tag times out.
+     - Timeout window, TIMEOUTS and LATE_BEATS, and tags freed by their late
+       beat 1.
+   * - test=errors
+     - ``chN_rd_error`` on beat 0, beat 1 and both, and unexpected beats of
+       each kind.
+     - Poison, RD_ERRORS and UNEXP_BEATS, and no tag changed by an
+       unexpected beat.
+   * - test=dead
+     - One channel stops returning credits and beats, and is later reset.
+     - Other channels keep answering, every line to the dead channel is
+       poisoned, STATUS and DOWN_EVENTS, and full service after
+       ``rst_chN_n``.
+   * - test=exhaust
+     - Both pools filled with ``rsp_ready`` low, credits withheld, all tags
+       in use, and every slot used at least twice with different tags.
+     - ``req_ready`` held low without loss, and correct fields after slot
+       reuse.
+   * - test=wake
+     - Idle gaps that close every gate, then single lines, one or two
+       finished slots, and a line held with ``rsp_ready`` low after every
+       slot is free.
+     - Latency bound after idle, each line exactly once, and no line taken
+       twice.
+   * - test=ahb
+     - Every register read and written, unmapped addresses, read-only
+       writes, and CH_ENABLE and TIMEOUT changes under traffic.
+     - Register map, reset values, zero wait states, and the effect of a
+       write within 200 ns.
+   * - test=resets
+     - Each reset alone in mid-traffic at exactly 64 ns, with fills in
+       flight, stepped through each cycle of a configuration transfer, and a
+       request in the first cycle after each reset ends.
+     - Channel reset effects, configuration read-back after each reset,
+       discarded old beats, initial credits, and full rate with no channel
+       down after a core reset.
+   * - test=all_resets
+     - All resets together at exactly 64 ns from random start states,
+       repeated, then traffic.
+     - Every port quiet in reset, the configuration equal to the register
+       block within 200 ns, and normal service afterwards.
+
+Protocol models
+---------------
+
+The channel protocol and the slot table's pipeline are model-checked before
+their RTL is written, as described in the Protocol models chapter.
+Every counterexample found there becomes a case in one of the runs above,
+and that chapter names the run.
+
+Sign-off of the testbench
+-------------------------
+
+The sign-off command judges the testbench as well as the design.
+All runs together must reach 90% of the RTL's lines and branches.
+The runs must catch 26 of 30 mutants drawn over all modules and 14 of 20
+drawn in control logic, and every run must pass with no mutant inserted.
+Every run must also pass on the synthesized netlist and on the final
+netlist, from three random start states and from all ones.
+
+The project's own scripts add a scan shift simulation through each of the
+28 chains and a short four-state simulation in which no control output is
+unknown after reset.
