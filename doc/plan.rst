@@ -383,9 +383,9 @@ change 75 ps before the controller's hold window closes.
 The ``func`` constraints therefore also time the host request and response
 ports against a virtual controller clock of 1.000 ns.
 Its latency is 595 ps at the slow corner.
-At the fast corner it is 595 ps scaled by the ratio of our mean ``clk_core``
-arrival at FF to that at SS, because the controller's tree is built in the
-same process.
+The controller's tree is built in the same process, so at the typical and
+fast corners this latency is scaled by the kit's delay ratio for LVT clock
+buffers (0.72 and 0.56), to 427 ps and 333 ps.
 The same input and output delays are applied against it, for setup and for
 hold, and the budgets of the next section are still counted from our mean
 arrival.
