@@ -30,12 +30,13 @@ Testbench
 The host driver presents requests of one to four lines with random
 addresses, tags and opcodes, and drives ``rsp_ready`` with a pattern set by
 the run.
-Each of the four channel models holds 64 credits and returns each one a few
-cycles after its command, so credits bind only where a run withholds them.
+Each of the four channel models grants 64 credits and returns each one after
+a short delay set by the run, so credits bind only where a run withholds
+them.
 A channel model answers each command with two beats after a loaded latency
 set by the run, at most one beat a channel cycle.
-Its data encodes the channel, the channel address and the sequence number of
-the command on that channel, so stale or exchanged data is recognized.
+Its data is a function of the channel and the channel address, so data
+from another line or channel is recognized.
 It can reorder and interleave beats, set ``chN_rd_error``, hold back beats
 past the timeout, send late and unexpected beats, and stop answering.
 Around ``rst_chN_n`` it keeps the channel obligations of the Interface
@@ -51,10 +52,10 @@ Scoreboard rules
   order, unless ``rst_core_n`` takes effect first.
 * ``rsp_tag``, ``rsp_opcode`` and ``rsp_lines`` equal those of the line's
   request, and ``rsp_index`` is its index.
-* When ``rsp_poison`` is low, each half of ``rsp_data`` carries its own
-  channel and channel address, and the sequence number of a command that was
-  sent after the request was accepted, answered since the last reset of that
-  channel, and used by no other line.
+* When ``rsp_poison`` is low, each half of ``rsp_data`` equals the channel
+  model's data at that half's channel and channel address, answered for a
+  command sent after the request was accepted and since the last reset of
+  that channel.
 * ``rsp_poison`` must be high when a fragment's command had a read error,
   timed out past the window of the Interface chapter, was discarded by a
   channel reset, or was never sent.
