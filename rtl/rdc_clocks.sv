@@ -28,6 +28,8 @@ module rdc_clocks (
   input  logic [3:0] part_busy,
   input  logic [3:0] part_wake,
   input  logic [3:0] part_down,
+  input  logic       core_cfg_load,
+  output logic [3:0] part_cfg_load,
   output logic       open_split,
   output logic       open_pick,
   output logic [3:0] open_pair,
@@ -45,6 +47,7 @@ module rdc_clocks (
   logic       pick_enable_last;
   logic [3:0] pair_enable_last;
   logic [3:0] part_enable_last;
+  logic [3:0] cfg_pending;
 
   // scan clock muxes
   rdc_clkmux u_core_mux (
@@ -118,6 +121,19 @@ module rdc_clocks (
     part_rst_n <= {4{core_rst_n}} & ~ch_off;
   end
 
+  // configuration delivery
+  // A partition whose gate is shut would miss the load pulse, so the pulse is held
+  // here, opens the gate, and is passed on once the gate has been open a full cycle.
+  always_ff @(posedge clk_free) begin
+    if (!core_rst_n) begin
+      cfg_pending <= '0;
+    end else begin
+      cfg_pending <= {4{core_cfg_load}} | (cfg_pending & ~open_part);
+    end
+  end
+
+  assign part_cfg_load = cfg_pending & open_part;
+
   // gate enables
   // Each enable register drives its gate directly, because the gates sit about 400 ps
   // ahead of the sinks and leave the enable only about 600 ps of the cycle.
@@ -125,7 +141,7 @@ module rdc_clocks (
     split_enable <= req_valid | split_busy | ~core_rst_n;
     pick_enable <= req_valid | split_busy | slot_busy | pick_busy | ~core_rst_n;
     pair_enable <= pair_busy | {4{~core_rst_n}};
-    part_enable <= issue_pending | part_busy | wake | ch_off | ~part_rst_n | {4{~core_rst_n}};
+    part_enable <= issue_pending | part_busy | wake | cfg_pending | ch_off | ~part_rst_n | {4{~core_rst_n}};
   end
 
   always_ff @(posedge clk_free) begin
