@@ -173,8 +173,9 @@ module rdc_chan_bfm #(
     end
   endfunction
 
-  // adversarial interleave: every beat 0 of the group before any beat 1
-  // a command is answered from the cycle after the one that took it
+  // adversarial interleave: every beat 0 of the group before any beat 1,
+  // leaving out commands taken in this cycle, which may be answered from the
+  // next one on
   function automatic void release_group();
     logic [255:0] data;
     int kind;
@@ -332,6 +333,8 @@ module rdc_chan_bfm #(
       end
       return;
     end
+    trace({command.addr, 1'(CHANNEL / 2)}, $sformatf("beat %0d on channel %0d tag %0d%s", job.beat, CHANNEL,
+                                                   job.tag, job.error ? " with rd_error" : ""));
     command.sent[job.beat] = 1'b1;
     command.sent_cycle[job.beat] = setup.cycle + 1;
     command.sent_time[job.beat] = $realtime + half_period;

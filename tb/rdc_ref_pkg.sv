@@ -15,6 +15,15 @@ package rdc_ref_pkg;
   int unsigned error_count = 0;
   int unsigned error_limit = 20;
   real         core_period = 1.0;
+  bit          trace_on = 1'b0;
+  logic [39:0] trace_line = '0;
+
+  // events of one line address, for diagnosis
+  function automatic void trace(logic [39:0] line_addr, string message);
+    if (trace_on && line_addr == trace_line) begin
+      $display("trace %0.3f ns line %h: %s", $realtime, line_addr, message);
+    end
+  endfunction
 
   // timeout detection is reported within this many channel cycles of the
   // specified window, to cover the input and command output registers
@@ -227,20 +236,40 @@ package rdc_ref_pkg;
     line_record items[$];
   endclass
 
-  // what the commands seen so far allow for one line
+  // what the commands seen so far allow for one line: per half the oldest
+  // candidate command, the oldest that may have served it good, and the
+  // oldest that may have poisoned it
   class line_judgement;
+    command_record oldest_pick [2];
     command_record good_pick [2];
-    command_record any_pick [2];
-    bit            can_good [2];
-    bit            can_poison [2];
+    command_record poison_pick [2];
+    poison_rule_e  oldest_rule [2];
     string         why [2];
 
     function bit allows_good();
-      return can_good[0] && can_good[1];
+      return good_pick[0] != null && good_pick[1] != null;
+    endfunction
+
+    function bit half_poisons(int h);
+      return oldest_pick[h] == null || poison_pick[h] != null;
     endfunction
 
     function bit allows_poison();
-      return can_poison[0] || can_poison[1];
+      return half_poisons(0) || half_poisons(1);
+    endfunction
+
+    // a poisoned line takes the oldest command of each half, unless only a
+    // newer one can explain the poison
+    function command_record poison_claim(int h);
+      for (int k = 0; k < 2; k++) begin
+        if (oldest_pick[k] == null || oldest_rule[k] != POISON_NEVER) begin
+          return oldest_pick[h];
+        end
+      end
+      if (poison_pick[h] != null && (h == 0 || poison_pick[0] == null)) begin
+        return poison_pick[h];
+      end
+      return oldest_pick[h];
     endfunction
   endclass
 
@@ -290,6 +319,7 @@ package rdc_ref_pkg;
           end
         end
         key = {tag, i[1:0]};
+        trace(line.addr, $sformatf("accepted tag %h index %0d opcode %h", tag, i, opcode));
         if (!lines_table.exists(key)) begin
           lines_table[key] = new;
         end
@@ -344,6 +374,8 @@ package rdc_ref_pkg;
     function void command_received(command_record command);
       logic [40:0] key;
       key = command_key(command.channel, command.addr);
+      trace({command.addr, command.channel[1]}, $sformatf("command on channel %0d tag %0d kind %0d",
+                                                          command.channel, command.tag, command.kind));
       if (!commands.exists(key)) begin
         commands[key] = new;
       end
@@ -469,17 +501,15 @@ package rdc_ref_pkg;
       command_list   list;
       command_record command;
       poison_rule_e  rule;
-      poison_rule_e  any_rule;
       int            wrong_kind;
       judgement = new;
       for (int h = 0; h < 2; h++) begin
         key = command_key(line_channel(line.addr, h), line.addr[39:1]);
+        judgement.oldest_pick[h] = null;
         judgement.good_pick[h] = null;
-        judgement.any_pick[h] = null;
-        judgement.can_good[h] = 1'b0;
-        judgement.can_poison[h] = 1'b1;
+        judgement.poison_pick[h] = null;
+        judgement.oldest_rule[h] = POISON_ALWAYS;
         judgement.why[h] = "never sent";
-        any_rule = POISON_ALWAYS;
         wrong_kind = -1;
         if (commands.exists(key)) begin
           list = commands[key];
@@ -490,32 +520,26 @@ package rdc_ref_pkg;
                 wrong_kind = int'(command.kind);
               end else begin
                 rule = classify(command, now);
-                if (judgement.any_pick[h] == null) begin
-                  judgement.any_pick[h] = command;
-                  any_rule = rule;
-                  judgement.can_poison[h] = 1'b0;
+                if (judgement.oldest_pick[h] == null) begin
+                  judgement.oldest_pick[h] = command;
+                  judgement.oldest_rule[h] = rule;
                 end
-                if (rule != POISON_NEVER) begin
-                  judgement.can_poison[h] = 1'b1;
-                  if (any_rule == POISON_NEVER) begin
-                    judgement.any_pick[h] = command;
-                    any_rule = rule;
-                  end
+                if (rule != POISON_NEVER && judgement.poison_pick[h] == null) begin
+                  judgement.poison_pick[h] = command;
                 end
                 if (rule != POISON_ALWAYS && judgement.good_pick[h] == null) begin
                   judgement.good_pick[h] = command;
-                  judgement.can_good[h] = 1'b1;
                 end
               end
             end
           end
         end
-        command = judgement.any_pick[h];
+        command = judgement.oldest_pick[h];
         if (command != null) begin
           judgement.why[h] = $sformatf("channel %0d tag %0d sent at %0.3f, beat 1 %s, %s",
                                        command.channel, command.tag, command.recv_time,
                                        command.sent[1] ? $sformatf("after %0d cycles", command.sent_cycle[1] - command.recv_cycle) : "not sent",
-                                       rule_name(any_rule));
+                                       rule_name(judgement.oldest_rule[h]));
         end else if (wrong_kind >= 0) begin
           judgement.why[h] = $sformatf("sent only with kind %0d", wrong_kind);
         end
@@ -594,10 +618,13 @@ package rdc_ref_pkg;
         end
       end
 
+      trace(line.addr, $sformatf("response tag %h index %0d poison %0b (half 0: %s; half 1: %s)",
+                                 tag, index, poison, judgement.why[0], judgement.why[1]));
+
       // claim the commands that served the line
       line.last_beat_time = 0.0;
       for (int h = 0; h < 2; h++) begin
-        line.claimed[h] = (poison === 1'b1) ? judgement.any_pick[h] : judgement.good_pick[h];
+        line.claimed[h] = (poison === 1'b1) ? judgement.poison_claim(h) : judgement.good_pick[h];
         if (line.claimed[h] != null) begin
           line.claimed[h].claimed = 1'b1;
           if (line.claimed[h].sent[1] && line.claimed[h].sent_time[1] > line.last_beat_time) begin

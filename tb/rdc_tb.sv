@@ -304,6 +304,24 @@ module rdc_tb;
     end
   end
 
+  // every reset the bench applies lasts at least the specified minimum
+  logic [5:0] reset_pins = 6'b000000;
+  logic [5:0] reset_last = 6'b000000;
+  real        reset_fall [6] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+
+  always @(rst_core_n or rst_ch_n or hresetn) begin
+    reset_pins = {hresetn, rst_ch_n, rst_core_n};
+    for (int i = 0; i < 6; i++) begin
+      if (reset_last[i] && !reset_pins[i]) begin
+        reset_fall[i] = $realtime;
+      end
+      if (!reset_last[i] && reset_pins[i] && $realtime - reset_fall[i] < RESET_NS - 0.001) begin
+        fail($sformatf("bench reset %0d held for %0.3f ns only", i, $realtime - reset_fall[i]));
+      end
+    end
+    reset_last = reset_pins;
+  end
+
   // basic steps
   task automatic core_cycles(int count);
     repeat (count) @(negedge clk_core);
@@ -958,13 +976,11 @@ module rdc_tb;
     quiet_counters("exhaust");
   endtask
 
-  // Latency is measured from the line's last beat on the channel port,
-  // since fill_valid is not a port. The partition's return path is allowed
-  // 14 core cycles on top of the specified 8: 2 for the input register and
-  // the store and queue write, 4 for the queue pointer synchronizer and its
-  // input phase, 4 more where the partition's gate must first open (wake
-  // synchronizer, enable register, a full open cycle), and 4 to read the
-  // queue and store into the fill skid buffer and its register.
+  // fill_valid is not a port, so latency counts from the line's last beat on
+  // the channel port, and the partition's return path gets 14 core cycles on
+  // top of the specified 8: 2 into the store and queue, 4 for the pointer
+  // synchronizer and its input phase, 4 more for the partition's gate to
+  // open, and 4 to read the queue and store into the fill register
   localparam int WAKE_BOUND_CYCLES = 22;
 
   task automatic test_wake();
@@ -1217,11 +1233,14 @@ module rdc_tb;
     host_auto = 1'b1;
   endtask
 
-  // release a reset on a core clock edge and present a request in the
-  // first cycle after it; which is -1 for rst_core_n, else the channel
-  task automatic release_with_request(input int which, input int pool);
+  // release a reset that began on a core clock edge exactly 64 ns later,
+  // and present a request in the first cycle after it; which is -1 for
+  // rst_core_n, else the channel
+  task automatic release_with_request(input int which, input int pool, input real start);
     wait_host_idle();
-    @(negedge clk_core);
+    while ($realtime < start + RESET_NS - 1.5 * core_period) begin
+      @(negedge clk_core);
+    end
     push_request(random_line(pool), 0, 4'h6, $realtime + 0.5 * core_period);
     @(negedge clk_core);
     if (which < 0) begin
@@ -1264,6 +1283,7 @@ module rdc_tb;
     int value;
     int rate_lines;
     real rate;
+    real start;
     int most [4];
     logic [31:0] data;
     set_errors(30);
@@ -1275,14 +1295,16 @@ module rdc_tb;
     wait_host_idle();
     @(negedge clk_core);
     rst_core_n = 1'b0;
-    model.core_reset_begin($realtime);
+    start = $realtime;
+    model.core_reset_begin(start);
     core_cycles(12);
     push_request(random_line(-1), 1, 4'h6, 0.0);
-    #(RESET_NS - 13.0 * core_period);
-    @(negedge clk_core);
+    while ($realtime < start + RESET_NS - 0.5 * core_period) begin
+      @(negedge clk_core);
+    end
     rst_core_n = 1'b1;
     model.core_reset_end($realtime);
-    model.timeout_unsettled($realtime - RESET_NS, $realtime);
+    model.timeout_unsettled(start, $realtime);
     fork
       begin
         logic [31:0] id;
@@ -1339,9 +1361,10 @@ module rdc_tb;
       #100.0;
       @(negedge clk_core);
       rst_ch_n[k] = 1'b0;
+      start = $realtime;
       #(RESET_NS - 10.0 * core_period);
-      release_with_request(k, k / 2);
-      model.timeout_unsettled($realtime - RESET_NS, $realtime);
+      release_with_request(k, k / 2, start);
+      model.timeout_unsettled(start, $realtime);
       core_cycles(2);
       busy_traffic();
       #250.0;
@@ -1354,11 +1377,13 @@ module rdc_tb;
     #250.0;
     @(negedge hclk);
     hresetn = 1'b0;
-    model.timeout_written(TIMEOUT_RESET_VALUE, $realtime);
-    #(RESET_NS - 4.0);
-    @(negedge hclk);
+    start = $realtime;
+    model.timeout_written(TIMEOUT_RESET_VALUE, start);
+    while ($realtime < start + RESET_NS - 2.0) begin
+      @(negedge hclk);
+    end
     hresetn = 1'b1;
-    model.timeout_unsettled($realtime - RESET_NS, $realtime);
+    model.timeout_unsettled(start, $realtime);
     ahb_transfer(1'b0, REG_ID, 32'h0, data, 2'b10, 1'b1, 1'b1, 3'b010, 1'b1);
     if (data !== ID_VALUE) begin
       fail($sformatf("resets: ID read in the first cycle after hresetn gave %h", data));
@@ -1446,6 +1471,7 @@ module rdc_tb;
     seed = 1;
     void'($value$plusargs("test=%s", name));
     void'($value$plusargs("seed=%d", seed));
+    trace_on = $value$plusargs("trace_line=%h", trace_line);
     test_name = name;
     run_seed = mix64(64'(seed) ^ 64'h0123_4567_89ab_cdef);
     setup_create(run_seed);
