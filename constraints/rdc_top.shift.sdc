@@ -25,7 +25,7 @@ set_clock_uncertainty -hold 8 [get_clocks $shift_clocks]
 
 # The partition's tags stop at 47, so the top tag bit of each command is tied low inside it and its
 # timing view gives that pin no arc.
-set_case_analysis 0 [get_pins u_chan*/cmd_data[47]]
+set_case_analysis 0 [get_pins {u_chan*/cmd_data[47]}]
 
 source constraints/rdc_common.tcl
 
