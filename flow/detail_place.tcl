@@ -1,0 +1,24 @@
+source flow/common.tcl
+
+read_libraries SS
+read_db $out/gpl.odb
+read_constraints
+source flow/$level/place.tcl
+
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# timing at the slow corner, clocks ideal
+report_timing_summary $out/place
+check_setup -verbose > $out/place_check_setup.rpt
+report_design_area
+report_design_area > $out/place_area.rpt
+
+write_def $out/place.def
+stage_done place

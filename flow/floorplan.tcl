@@ -1,0 +1,21 @@
+source flow/common.tcl
+
+read_libraries SS
+read_physical
+read_verilog $out/synth.v
+link_design $level
+set_dont_use $dont_use_cells
+
+source flow/scan_swap.tcl
+define_supplies
+
+# outline, rows, macros
+source flow/$level/floorplan.tcl
+source $platform_dir/openRoad/make_tracks.tcl
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+global_connect
+
+report_design_area
+stage_done floorplan
