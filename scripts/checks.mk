@@ -1,0 +1,25 @@
+# landing checks and the project's own scripts
+
+CHECK_OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: test check-floorplan check-floorplan-top check-floorplan-damaged
+
+test:
+	bash scripts/ci_tests.sh
+
+# placed partition and floorplanned top against the plan's floorplan and scan targets
+check-floorplan: build/rdc_chan/gpl.odb
+	LEVEL=rdc_chan ODB=$< $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top: build/rdc_top/floorplan.odb
+	LEVEL=rdc_top ODB=$< $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# the same check must fail on a copy with a pin on the wrong edge and a scan enable cut off
+check-floorplan-damaged: build/rdc_chan/gpl.odb
+	@mkdir -p build/ci
+	ODB=$< OUT=build/ci/damaged.odb $(CHECK_OPENROAD) scripts/damage_floorplan.tcl
+	if LEVEL=rdc_chan ODB=build/ci/damaged.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl > build/ci/damaged.log 2>&1; then \
+	  echo "floorplan check passed a damaged database"; exit 1; fi
+	grep -q "FAIL  pin_sides" build/ci/damaged.log
+	grep -q "FAIL  scan_enable" build/ci/damaged.log
+	@echo "floorplan check failed on the damaged database, as it must"
