@@ -3,9 +3,11 @@
 # (595 ps against 350 ps), so the two domains keep their functional crossings here as well.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_ch -period 10000 [get_ports clk_ch]
+# the tester's own scan_clk, which launches scan_in and captures scan_out at the top's pins
+create_clock -name scan_clk -period 10000
 
-set_clock_uncertainty -setup 100 [get_clocks {clk_core clk_ch}]
-set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_ch}]
+set_clock_uncertainty -setup 100 [get_clocks {clk_core clk_ch scan_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_ch scan_clk}]
 
 # scan flops shift and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
@@ -19,10 +21,10 @@ set channel_outside [at_mean_arrival clk_ch]
 # ports
 # The top gives the tester 2000 ps at its pins and keeps up to 4000 ps for the route from its
 # east edge, so every partition port arrives or is due 6000 ps into the 10000 ps cycle.
-set core_inputs [get_ports {issue_valid issue_slot* issue_half issue_addr* issue_kind* fill_ready cfg_* rst_core_n scan_in[0]}]
-set core_outputs [get_ports {issue_ready fill_valid fill_slot* fill_half fill_status* fill_data* stat_busy scan_out[0]}]
-set channel_inputs [get_ports {rd_* cmd_credit scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set channel_outputs [get_ports {cmd_valid cmd_data* stat_down wake stat_*_gray* scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set core_inputs [get_ports {issue_valid issue_slot* issue_half issue_addr* issue_kind* fill_ready cfg_* rst_core_n}]
+set core_outputs [get_ports {issue_ready fill_valid fill_slot* fill_half fill_status* fill_data* stat_busy}]
+set channel_inputs [get_ports {rd_* cmd_credit}]
+set channel_outputs [get_ports {cmd_valid cmd_data* stat_down wake stat_*_gray*}]
 set_input_delay {*}$core_outside -max 6000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 6000 $core_outputs
@@ -31,6 +33,10 @@ set_input_delay {*}$channel_outside -max 6000 $channel_inputs
 set_input_delay {*}$channel_outside -min 0 $channel_inputs
 set_output_delay {*}$channel_outside -max 6000 $channel_outputs
 set_output_delay {*}$channel_outside -min 0 $channel_outputs
+set_input_delay -clock scan_clk -max 6000 [get_ports scan_in*]
+set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -max 6000 [get_ports scan_out*]
+set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
 
 # channel reset pin
 # rst_ch_n is the raw asynchronous pin and reaches only its reset synchronizer.
