@@ -9,9 +9,8 @@ set_dont_use $dont_use_cells
 source flow/scan_swap.tcl
 define_supplies
 
-# outline, rows, macros
+# outline, rows, tracks, macros
 source flow/$level/floorplan.tcl
-source $platform_dir/openRoad/make_tracks.tcl
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo

@@ -58,6 +58,14 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi_cell H -locell {*}$tie_lo_cell L
 insbuf -buf {*}$buffer_cell A Y
 
+# partitions are instantiated at their defaults, and the netlist reader takes no parameters
+foreach module $synth_blackboxes {
+  set dump [tee -q -s result.string dump t:$module]
+  foreach name [lsort -unique [regexp -all -inline {parameter \\\S+} $dump]] {
+    setparam -unset [string range $name 11 end] t:$module
+  }
+}
+
 check -assert -mapped
 tee -q -o $out/synth_cells.txt stat {*}$liberty_args {*}$macro_liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

@@ -1,0 +1,5 @@
+set place_density 0.62
+set place_pad 0
+
+set repair_slew_margin 10
+set repair_cap_margin 10

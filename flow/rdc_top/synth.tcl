@@ -1,0 +1,9 @@
+set synth_top rdc_top
+set synth_blackboxes {rdc_chan}
+set synth_params {}
+
+# ABC's target leaves the core period's clock to output, setup, uncertainty and wires
+set abc_delay_ps 760
+
+# narrower enables stay as a mux in front of each flop
+set clock_gate_min_bits 4
