@@ -688,7 +688,7 @@ package rdc_ref_pkg;
         remove_line(lost[i]);
         lines_lost++;
       end
-      orphan_horizon = now + 100.0;
+      orphan_horizon = now;
     endfunction
 
     function void report_outstanding(int limit);

@@ -685,6 +685,7 @@ module rdc_tb;
   // unexpected beats of every kind: tags out of range, free tags, beat 1
   // ahead of beat 0 and a second beat 0, some with rd_error
   task automatic unexpected_beats();
+    #100.0;
     for (int k = 0; k < 4; k++) begin
       channels[k].stray_error = (k % 2 == 1);
       channels[k].stray_tags = '{127, 100, 96, 3, 3, 20};
@@ -752,6 +753,15 @@ module rdc_tb;
       delayed_line(0, 8, 95 + i, 99 + i);
     end
     drain("timeout sweep");
+
+    // about 40 tags of each channel time out together and are freed by
+    // their late beats, at a rate that keeps the request queues short of
+    // down detection
+    set_host(700, 1, 0, 0, 0, 0, 1);
+    for (int i = 0; i < 200; i++) begin
+      delayed_line(0, 8, 100, 100);
+    end
+    drain("timeout burst");
 
     expect_timeouts = '{0, 0, 0, 0};
     late_min = '{0, 0, 0, 0};
@@ -1316,6 +1326,25 @@ module rdc_tb;
     join_none
     core_cycles(2);
     busy_traffic();
+    #300.0;
+
+    // core reset with the request queues backed up behind withheld credits
+    set_errors(0);
+    for (int k = 0; k < 4; k++) begin
+      channels[k].credit_hold = 1'b1;
+    end
+    #150.0;
+    start = $realtime;
+    rst_core_n = 1'b0;
+    model.core_reset_begin(start);
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    model.core_reset_end($realtime);
+    model.timeout_unsettled(start, $realtime);
+    #60.0;
+    for (int k = 0; k < 4; k++) begin
+      channels[k].credit_hold = 1'b0;
+    end
     #300.0;
 
     // full rate again after the core reset
