@@ -1296,8 +1296,11 @@ module rdc_tb;
     real start;
     int most [4];
     logic [31:0] data;
-    set_errors(30);
+    // long answers, so that orphans of the core reset come back while new
+    // lines hold most slots
+    set_errors(0);
     busy_traffic();
+    set_latency(250, 350, 3, 1);
     #400.0;
 
     // core reset in mid-traffic; a request held from inside the reset is
@@ -1325,7 +1328,11 @@ module rdc_tb;
       end
     join_none
     core_cycles(2);
+    set_host(1000, 20, 20, 0, 60, 0, 1);
+    host_auto = 1'b1;
+    #400.0;
     busy_traffic();
+    set_errors(30);
     #300.0;
 
     // core reset with the request queues backed up behind withheld credits
@@ -1376,7 +1383,7 @@ module rdc_tb;
     #200.0;
     reg_expect(REG_STATUS, 32'h0, 32'hf, "resets: STATUS after the core reset");
     for (int k = 0; k < 4; k++) begin
-      counters_expect(k, -1, -1, -1, -1, 0, "resets: after the core reset");
+      counters_expect(k, -1, -1, 0, 0, 0, "resets: orphans after the core reset");
     end
 
     // each channel reset in mid-traffic
