@@ -66,7 +66,8 @@ module rdc_tb;
   logic        ahb_hwrite = 1'b0;
   logic [2:0]  ahb_hsize = 3'b010;
   logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hready = 1'b1;
+  logic        ahb_hready;
+  logic        ahb_ready_enable = 1'b1;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
@@ -295,11 +296,31 @@ module rdc_tb;
     end
   end
 
-  // AHB responses are always zero wait state and OKAY
+  // the register block is the fabric's only slave
+  assign ahb_hready = ahb_hreadyout & ahb_ready_enable;
+
+  // ahb_hreadyout is low in reset and high from 4 cycles after it, and every
+  // response is OKAY
+  int ahb_reset_cycles = 0;
+  int ahb_run_cycles = 0;
+
   always @(negedge hclk) begin
-    if (ahb_started && hresetn === 1'b1) begin
-      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
-        fail($sformatf("ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
+    if (hresetn !== 1'b1) begin
+      ahb_reset_cycles++;
+      ahb_run_cycles = 0;
+    end else begin
+      ahb_reset_cycles = 0;
+      ahb_run_cycles++;
+    end
+    if (ahb_started) begin
+      if (ahb_hresp !== 1'b0) begin
+        fail($sformatf("ahb_hresp is %b", ahb_hresp));
+      end
+      if (ahb_run_cycles > 4 && ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("ahb_hreadyout is %b %0d cycles after hresetn rose", ahb_hreadyout, ahb_run_cycles));
+      end
+      if (ahb_reset_cycles > 8 && ahb_hreadyout !== 1'b0) begin
+        fail($sformatf("ahb_hreadyout is %b while hresetn is low", ahb_hreadyout));
       end
     end
   end
@@ -333,6 +354,8 @@ module rdc_tb;
                               output logic [31:0] rdata, input logic [1:0] trans = 2'b10,
                               input bit select = 1'b1, input bit ready = 1'b1,
                               input logic [2:0] size = 3'b010, input bit no_wait = 1'b0);
+    bit taken;
+    int waited;
     if (!no_wait) begin
       if ($realtime != ahb_free_time || tb_random.chance(300)) begin
         repeat (1 + tb_random.below(3)) @(negedge hclk);
@@ -343,12 +366,27 @@ module rdc_tb;
     ahb_htrans = trans;
     ahb_hwrite = write;
     ahb_hsize = size;
-    ahb_hready = ready;
-    @(negedge hclk);
+    ahb_ready_enable = ready;
+
+    // the address phase holds while ahb_hreadyout is low; it comes from a
+    // flop, so its value now is the one the next edge sees
+    waited = 0;
+    forever begin
+      taken = (ahb_hreadyout === 1'b1) || !ready;
+      @(negedge hclk);
+      if (taken) begin
+        break;
+      end
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("ahb transfer to %h waited %0d cycles for ahb_hreadyout", addr, waited));
+        break;
+      end
+    end
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
-    ahb_hready = 1'b1;
+    ahb_ready_enable = 1'b1;
     ahb_hwdata = write ? wdata : 32'h0;
     rdata = ahb_hrdata;
     ahb_free_time = $realtime;
