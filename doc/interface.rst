@@ -348,10 +348,16 @@ Configuration registers (AHB-Lite)
 ----------------------------------
 
 Clock ``hclk``, 32-bit AHB-Lite slave, 12-bit address.
-Every access completes with zero wait states (``ahb_hreadyout`` is always 1)
-and an OKAY response (``ahb_hresp`` is always 0).
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
-are high in the address phase.
+Every access completes with zero wait states and an OKAY response
+(``ahb_hresp`` is always 0).
+``ahb_hreadyout`` is low while the register block is in reset and rises
+at most 4 ``hclk`` cycles after ``hresetn`` rises, so a transfer presented
+right after the reset waits in its address phase until the block can take it.
+Unlike the usual AHB-Lite slave, ``ahb_hreadyout`` is therefore low during
+reset.
+In a fabric with this slave alone, ``ahb_hready`` is ``ahb_hreadyout``.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready``, ``ahb_hreadyout`` and
+``ahb_htrans[1]`` are high in the address phase.
 ``ahb_hsize`` is not decoded, and every access reads or writes the whole
 word.
 Read data is driven in the data phase.
@@ -453,7 +459,7 @@ A write of CH_ENABLE or TIMEOUT takes effect in every clock domain within
      - previous transfer completed
    * - ``ahb_hreadyout``
      - out
-     - always 1
+     - low in reset, else 1
    * - ``ahb_hresp``
      - out
      - always 0

@@ -57,11 +57,17 @@ module rdc_regs (
   logic        receive_toggle;
   logic        receive;
 
-  assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
 
+  // ready
+  // The port holds ahb_hreadyout low while the block is in reset, so that the first transfer
+  // after hresetn waits until the registers have left their synchronized reset.
+  always_ff @(posedge hclk) begin
+    ahb_hreadyout <= hrst_n;
+  end
+
   // address phase
-  assign take = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign take = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
