@@ -1,41 +1,62 @@
 #!/usr/bin/env bash
-# runs every landing check, keeps going after a failure, and ends on a count line
+# runs every landing check in two lanes side by side, keeps going after a failure,
+# and ends on a count line
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.result
 
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  echo "== $name: $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   ok ($((SECONDS - start)) s)"
+    echo "ok $((SECONDS - start))" > "build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAILED ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/   | /'
+    echo "FAILED $((SECONDS - start))" > "build/ci/$name.result"
   fi
 }
 
-step lock signoff lock
-step bench_top signoff run signoff/rdc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
-step bench_chan signoff run signoff/rdc_chan.toml --only lock,design,bench --out build/ci/signoff_chan
-step place_chan make ci-place
-step early_chan signoff run signoff/rdc_chan.toml --early build/rdc_chan/gpl.odb
-step floorplan_chan make check-floorplan
-step floorplan_damaged make check-floorplan-damaged
-step synth_top make synth-rdc_top
-step early_top signoff run signoff/rdc_top.toml --early build/rdc_top/synth.v
+# bench, coverage and mutants of the sources
+bench_lane() {
+  step lock signoff lock
+  step bench_top signoff run signoff/rdc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+  step bench_chan signoff run signoff/rdc_chan.toml --only lock,design,bench --out build/ci/signoff_chan
+}
+
+# the flow through global placement of the partition, the top's netlist, constraints and floorplan
+flow_lane() {
+  step place_chan make ci-place
+  step early_chan signoff run signoff/rdc_chan.toml --early build/rdc_chan/gpl.odb
+  step floorplan_chan make check-floorplan
+  step floorplan_damaged make check-floorplan-damaged
+  step synth_top make synth-rdc_top
+  step early_top signoff run signoff/rdc_top.toml --early build/rdc_top/synth.v
+}
+
+bench_lane &
+bench_pid=$!
+flow_lane &
+flow_pid=$!
+wait $bench_pid $flow_pid
+
+passed=0
+failed=0
+names=(lock bench_top bench_chan place_chan early_chan floorplan_chan floorplan_damaged synth_top early_top)
+for name in "${names[@]}"; do
+  result=$(cat "build/ci/$name.result" 2>/dev/null || echo "FAILED 0 (no result)")
+  echo "== $name: $result"
+  if [[ $result == ok* ]]; then
+    passed=$((passed + 1))
+    grep -E "^(SIGNOFF|PASS|FAIL|OPEN) " "build/ci/$name.log" | sed 's/^/   | /' | head -20
+  else
+    failed=$((failed + 1))
+    tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+done
 
 echo
-((failed)) && echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
 ((failed == 0))
