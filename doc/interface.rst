@@ -248,13 +248,27 @@ A beat 1 that arrives in the cycle in which its tag times out completes the
 fragment as good with its data, and no timeout is reported.
 T = 0 disables every timer and the down detection.
 
-A timed-out tag stays allocated until its beat 1 arrives, or until
+A timed-out tag stays allocated until both its late beat 1 has arrived and
+its timeout completion has been taken by the partition's core side, or until
 ``rst_chN_n``.
-A beat of a timed-out tag is a late beat.
+A late beat 1 that arrives while the timeout completion still waits in the
+partition therefore leaves the tag allocated, and no command carries the tag
+until that completion has been taken as well.
+A beat of a timed-out tag, up to its beat 1, is a late beat.
 It is dropped and counted in LATE_BEATS, where beat 0 and beat 1 each count.
-A beat for a tag that is not outstanding, a beat 1 of a tag without its
-beat 0, or a second beat 0 is an unexpected beat.
-It is dropped, counted in UNEXP_BEATS, and changes no tag.
+
+An unexpected beat is one of:
+
+* a beat for a tag that is not outstanding;
+* a beat 1 of a tag without its beat 0;
+* a second beat 0;
+* any beat for a tag whose beat 1 has already arrived, until the tag is sent
+  again in a new command.
+
+It is dropped, counted in UNEXP_BEATS, and changes no tag, so its fragment
+still completes exactly once.
+A dropped beat (late, unexpected or orphan) writes no part of the fragment
+store and never changes the data returned for any line.
 
 When the oldest request waiting to be sent on channel N has waited T ticks
 or more for a tag or a credit, the channel is down.
@@ -275,9 +289,14 @@ Resets
      - All slots are freed and every line in flight is lost (never returned).
        ``req_ready`` and ``rsp_valid`` are low while the core is in reset.
        Each channel keeps its credits.
-       Tags whose beat 1 had already arrived are freed.
-       Tags still waiting for beat 1 become orphans, whose beats are dropped
-       without being counted, and are freed by their beat 1.
+       Each channel side sees the reset at most 12 ns after the pin falls
+       and can send commands from its request FIFO until then.
+       Tags whose beat 1 had arrived by then are freed.
+       Tags still waiting for beat 1, those just sent included, become
+       orphans.
+       An orphan has no timer and never completes.
+       Its beats are dropped and counted in no register, and its beat 1
+       frees the tag.
        After the reset and the drain of the orphans every tag is free.
    * - ``rst_chN_n``
      - Channel N's side of partition N is cleared, with no tag allocated,
@@ -496,11 +515,13 @@ Where requests meet on one resource
      - Cannot happen.
        A slot is read only after both fragments are done, and written only
        at allocation.
-   * - allocation of one slot and picker read of the other slot of the same
-       tag memory word in one cycle
+   * - picker read of one slot and the allocation write of the other slot
+       of its 64-bit tag memory word (slots 2k and 2k+1) in one cycle
      - Both take effect.
-       The write mask covers only the allocated slot's half, and the read
-       returns the other half as stored.
+       The write is masked to the allocated slot's own half, so the read
+       returns the picked slot's entry as written at its allocation.
+       For example, a read of slot 2k while slot 2k+1 is allocated returns
+       slot 2k's entry.
    * - slot release and allocation in one cycle
      - The released slot may be allocated in the next cycle at the earliest.
    * - allocation of a slot and the flush of a channel in one cycle
@@ -522,8 +543,14 @@ Where requests meet on one resource
        command.
        The new command is unaffected.
    * - late beat 1 and allocation of its tag
-     - The late beat 1 frees the tag, which can be allocated in a later
-       cycle at the earliest.
+     - The late beat 1 frees the tag only if the tag's timeout completion has
+       already been taken by the core side, and otherwise the taking of that
+       completion frees it.
+       The tag can be allocated in a later cycle at the earliest.
+   * - beat for a tag whose beat 1 has arrived and whose completion is
+       still queued
+     - The beat is unexpected.
+       The completion is taken once, with the data of the tag's own two beats.
    * - credit pulse and command in one cycle
      - Both take effect, and the count is unchanged.
    * - counter read while the counter changes
