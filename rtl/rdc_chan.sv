@@ -71,12 +71,18 @@ module rdc_chan #(
   logic [TAG_BITS-1:0]        release_tag;
   logic [9*OUTSTANDING-1:0]   meta;
   logic [256*OUTSTANDING-1:0] store;
+  logic                       core_reset_n;
 
   assign scan_out = '0;
 
+  // core reset pin register
+  always_ff @(posedge clk_core) begin
+    core_reset_n <= rst_core_n;
+  end
+
   rdc_chan_reset u_reset (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (core_reset_n),
     .core_hold      (core_hold),
     .core_peer_reset(core_peer_reset),
     .clk_ch         (clk_ch),
@@ -88,7 +94,7 @@ module rdc_chan #(
 
   rdc_chan_cfg u_cfg (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (core_reset_n),
     .core_hold      (core_hold),
     .core_peer_reset(core_peer_reset),
     .cfg_timeout    (cfg_timeout),
@@ -103,7 +109,7 @@ module rdc_chan #(
 
   rdc_chan_issue u_issue (
     .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
+    .rst_core_n (core_reset_n),
     .core_hold  (core_hold),
     .issue_valid(issue_valid),
     .issue_ready(issue_ready),
@@ -214,7 +220,7 @@ module rdc_chan #(
   // A core reset leaves stat_busy high, so the gate stays open through the
   // reset hand-over and the configuration resend that follow it.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!core_reset_n) begin
       stat_busy <= 1'b1;
     end else begin
       stat_busy <= core_hold | issue_busy | cfg_busy | done_busy;
