@@ -4,7 +4,10 @@ set out $::env(LEVEL_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
 # the partition's abstract and views, for the top
-set block_lefs [glob -nocomplain build/rdc_chan/views/rdc_chan.lef]
+set block_lefs {}
+if {$level ne "rdc_chan"} {
+  set block_lefs build/rdc_chan/views/rdc_chan.lef
+}
 proc block_libs {corner} {
   if {$::level eq "rdc_chan"} {
     return {}
@@ -85,4 +88,38 @@ proc report_timing_summary {prefix} {
     puts $line
   }
   close $file
+}
+
+# cells by kind and threshold flavour
+proc report_cell_mix {file} {
+  set counts [dict create]
+  foreach kind {cells flops clock_gates buffers ties taps logic macros L R SL} {
+    dict set counts $kind 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      dict incr counts macros
+      continue
+    }
+    dict incr counts cells
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+      dict incr counts $vt
+    }
+    switch -glob $master {
+      DFF* - SDF* { dict incr counts flops }
+      ICG* { dict incr counts clock_gates }
+      BUF* - HB* { dict incr counts buffers }
+      TIE* { dict incr counts ties }
+      TAPCELL* { dict incr counts taps }
+      default { dict incr counts logic }
+    }
+  }
+  set channel [open $file w]
+  dict for {kind count} $counts {
+    puts $channel [format "%-12s %d" $kind $count]
+  }
+  set placed [expr {[dict get $counts cells] - [dict get $counts taps]}]
+  puts $channel [format "%-12s %.1f" slvt_pct [expr {100.0 * [dict get $counts SL] / max(1, $placed)}]]
+  close $channel
 }

@@ -9,6 +9,11 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
 
+# setup repair on what placement leaves, with the slack before it kept for comparison
+report_timing_summary $out/place_before_repair
+repair_timing -setup -setup_margin $repair_setup_margin
+global_connect
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -19,6 +24,7 @@ report_timing_summary $out/place
 check_setup -verbose > $out/place_check_setup.rpt
 report_design_area
 report_design_area > $out/place_area.rpt
+report_cell_mix $out/place_cells.rpt
 
 write_def $out/place.def
 stage_done place

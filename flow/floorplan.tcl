@@ -16,5 +16,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 global_connect
 
+# pins by side; the placer refines their order once the cells have a place
+source flow/$level/pins.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+
 report_design_area
 stage_done floorplan

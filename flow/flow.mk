@@ -82,7 +82,7 @@ $(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.sum $(FLOW_BUILD)/$(1)/gp
 	LEVEL=$(1) LEVEL_DIR=$$(@D) SDC_FILE=$$($(1).func_sdc) $$(OPENROAD) -log $$(@D)/place.log flow/detail_place.tcl
 
 $(FLOW_BUILD)/$(1)/place.png: $(FLOW_BUILD)/$(1)/place.odb flow/image.py
-	klayout -zz -rd design=$$(@D)/place.def -rd image=$$@ -rd lefs="$$(FLOW_LEFS) $$(filter %.lef,$$($(1).views))" -r flow/image.py
+	klayout -zz -rd design=$$(@D)/place.def -rd image=$$@ -rd lefs="$$(FLOW_LEFS) $$(abspath $$(filter %.lef,$$($(1).views)))" -r flow/image.py
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) flow-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/synth.v

@@ -127,5 +127,12 @@ set tag_x [snap [expr {$die_width / 2 + 12.0}] $site_width]
 set tag_y [snap [expr {($north_band_y + $die_height - $core_margin - $tag_height) / 2}] $row_height]
 place_macro -macro_name [$tag_memory getName] -location [list $tag_x $tag_y] -orientation R0
 
+# keepouts around every macro, which also cut the rows
 set tap_distance 25
 set macro_row_halo 1.08
+set halo [expr {round($macro_row_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}

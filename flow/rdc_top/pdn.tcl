@@ -1,6 +1,6 @@
-# rails on M1 and M2, straps on M5 to M7 and a feed mesh on M8 and M9
+# rails on M1 and M2, straps on M5 to M7 and a feed mesh on M8 and M9, whose straps are the supply pins
 set_voltage_domain -name Core -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains Core
+define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
