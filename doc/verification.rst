@@ -70,6 +70,13 @@ Scoreboard rules
   falls until it rises.
 * Whenever its condition holds, the latency bound of the Interface chapter,
   section Host response port, is asserted.
+* A line returned good comes back within 1,142 cycles of its last beat,
+  or of the last cycle with ``rsp_ready`` low if that is later.
+  The picker serves finished slots round-robin, so a finished line waits at
+  most two rounds over the 256 slots.
+  The bound takes them at one line in two cycles, since a picker read can
+  lose every other cycle to a bank write, and adds the 22 cycles of the
+  partition's return path and a full completion queue of 96 fragments.
 * Register reads return the model's values, apart from the counters of a
   channel during its reset and the 200 ns after it.
 * At the start of every run, after the first reset, the testbench holds
@@ -124,16 +131,20 @@ There are twelve runs, under 40 s together.
        poisoned, STATUS and DOWN_EVENTS, and full service after
        ``rst_chN_n``.
    * - test=exhaust
-     - Both pools filled with ``rsp_ready`` low, credits withheld, all tags
+     - Both pools filled with ``rsp_ready`` low and then drained while new
+       requests arrive at full rate for 1.5 us, credits withheld, all tags
        in use, and every slot used at least twice with different tags.
-     - ``req_ready`` held low without loss, and correct fields after slot
-       reuse.
+     - ``req_ready`` held low without loss, correct fields after slot
+       reuse, and no finished slot passed over while the pools drain.
    * - test=wake
      - Idle gaps that close every gate, then single lines, one or two
        finished slots, and a line held with ``rsp_ready`` low after every
        slot is free.
-     - Latency bound after idle, each line exactly once, and no line taken
-       twice.
+       Then 20 bursts of eight fragments on channel 3 that end into an idle
+       partition while the picker drains a backlog of pool 1 from the same
+       bank pair, each burst one channel cycle later than the one before.
+     - Latency bound after idle, each line exactly once, no line taken
+       twice, and every line of a burst returned within 500 ns.
    * - test=ahb
      - Every register read and written, unmapped addresses, read-only
        writes, and CH_ENABLE and TIMEOUT changes under traffic.

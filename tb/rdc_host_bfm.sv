@@ -136,6 +136,9 @@ module rdc_host_bfm (
       // response port
       ready = choose_ready();
       rsp_ready = ready;
+      if (!ready || rst_n !== 1'b1) begin
+        model.rsp_low_time = edge_time;
+      end
       host_rsp_valid = (rsp_valid === 1'b1);
       if (host_started && (rst_n === 1'b1 || reset_cycles <= core_reset_grace)) begin
         if (rsp_valid !== 1'b0 && rsp_valid !== 1'b1) begin

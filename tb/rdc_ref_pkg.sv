@@ -31,6 +31,13 @@ package rdc_ref_pkg;
   localparam int TIMEOUT_RESET_VALUE = 64;
   localparam int CONFIG_SETTLE_NS = 200;
 
+  // The picker serves finished slots round-robin, so a line that is
+  // complete waits at most two rounds over the 256 slots, taken here at one
+  // line in two cycles because a picker read can lose every other cycle to a
+  // bank write. On top come the 22-cycle return from the last beat and a
+  // full completion queue of 96 fragments ahead of the line's own.
+  localparam int PICK_BOUND_CYCLES = 2 * 2 * 256 + 22 + 96;
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= error_limit) begin
@@ -293,6 +300,8 @@ package rdc_ref_pkg;
     real           last_response_time = 0.0;
     real           last_accept_time = 0.0;
     real           last_latency = 0.0;
+    real           rsp_low_time = 0.0;
+    real           longest_wait = 0.0;
 
     function logic [40:0] command_key(int channel, logic [38:0] addr);
       return {channel[1:0], addr};
@@ -637,6 +646,7 @@ package rdc_ref_pkg;
         lines_poisoned++;
       end else begin
         last_latency = now - line.last_beat_time;
+        check_wait(line, now);
       end
       line.seen_poison = poison;
       line.return_time = now;
@@ -645,6 +655,24 @@ package rdc_ref_pkg;
       last_response_time = now;
       if (keep_returned) begin
         returned.push_back(line);
+      end
+    endfunction
+
+    // a complete line is not passed over for long while rsp_ready stays high
+    function void check_wait(line_record line, real now);
+      real start;
+      real waited;
+      if (line.last_beat_time <= 0.0) begin
+        return;
+      end
+      start = (rsp_low_time > line.last_beat_time) ? rsp_low_time : line.last_beat_time;
+      waited = (now - start) / core_period;
+      if (waited > longest_wait) begin
+        longest_wait = waited;
+      end
+      if (waited > real'(PICK_BOUND_CYCLES)) begin
+        fail($sformatf("response tag %h index %0d line %h returned %0.0f cycles after its last beat with rsp_ready high, bound %0d",
+                       line.tag, line.index, line.addr, waited, PICK_BOUND_CYCLES));
       end
     endfunction
 

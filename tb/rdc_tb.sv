@@ -969,7 +969,13 @@ module rdc_tb;
     if (accepted < 128) begin
       fail($sformatf("exhaust: only %0d lines taken before req_ready stayed low", accepted));
     end
+
+    // the full pools drain while new lines keep arriving, so that the slots of
+    // the highest group still meet finished slots of lower groups
+    set_host(1000, 20, 20, 0, 60, 0, 1);
+    host_auto = 1'b1;
     rsp_hold_low = 1'b0;
+    #1500.0;
     drain("exhaust pools");
 
     // credits withheld, then released before the channel would go down
@@ -1030,6 +1036,8 @@ module rdc_tb;
   // synchronizer and its input phase, 4 more for the partition's gate to
   // open, and 4 to read the queue and store into the fill register
   localparam int WAKE_BOUND_CYCLES = 22;
+  localparam int BURST_TRIALS = 20;
+  localparam int BURST_LINES = 8;
 
   task automatic test_wake();
     real worst;
@@ -1079,6 +1087,46 @@ module rdc_tb;
     end
     core_cycles(20);
     drain("wake picker");
+
+    // fill bursts that end into an idle partition
+    for (int trial = 0; trial < BURST_TRIALS; trial++) begin
+      burst_tail(trial);
+    end
+  endtask
+
+  // Channel 3 answers eight lines in one burst while the picker drains a
+  // backlog of pool 1, so those fills back up behind bank reads of their own
+  // pair and the partition then falls idle with its last fragment still in
+  // the fill path. Each trial moves the burst by one channel cycle, which
+  // steps its end across the phase of clk_ch3 against clk_core.
+  task automatic burst_tail(input int trial);
+    logic [39:0] line;
+    int delay;
+    wait_host_idle();
+    set_latency(30, 30, 2, 0);
+    rsp_hold_low = 1'b1;
+
+    // backlog of finished lines
+    for (int i = 0; i < 24; i++) begin
+      push_request(random_line(1), 0, 4'h1, 0.0);
+    end
+
+    // Pool 1 hands out its free slots lowest first, so the lines below
+    // alternate between pairs 2 and 3 and every delayed one lands in the
+    // same pair. All delayed beats 1 are due in one channel cycle.
+    for (int j = 0; j < BURST_LINES; j++) begin
+      line = random_line(1);
+      delay = 75 + trial - 2 * j;
+      channels[3].fixed_beat0[line[39:1]] = delay - BURST_LINES - 4;
+      channels[3].fixed_beat1[line[39:1]] = delay;
+      push_request(line, 0, 4'h1, 0.0);
+      push_request(random_line(1), 0, 4'h1, 0.0);
+    end
+    wait_host_idle();
+    #(60.0 + CHANNEL_PERIOD_NS * real'(trial));
+    rsp_hold_low = 1'b0;
+    drain("wake: fill burst into an idle partition", 500.0);
+    clear_delays();
   endtask
 
   // lines through every channel
@@ -1594,6 +1642,7 @@ module rdc_tb;
     end
     $display("%0d lines accepted, %0d returned (%0d poisoned), %0d lost to core resets",
              model.lines_accepted, model.lines_returned, model.lines_poisoned, model.lines_lost);
+    $display("longest wait of a complete line with rsp_ready high: %0.0f cycles", model.longest_wait);
     $display("FIGURE cycles %0d", int'($realtime / core_period));
     if (error_count == 0) begin
       $display("BENCH PASS");
