@@ -96,12 +96,20 @@ proc report_cell_mix {file} {
   foreach kind {cells flops clock_gates buffers ties taps logic macros L R SL} {
     dict set counts $kind 0
   }
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
+  set block [ord::get_db_block]
+  set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $microns / $microns}]
+    set master [$master getName]
     if {[[$inst getMaster] isBlock]} {
       dict incr counts macros
+      set macro_area [expr {$macro_area + $area}]
       continue
     }
+    set cell_area [expr {$cell_area + $area}]
     dict incr counts cells
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
       dict incr counts $vt
@@ -121,5 +129,11 @@ proc report_cell_mix {file} {
   }
   set placed [expr {[dict get $counts cells] - [dict get $counts taps]}]
   puts $channel [format "%-12s %.1f" slvt_pct [expr {100.0 * [dict get $counts SL] / max(1, $placed)}]]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / $microns / $microns}]
+  puts $channel [format "%-12s %.0f" cell_um2 $cell_area]
+  puts $channel [format "%-12s %.0f" macro_um2 $macro_area]
+  puts $channel [format "%-12s %.0f" core_um2 $core_area]
+  puts $channel [format "%-12s %.1f" util_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   close $channel
 }

@@ -23,7 +23,6 @@ estimate_parasitics -placement
 report_timing_summary $out/place
 check_setup -verbose > $out/place_check_setup.rpt
 report_design_area
-report_design_area > $out/place_area.rpt
 report_cell_mix $out/place_cells.rpt
 
 write_def $out/place.def

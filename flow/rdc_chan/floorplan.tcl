@@ -1,7 +1,7 @@
 # outline
-# Synthesis gives 6,692 um2 of cells at OUTSTANDING 48 (33,120 cells, 16,489 flops). The scan swap
+# Synthesis gives 6,698 um2 of cells at OUTSTANDING 48 (33,133 cells, 16,490 flops). The scan swap
 # adds 0.073 um2 a flop and a tie per 16 flops (1,247 um2), and the tree, the port buffers and
-# repair take another 10%: 8,733 um2, which at 58% needs a core of 15,060 um2. At the plan's
+# repair take another 10%: 8,740 um2, which at 58% needs a core of 15,070 um2. At the plan's
 # 1.2:1 that is 134.6 x 111.8 um, rounded to whole sites and row pairs.
 set core_width 134.622
 set core_height 111.78
