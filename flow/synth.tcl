@@ -50,6 +50,8 @@ set macro_liberty_args {}
 foreach lib $macro_libs {
   lappend macro_liberty_args -liberty $lib
 }
+# ABC keeps one cell per function, so logic maps to LVT, and RVT and SLVT are left to repair,
+# which holds SLVT far under its share of the cells
 abc -D $abc_delay_ps {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets
