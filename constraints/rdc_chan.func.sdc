@@ -60,6 +60,9 @@ foreach outside [list $core_outside {*}[lrepeat 5 $channel_outside]] {
 # channel reset pin
 # rst_ch_n is the raw asynchronous pin and reaches only its reset synchronizer.
 set_max_delay 900 -ignore_clock_latency -from [get_ports rst_ch_n]
+# a zero delay gives the first synchronizer stage a clock to be checked against, and the bound
+# above still decides the path
+set_input_delay -clock clk_ch 0 [get_ports rst_ch_n]
 set_false_path -hold -from [get_ports rst_ch_n]
 
 # clock domain crossings

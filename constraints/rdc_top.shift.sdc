@@ -75,6 +75,13 @@ foreach clock $chain_clocks {
 set reset_inputs [get_ports {rst_core_n rst_ch0_n rst_ch1_n rst_ch2_n rst_ch3_n hresetn}]
 set_max_delay 900 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+# zero delays give the first synchronizer stages a clock to be checked against, and the bound
+# above still decides the paths
+set_input_delay -clock clk_core 0 [get_ports {rst_core_n rst_ch0_n rst_ch1_n rst_ch2_n rst_ch3_n}]
+foreach channel {0 1 2 3} {
+  set_input_delay -clock clk_ch$channel -add_delay 0 [get_ports rst_ch${channel}_n]
+}
+set_input_delay -clock hclk 0 [get_ports hresetn]
 
 # clock domain crossings
 # Every crossing is a synchronizer, a Gray count or held data qualified by a synchronized
