@@ -550,6 +550,29 @@ At OUTSTANDING 64 the partition grows by about a quarter, to about
 8,500 um2 of cells in a core of about 14,700 um2.
 The top then needs about 140,000 um2, an outline of about 570 x 247 um.
 
+The first synthesis (run S01 of the run records) corrects these estimates.
+The partition is about 40% larger than estimated, mainly because the 256-bit
+read of the fragment store by tag takes about 10,000 cells.
+``OUTSTANDING`` stays 48, the allowed value nearest the 23,000 cells planned.
+
+.. list-table:: Synthesized sizes (run S01) and placed outlines (runs P03 and P04)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - figure
+   * - ``rdc_chan``
+     - 33,133 cells at OUTSTANDING 48 (16,490 flops, 269 clock gates),
+       6,698 um2; 42,043 cells at 64 and 61,885 at 96.
+       Core 134.6 x 111.8 um, sized at 58% for the area after scan, tree and
+       repair; 53.8% after placement.
+   * - ``rdc_top`` own logic
+     - 23,069 cells (7,103 flops, 36 inferred clock gates), 4,653 um2 of
+       cells after placement.
+   * - ``rdc_top``
+     - Die 586.9 x 257.6 um (2.28:1), 54.0% of the core counting cells,
+       SRAMs and partitions; 10 um between partitions.
+
 The top's utilization counts standard cells, SRAMs and partitions over the
 core area (4,000 + 12,730 + 4 x 11,600 = 63,130 um2 over 117,520 um2).
 Counted over the free area alone, a 2.3:1 outline at 54% would be about

@@ -1,0 +1,94 @@
+Runs
+====
+
+Every figure in the README and the documents names one of these runs.
+Timing is setup at SS (0.63 V, 100 C) with the level's func SDC, 5% OCV derates, the specified
+uncertainty and ideal clocks, after detailed placement.
+Hold, overflow and DRC are blank where the stage reached has no clock tree or routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - decided
+   * - S01
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - rdc_chan 6,698 um2 (33,133 cells), rdc_top 15,882 um2 with SRAMs (23,069 cells)
+     - OUTSTANDING stays 48 (:doc:`s01_sizing`)
+   * - P02
+     - rdc_chan
+     - detailed placement
+     - clk_core -80.2, clk_ch +56.0
+     - -2,498.8 (51 endpoints)
+     - not run
+     - not run
+     - not run
+     - 53.8%
+     - register ``rst_core_n`` at the pin (:doc:`p02_reset_pin`)
+   * - P03
+     - rdc_chan
+     - detailed placement
+     - clk_core +60.4, clk_ch +22.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,100 um2 of cells, 53.8% of 15,048 um2
+     - trial netlist placed within the period
+   * - P04
+     - rdc_top
+     - detailed placement
+     - clk_core +64.7, clk_ch0 to 3 +375.1, hclk +578.4, clk_host +300.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,653 um2 of cells and 75,069 um2 of macros, 54.0% of 147,537 um2
+     - trial top placed within the period
+   * - E01
+     - both
+     - early sign-off on the placed partition and the top's netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - lock, sdc, constrained and exceptions pass at both levels, and placement (taps) in the partition
+   * - B01
+     - rdc_top
+     - bench, twelve runs on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - all runs pass; ``read_gbps`` 63.49, ``read_gbps_110`` 50.14
+   * - M01
+     - rdc_top
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30 caught at first, 26 of 30 and 17 of 20 after two sharper tests (:doc:`m01_mutants`)
+
+Pictures: ``img/rdc_top_place.png`` (P04) and ``img/rdc_chan_place.png`` (P03), drawn by
+``flow/image.py`` from the placed DEFs.
