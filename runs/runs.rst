@@ -69,6 +69,17 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      -
      -
      - lock, sdc, constrained and exceptions pass at both levels, and placement (taps) in the partition
+   * - G01
+     - both
+     - ``make check-gated-share`` on the databases of P03 and P04
+     -
+     -
+     -
+     -
+     -
+     -
+     - 13,973 of 14,049 clk_core flops behind a regional gate (99.5%); the 76 others are the
+       enable registers and synchronizers on the ungated branch
    * - B01
      - rdc_top
      - bench, twelve runs on RTL

@@ -23,3 +23,16 @@ check-floorplan-damaged: build/rdc_chan/gpl.odb
 	grep -q "FAIL  pin_sides" build/ci/damaged.log
 	grep -q "FAIL  scan_enable" build/ci/damaged.log
 	@echo "floorplan check failed on the damaged database, as it must"
+
+# share of clk_core flops behind a regional gate, at least 85%
+.PHONY: check-gated-share check-gated-share-damaged
+check-gated-share: build/rdc_top/place.odb build/rdc_chan/place.odb
+	bash scripts/gated_share.sh build/rdc_top/place.odb build/rdc_chan/place.odb
+
+# given the partition in place of the top, no flop is behind a regional gate and the share falls to 80%
+check-gated-share-damaged: build/rdc_chan/place.odb
+	@mkdir -p build/ci
+	if bash scripts/gated_share.sh build/rdc_chan/place.odb build/rdc_chan/place.odb > build/ci/gated_damaged.log 2>&1; then \
+	  echo "gated share passed a design without regional gates"; exit 1; fi
+	grep -q "FAIL: under the target" build/ci/gated_damaged.log
+	@echo "gated share check failed on the damaged input, as it must"

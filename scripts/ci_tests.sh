@@ -35,6 +35,8 @@ flow_lane() {
   step synth_top make synth-rdc_top
   step early_top signoff run signoff/rdc_top.toml --early build/rdc_top/synth.v
   step floorplan_top make check-floorplan-top
+  step gated_share make check-gated-share
+  step gated_share_damaged make check-gated-share-damaged
 }
 
 bench_lane &
@@ -45,7 +47,7 @@ wait $bench_pid $flow_pid
 
 passed=0
 failed=0
-names=(lock bench_top bench_chan place_chan early_chan floorplan_chan floorplan_damaged synth_top early_top floorplan_top)
+names=(lock bench_top bench_chan place_chan early_chan floorplan_chan floorplan_damaged synth_top early_top floorplan_top gated_share gated_share_damaged)
 for name in "${names[@]}"; do
   result=$(cat "build/ci/$name.result" 2>/dev/null || echo "FAILED 0 (no result)")
   echo "== $name: $result"

@@ -26,7 +26,7 @@ targets below are not measured. The RTL is not frozen.
 | clk_core insertion and skew at every sink | 595 ps, 100 ps | not measured (no clock tree) | |
 | clk_ch insertion and skew | 350 ps, 80 ps | not measured (no clock tree) | |
 | port budgets and uncertainty | as specified | in the SDC; early sign-off sdc check passes at both levels | E01 |
-| clk_core flops behind a regional gate | >= 85% | not measured | |
+| clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
 | SLVT share of cells | <= 32% | 0% at both levels | P03, P04 |
 | utilization, partition | 58% | 53.8% after placement | P03 |
 | utilization, top (cells, SRAMs, partitions over the core) | 54% | 54.0% after placement | P04 |
