@@ -117,3 +117,13 @@ ci-place: $(FLOW_BUILD)/rdc_chan/gpl.odb
 
 .PHONY: flow-libs
 flow-libs: $(FLOW_LIBS)
+
+# rdc_chan after placement: scan chains
+$(FLOW_BUILD)/rdc_chan/scan.sum: flow_force
+	$(call flow_stamp,flow/scan_stitch.tcl flow/common.tcl $(FLOW_COMMON))
+
+$(FLOW_BUILD)/rdc_chan/scan.odb: $(FLOW_BUILD)/rdc_chan/scan.sum $(FLOW_BUILD)/rdc_chan/place.odb
+	LEVEL=rdc_chan LEVEL_DIR=$(@D) $(OPENROAD) -log $(@D)/scan.log flow/scan_stitch.tcl
+
+.PHONY: scan-rdc_chan
+scan-rdc_chan: $(FLOW_BUILD)/rdc_chan/scan.odb
