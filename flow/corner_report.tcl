@@ -1,0 +1,22 @@
+source flow/common.tcl
+source flow/timing_report.tcl
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+
+# one corner a session, as sign-off reads it
+read_libraries [string toupper $corner]
+read_db $out/$stage.odb
+set ::clock_tree_built 1
+read_constraints
+source flow/$level/cts.tcl
+source flow/$level/route.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+
+if {$stage eq "grt"} {
+  set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+  read_guides $out/grt.guide
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+report_stage_timing $out/${stage}_$corner

@@ -1,0 +1,13 @@
+# The platform's clock wire (51 ohm/um) is far above M5's 19, where the trunks run.
+set cts_wire_layer M5
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_setup_margin 0
+set repair_hold_margin 10
+
+# Every flop's SI hop needs hold repair, far more than the default buffer budget allows.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
