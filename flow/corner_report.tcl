@@ -13,9 +13,7 @@ source flow/$level/route.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 
 if {$stage eq "grt"} {
-  set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-  read_guides $out/grt.guide
-  estimate_parasitics -global_routing
+  read_spef $out/grt.spef
 } else {
   estimate_parasitics -placement
 }

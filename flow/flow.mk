@@ -120,19 +120,20 @@ flow-libs: $(FLOW_LIBS)
 
 # rdc_chan after placement: scan chains, clock tree, global route
 $(FLOW_BUILD)/rdc_chan/scan.sum: flow_force
-	$(call flow_stamp,flow/scan_stitch.tcl flow/common.tcl $(FLOW_COMMON))
+	$(call flow_stamp,flow/scan_stitch.tcl flow/scan_common.tcl flow/common.tcl $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/scan.odb: $(FLOW_BUILD)/rdc_chan/scan.sum $(FLOW_BUILD)/rdc_chan/place.odb
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) $(OPENROAD) -log $(@D)/scan.log flow/scan_stitch.tcl
 
 $(FLOW_BUILD)/rdc_chan/cts.sum: flow_force
-	$(call flow_stamp,flow/cts.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
+	$(call flow_stamp,flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/cts.odb: $(FLOW_BUILD)/rdc_chan/cts.sum $(FLOW_BUILD)/rdc_chan/scan.odb
-	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/cts_tree.log flow/cts.tcl
+	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/cts.log flow/cts_repair.tcl
 
 $(FLOW_BUILD)/rdc_chan/grt.sum: flow_force
-	$(call flow_stamp,flow/global_route.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/route.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
+	$(call flow_stamp,flow/global_route.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl flow/rdc_chan/route.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/grt.odb: $(FLOW_BUILD)/rdc_chan/grt.sum $(FLOW_BUILD)/rdc_chan/cts.odb
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/grt.log flow/global_route.tcl
@@ -147,4 +148,4 @@ $(FLOW_BUILD)/rdc_chan/%_ff.rpt: $(FLOW_BUILD)/rdc_chan/%.odb flow/corner_report
 .PHONY: scan-rdc_chan cts-rdc_chan grt-rdc_chan
 scan-rdc_chan: $(FLOW_BUILD)/rdc_chan/scan.odb
 cts-rdc_chan: $(FLOW_BUILD)/rdc_chan/cts.odb $(FLOW_BUILD)/rdc_chan/cts_ss.rpt $(FLOW_BUILD)/rdc_chan/cts_ff.rpt
-grt-rdc_chan: $(FLOW_BUILD)/rdc_chan/grt.odb $(FLOW_BUILD)/rdc_chan/grt_ff.rpt
+grt-rdc_chan: $(FLOW_BUILD)/rdc_chan/grt.odb $(FLOW_BUILD)/rdc_chan/grt_ss.rpt $(FLOW_BUILD)/rdc_chan/grt_ff.rpt

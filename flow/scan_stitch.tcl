@@ -1,12 +1,9 @@
 source flow/common.tcl
+source flow/scan_common.tcl
 
 read_libraries SS
 read_db $out/place.odb
 set block [ord::get_db_block]
-
-# chains by clock, each at most this long
-set chain_clocks {clk_core clk_ch clk_ch clk_ch clk_ch clk_ch}
-set chain_limit 4000
 
 # flops by clock, traced from the clock pins through clock gates and buffers
 set domain [dict create]
@@ -44,57 +41,9 @@ if {$traced != $all_flops} {
   error "scan stitch: $traced of $all_flops flops traced to a clock pin"
 }
 
-# A chain must never end on the first stage of a synchronizer, so each first stage is
-# followed by its own second stage, which it already drives. Synthesis numbers a synchronizer's
-# flops as one vector, so the stages are told apart by what drives each D.
-proc driving_flop {inst} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match SDF* $master]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return NULL
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return NULL
-}
-set first_stages [dict create]
-set second_stages [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  if {![regexp {^(.*_sync)\.stage} [$inst getName] -> prefix]} continue
-  set previous [driving_flop $inst]
-  if {$previous ne "NULL" && [string match $prefix.stage* [$previous getName]]} {
-    dict set second_stages $previous $inst
-  } else {
-    dict set first_stages $inst 1
-  }
-}
-proc first_stage {inst} {
-  dict exists $::first_stages $inst
-}
-proc second_stage {inst} {
-  if {[dict exists $::second_stages $inst]} {
-    return [dict get $::second_stages $inst]
-  }
-  return NULL
-}
-puts "scan stitch: [dict size $first_stages] synchronizer first stages, [dict size $second_stages] followed by a second"
-
 # Each clock's flops are split into bands of whole rows with equal counts, and every band is
 # walked along its rows, turning at each row end and starting from the east side by the scan pins.
+find_synchronizer_stages
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set chains {}
 foreach clock [lsort -unique $chain_clocks] {
@@ -160,37 +109,9 @@ foreach clock $chain_clocks {
   set chains [lreplace $chains $index $index]
 }
 
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# The RTL drives scan_out low through a tie and a port buffer. The buffer is kept as the
-# port driver and takes the chain's last QN instead.
-proc connect_scan_out {port net} {
-  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
-  set driver NULL
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "scan stitch: $port is not driven by a port buffer"
-  }
-  set input [$driver findITerm A]
-  $input disconnect
-  $input connect $net
-}
-
 # stitch; every SI leaves its tie for the previous QN
 set report [open $out/scan_chains.rpt w]
-puts $report [format "%-6s %-9s %6s %-9s  %-44s %s" chain clock flops scan_out "first flop" "last flop"]
+report_chain_header $report
 set index 0
 foreach entry $ordered {
   lassign $entry clock chain
@@ -202,13 +123,7 @@ foreach entry $ordered {
     set net [output_net $inst]
   }
   connect_scan_out scan_out\[$index\] $net
-
-  # SDFHx1 has only QN, so each flop inverts the shifted bit once
-  set polarity [expr {[llength $chain] % 2 ? "inverted" : "true"}]
-  set line [format "%-6d %-9s %6d %-9s  %-44s %s" $index $clock [llength $chain] $polarity \
-    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
-  puts $report $line
-  puts $line
+  report_chain $report $index $clock $chain
   incr index
 }
 close $report

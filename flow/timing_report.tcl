@@ -1,3 +1,15 @@
+# Both corners in one session, so that hold is repaired at the fast one as well. Setup and
+# hold are reported from one corner a session afterwards.
+proc read_repair_libraries {} {
+  define_corners ss ff
+  foreach corner {ss ff} {
+    source $::platform_dir/liberty_suppressions.tcl
+    foreach lib [concat [cell_libs [string toupper $corner]] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # setup and hold by capturing clock, clock latency and skew, and the worst paths
 proc report_slack_by_clock {channel side} {
   set worst {}
