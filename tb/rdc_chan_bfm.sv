@@ -19,7 +19,9 @@ module rdc_chan_bfm #(
   import rdc_ref_pkg::*;
 
   command_record open_tags [128];
+  command_record last_user [128];
   beat_job       jobs[$];
+  beat_job       trail_jobs[$];
   beat_job       burst[$];
   command_record group[$];
   int            group_target = 8;
@@ -58,8 +60,10 @@ module rdc_chan_bfm #(
         end
         open_tags[t] = null;
       end
+      last_user[t] = null;
     end
     jobs.delete();
+    trail_jobs.delete();
     burst.delete();
     group.delete();
     setup.open_count = 0;
@@ -123,6 +127,23 @@ module rdc_chan_bfm #(
     return {a, b};
   endfunction
 
+  // beat 1 aimed at a number of cycles past the strike; while the strike of
+  // this cycle is not yet known, the delay halves the span that is left
+  function automatic int probe_delay(command_record command, int lateness);
+    int low;
+    int high;
+    int timeout;
+    setup.strikes.span(command.recv_cycle, low, high);
+    if (low > high) begin
+      timeout = (command.timeout_value > 0) ? command.timeout_value : 1;
+      return random.range(16 * (timeout - 1), 16 * (timeout + 1) + 6);
+    end
+    if (low == high) begin
+      return low + lateness - 1;
+    end
+    return (low + high + 1) / 2 - 1;
+  endfunction
+
   function automatic void schedule(command_record command);
     logic [255:0] data;
     int kind;
@@ -130,12 +151,25 @@ module rdc_chan_bfm #(
     int delay1;
     data = fragment_data(CHANNEL, command.addr);
     kind = error_kind(CHANNEL, command.addr, setup.error_permille);
+    if (setup.fixed_error.exists(command.addr)) begin
+      kind = setup.fixed_error[command.addr];
+    end
+    if (setup.stale_data.exists(command.addr)) begin
+      data = {noise(), noise()};
+    end
     if (setup.order == 2) begin
       group.push_back(command);
       group_last = setup.cycle;
       return;
     end
-    if (setup.fixed_beat1.exists(command.addr)) begin
+    if (setup.due_beat1.exists(command.addr)) begin
+      delay1 = int'(setup.due_beat1[command.addr] - command.recv_cycle);
+      delay0 = delay1 - random.range(2, 12);
+    end else if (setup.late_target.exists(command.addr) && setup.strikes != null) begin
+      command.probe = 1'b1;
+      delay1 = probe_delay(command, setup.late_target[command.addr]);
+      delay0 = 8;
+    end else if (setup.fixed_beat1.exists(command.addr)) begin
       delay0 = setup.fixed_beat0[command.addr];
       delay1 = setup.fixed_beat1[command.addr];
     end else begin
@@ -157,6 +191,12 @@ module rdc_chan_bfm #(
       setup.dup_beat0--;
       command.hold_beat1 = 1'b1;
       insert_job(new_job(command, 0, command.recv_cycle + longint'(delay0), noise(), 1'b0, 1'b1));
+    end
+    if (setup.trail_at.exists(command.addr)) begin
+      command.trail = setup.trail_at[command.addr];
+    end else if (setup.trail_count > 0 && kind == 0) begin
+      setup.trail_count--;
+      command.trail = setup.trail_error ? 2 : 1;
     end
     insert_job(new_job(command, 0, command.recv_cycle + longint'(delay0), data[127:0], kind[0], 1'b0));
     insert_job(new_job(command, 1, command.recv_cycle + longint'(delay1), data[255:128], kind[1], 1'b0));
@@ -212,10 +252,31 @@ module rdc_chan_bfm #(
     return job.command.sent[0] && !job.command.hold_beat1;
   endfunction
 
+  // a beat 0 and a beat 1 after the tag's beat 1, dropped once a new command
+  // has taken the tag
+  function automatic void add_trail(command_record command);
+    beat_job job;
+    int first;
+    longint ready;
+    first = random.range(0, 1);
+    ready = setup.cycle + longint'(random.range(1, 3));
+    for (int i = 0; i < 2; i++) begin
+      job = new_job(command, (i == 0) ? first : 1 - first, ready + longint'(i), noise(), command.trail == 2, 1'b1);
+      job.trailing = 1'b1;
+      trail_jobs.push_back(job);
+    end
+  endfunction
+
   function automatic beat_job pick_job();
     beat_job job;
     int chosen;
     int count;
+    while (trail_jobs.size() > 0 && open_tags[trail_jobs[0].tag] != null) begin
+      void'(trail_jobs.pop_front());
+    end
+    if (trail_jobs.size() > 0 && trail_jobs[0].ready <= setup.cycle) begin
+      return trail_jobs.pop_front();
+    end
     if (burst.size() > 0) begin
       return burst.pop_front();
     end
@@ -281,6 +342,10 @@ module rdc_chan_bfm #(
     command.recv_time = $realtime;
     command.timeout_value = model.timeout_reg;
     model.command_received(command);
+    if (last_user[tag] != null) begin
+      last_user[tag].successor = command;
+    end
+    last_user[tag] = command;
     open_tags[tag] = command;
     setup.commands++;
     setup.open_count++;
@@ -324,6 +389,11 @@ module rdc_chan_bfm #(
     rd_beat = job.beat[0];
     rd_data = job.data;
     rd_error = job.error;
+    if (job.trailing) begin
+      setup.unexpected_sent++;
+      setup.trail_sent++;
+      return;
+    end
     if (job.bogus) begin
       setup.unexpected_sent++;
       if (job.beat == 1) begin
@@ -346,6 +416,13 @@ module rdc_chan_bfm #(
       setup.open_count--;
       if (command.error) begin
         setup.error_fragments++;
+      end
+      if (command.trail != 0) begin
+        add_trail(command);
+      end
+      if (setup.due_beat1.exists(command.addr)) begin
+        setup.due_sent++;
+        setup.due_last_time = command.sent_time[1];
       end
     end
   endfunction
@@ -400,7 +477,7 @@ module rdc_chan_bfm #(
         take_command();
         send_beat();
         send_credit();
-        setup.pending_jobs = jobs.size() + burst.size() + group.size();
+        setup.pending_jobs = jobs.size() + burst.size() + group.size() + trail_jobs.size();
       end
     end
   end

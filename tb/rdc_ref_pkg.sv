@@ -148,6 +148,9 @@ package rdc_ref_pkg;
     bit          claimed = 1'b0;
     bit          hold_beat0 = 1'b0;
     bit          hold_beat1 = 1'b0;
+    int          trail = 0;
+    bit          probe = 1'b0;
+    command_record successor;
   endclass
 
   class command_list;
@@ -197,6 +200,62 @@ package rdc_ref_pkg;
     logic [127:0]  data = '0;
     bit            error = 1'b0;
     bit            bogus = 1'b0;
+    bit            trailing = 1'b0;
+  endclass
+
+  // Where a channel's timeouts strike. The tick is taken as free-running, so
+  // a command received in channel cycle c times out K cycles later, where K
+  // depends only on c mod 16: K = base - r, plus 16 when r is past the tick
+  // phase. Every (phase, base) pair that the outcomes seen so far allow is kept.
+  class strike_model;
+    bit alive [16][256];
+
+    function new();
+      foreach (alive[p, b]) begin
+        alive[p][b] = 1'b1;
+      end
+    endfunction
+
+    function int strike(int phase, int base, int residue);
+      return base - residue + ((residue > phase) ? 16 : 0);
+    endfunction
+
+    // a beat 1 that came delay cycles after its command, and whether its
+    // fragment timed out
+    function void learn(longint cycle, int delay, bit timed_out);
+      int residue;
+      int k;
+      residue = int'(cycle % 16);
+      foreach (alive[p, b]) begin
+        if (alive[p][b]) begin
+          k = strike(p, b, residue);
+          if (timed_out ? (k >= delay) : (k < delay)) begin
+            alive[p][b] = 1'b0;
+          end
+        end
+      end
+    endfunction
+
+    // earliest and latest strike for a command received in this cycle; low
+    // above high when no candidate is left
+    function void span(longint cycle, output int low, output int high);
+      int residue;
+      int k;
+      residue = int'(cycle % 16);
+      low = 1 << 20;
+      high = -1;
+      foreach (alive[p, b]) begin
+        if (alive[p][b]) begin
+          k = strike(p, b, residue);
+          if (k < low) begin
+            low = k;
+          end
+          if (k > high) begin
+            high = k;
+          end
+        end
+      end
+    endfunction
   endclass
 
   class channel_setup;
@@ -228,6 +287,22 @@ package rdc_ref_pkg;
     int stray_tags[$];
     int stray_beats[$];
     bit stray_error = 0;
+    // per channel address: read errors ({beat 1, beat 0}), beats carrying
+    // data of their own, beat 1 due in a given channel cycle, and beat 1 a
+    // given number of cycles past the timeout
+    int fixed_error[logic [38:0]];
+    bit stale_data[logic [38:0]];
+    longint due_beat1[logic [38:0]];
+    int due_sent = 0;
+    real due_last_time = 0.0;
+    int late_target[logic [38:0]];
+    strike_model strikes;
+    // the next commands without a read error get a further beat 0 and beat 1
+    // after their beat 1
+    int trail_count = 0;
+    bit trail_error = 0;
+    int trail_at[logic [38:0]];
+    int trail_sent = 0;
     // statistics
     int commands = 0;
     int open_count = 0;

@@ -443,6 +443,31 @@ module rdc_tb;
     end
   endtask
 
+  // event counters of every channel, read before a phase and compared after it
+  task automatic counters_snapshot(output int values [4][4]);
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        counter_read(k, c, values[k][c]);
+      end
+    end
+  endtask
+
+  task automatic counters_change(input int base [4][4], input int channel, input int timeouts,
+                                 input int errors, input int late, input int unexpected, input string what);
+    int expected [4];
+    int value;
+    string names [4];
+    expected = '{timeouts, errors, late, unexpected};
+    names = '{"TIMEOUTS", "RD_ERRORS", "LATE_BEATS", "UNEXP_BEATS"};
+    for (int c = 0; c < 4; c++) begin
+      counter_read(channel, c, value);
+      if (((value - base[channel][c]) & 32'hffff) != (expected[c] & 32'hffff)) begin
+        fail($sformatf("%s: channel %0d %s rose by %0d, expected %0d", what, channel, names[c],
+                       (value - base[channel][c]) & 32'hffff, expected[c]));
+      end
+    end
+  endtask
+
   task automatic quiet_counters(input string what);
     for (int k = 0; k < 4; k++) begin
       counters_expect(k, 0, channels[k].error_fragments, 0, 0, 0, what);
@@ -521,6 +546,21 @@ module rdc_tb;
     item.opcode = opcode;
     item.not_before = not_before;
     request_queue.push_back(item);
+  endfunction
+
+  function automatic void insert_request(logic [39:0] addr, int lines, logic [3:0] opcode, real not_before);
+    request_item item;
+    int position;
+    item = new;
+    item.addr = addr;
+    item.lines = 2'(lines);
+    item.opcode = opcode;
+    item.not_before = not_before;
+    position = request_queue.size();
+    while (position > 0 && request_queue[position - 1].not_before > not_before) begin
+      position--;
+    end
+    request_queue.insert(position, item);
   endfunction
 
   function automatic logic [39:0] random_line(int pool);
@@ -746,6 +786,205 @@ module rdc_tb;
     end
   endtask
 
+  // Outcomes of lines returned since entry first: a half whose other half was
+  // surely good tells whether its beat 1 came after its strike.
+  function automatic int learn_strikes(int first);
+    command_record command;
+    command_record other;
+    for (int n = first; n < model.returned.size(); n++) begin
+      for (int h = 0; h < 2; h++) begin
+        command = model.returned[n].claimed[h];
+        other = model.returned[n].claimed[1 - h];
+        if (command != null && other != null && command.sent[1] && !command.error && !other.error &&
+            model.timeout_rule(other) == POISON_NEVER) begin
+          channels[command.channel].strikes.learn(command.recv_cycle, int'(command.sent_cycle[1] - command.recv_cycle),
+                                                  model.returned[n].seen_poison);
+        end
+      end
+    end
+    return model.returned.size();
+  endfunction
+
+  localparam int REUSE_PROBES = 18;
+
+  // All but one tag of every channel wait for late beats, while probe lines
+  // put their beat 1 0 to 6 cycles past the strike. Each probe tag that
+  // timed out is then freed and taken by the next command at once.
+  task automatic timeout_reuse(input int tags [4]);
+    int base [4][4];
+    int hold;
+    int hold_cycles;
+    int seen;
+    int commands_before [4];
+    int timeouts [4];
+    int lateness [4][8];
+    int unknown [4];
+    int gaps [4][$];
+    int low;
+    int high;
+    int delay;
+    int reused;
+    int good_reuse;
+    real start;
+    logic [39:0] line;
+    logic [39:0] chain_line [2];
+    int chain_channel [2];
+    int chain_count [2];
+    logic [40:0] key;
+    real due;
+    int lateness_next [4];
+    int struck;
+    line_record entry;
+    command_record command;
+
+    set_latency(8, 12, 2, 0);
+    lateness_next = '{0, 3, 5, 2};
+    set_errors(0);
+    set_host(1000, 1, 0, 0, 0, 0, 1);
+    counters_snapshot(base);
+    model.keep_returned = 1'b1;
+    model.returned.delete();
+    seen = 0;
+
+    // nearly every tag held by a fragment that times out and answers late
+    hold = 96;
+    for (int k = 0; k < 4; k++) begin
+      commands_before[k] = channels[k].commands;
+      if (tags[k] - 1 < hold) begin
+        hold = tags[k] - 1;
+      end
+    end
+    hold_cycles = 72 * REUSE_PROBES + 100;
+    for (int i = 0; i < hold; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        line = random_line(p);
+        for (int h = 0; h < 2; h++) begin
+          channels[2 * p + h].fixed_beat0[line[39:1]] = 8;
+          channels[2 * p + h].fixed_beat1[line[39:1]] = hold_cycles;
+          channels[2 * p + h].stale_data[line[39:1]] = 1'b1;
+        end
+        push_request(line, 0, 4'h4, 0.0);
+      end
+    end
+    wait_host_idle();
+    start = $realtime;
+    for (int k = 0; k < 4; k++) begin
+      while (channels[k].commands < commands_before[k] + hold && $realtime - start < 500.0) begin
+        core_cycles(4);
+      end
+    end
+
+    // One chain of probe lines per pool, the probe half alternating between
+    // the pool's channels. After each probe a plain line is presented to
+    // reach its partitions just before the strike, so that it takes the
+    // probe's tag as soon as that is free, and the next probe follows it.
+    for (int p = 0; p < 2; p++) begin
+      chain_line[p] = random_line(p);
+      chain_channel[p] = 2 * p;
+      chain_count[p] = 1;
+      channels[2 * p].late_target[chain_line[p][39:1]] = lateness_next[2 * p];
+      push_request(chain_line[p], 0, 4'hc, 0.0);
+    end
+    start = $realtime;
+    while ((chain_count[0] < REUSE_PROBES || chain_count[1] < REUSE_PROBES) && $realtime - start < 5000.0) begin
+      core_cycles(1);
+      seen = learn_strikes(seen);
+      for (int p = 0; p < 2; p++) begin
+        key = model.command_key(chain_channel[p], chain_line[p][39:1]);
+        if (chain_count[p] < REUSE_PROBES && model.commands.exists(key)) begin
+          command = model.commands[key].items[0];
+          channels[chain_channel[p]].strikes.span(command.recv_cycle, low, high);
+          if (low > high) begin
+            low = 16 * model.timeout_reg;
+          end
+          due = command.recv_time + CHANNEL_PERIOD_NS * real'(low) - 6.0;
+          insert_request(random_line(p), 0, 4'hd, due);
+          chain_line[p] = random_line(p);
+          chain_channel[p] ^= 1;
+          chain_count[p]++;
+          lateness_next[chain_channel[p]] = (lateness_next[chain_channel[p]] + 1) % 7;
+          channels[chain_channel[p]].late_target[chain_line[p][39:1]] = lateness_next[chain_channel[p]];
+          insert_request(chain_line[p], 0, 4'hc, due + 1.0);
+        end
+      end
+    end
+    drain("timeout: tags reused after late beats");
+    void'(learn_strikes(seen));
+
+    // where each probe's beat 1 fell against its strike
+    timeouts = '{hold, hold, hold, hold};
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 8; j++) begin
+        lateness[k][j] = 0;
+      end
+    end
+    unknown = '{0, 0, 0, 0};
+    reused = 0;
+    good_reuse = 0;
+    foreach (model.returned[n]) begin
+      entry = model.returned[n];
+      for (int h = 0; h < 2; h++) begin
+        command = entry.claimed[h];
+        if (command != null && command.probe) begin
+          timeouts[command.channel] += entry.seen_poison ? 1 : 0;
+          channels[command.channel].strikes.span(command.recv_cycle, low, high);
+          delay = int'(command.sent_cycle[1] - command.recv_cycle);
+          if (low != high) begin
+            unknown[command.channel]++;
+          end else if (delay - low >= 0 && delay - low <= 6) begin
+            lateness[command.channel][delay - low]++;
+          end else begin
+            lateness[command.channel][7]++;
+          end
+          if (entry.seen_poison && command.successor != null) begin
+            gaps[command.channel].push_back(int'(command.successor.recv_cycle - command.sent_cycle[1]));
+          end
+        end
+      end
+    end
+    // lines that took a timed-out probe's tag next
+    foreach (model.returned[n]) begin
+      entry = model.returned[n];
+      for (int h = 0; h < 2; h++) begin
+        command = entry.claimed[h];
+        if (command != null && command.probe && entry.seen_poison && command.successor != null) begin
+          foreach (model.returned[m]) begin
+            if (model.returned[m].claimed[0] == command.successor || model.returned[m].claimed[1] == command.successor) begin
+              reused++;
+              good_reuse += model.returned[m].seen_poison ? 0 : 1;
+            end
+          end
+        end
+      end
+    end
+    $display("timeout: %0d lines took the tag of a timed-out probe next, %0d of them returned good", reused, good_reuse);
+    for (int k = 0; k < 4; k++) begin
+      gaps[k].sort();
+      $display("timeout: channel %0d %0d held tags, %0d timeouts; beat 1 past the strike by 0..6 cycles: %0d %0d %0d %0d %0d %0d %0d, other %0d, strike unknown %0d",
+               k, hold, timeouts[k], lateness[k][0], lateness[k][1], lateness[k][2], lateness[k][3],
+               lateness[k][4], lateness[k][5], lateness[k][6], lateness[k][7], unknown[k]);
+      if (gaps[k].size() > 0) begin
+        $display("timeout: channel %0d timed-out probe tags taken again %0d to %0d cycles after the late beat 1 (median %0d)",
+                 k, gaps[k][0], gaps[k][$], gaps[k][gaps[k].size() / 2]);
+      end
+      struck = 0;
+      for (int j = 1; j <= 6; j++) begin
+        struck += lateness[k][j];
+      end
+      if (struck < 3) begin
+        fail($sformatf("timeout: channel %0d had only %0d beats 1 within 6 cycles after the strike", k, struck));
+      end
+      counters_change(base, k, timeouts[k], 0, timeouts[k], 0, "timeout: tags reused after late beats");
+      counters_expect(k, -1, -1, -1, -1, 0, "timeout: tags reused after late beats");
+      channels[k].late_target.delete();
+      channels[k].stale_data.delete();
+    end
+    reg_expect(REG_STATUS, 32'h0, 32'hf, "timeout: tags reused after late beats");
+    model.keep_returned = 1'b0;
+    model.returned.delete();
+    clear_delays();
+  endtask
+
   task automatic test_timeout();
     int timeout;
     int expect_timeouts [4];
@@ -838,6 +1077,10 @@ module rdc_tb;
         end
       end
     end
+    for (int k = 0; k < 4; k++) begin
+      channels[k].strikes = new;
+    end
+    void'(learn_strikes(0));
     model.keep_returned = 1'b0;
     model.returned.delete();
     clear_delays();
@@ -854,6 +1097,7 @@ module rdc_tb;
                        late_min[k], late_max[k]));
       end
     end
+    timeout_reuse(most_before);
     reg_write(REG_TIMEOUT, 32'h40);
     #250.0;
 
@@ -884,6 +1128,87 @@ module rdc_tb;
       counters_expect(k, 0, channels[k].error_fragments, 0, channels[k].unexpected_sent, 0, "errors");
     end
     reg_expect(REG_STATUS, 32'h0, 32'hf, "errors");
+    trailing_beats();
+  endtask
+
+  // A further beat 0 and beat 1 follow a tag's beat 1 within three cycles,
+  // while its completion is still queued, with noise data and some with
+  // rd_error. They are unexpected and leave the line clean. Then the same
+  // after late beats 1, whose beats carry noise data as well.
+  task automatic trailing_beats();
+    int base [4][4];
+    int sent [4];
+    int clean;
+    real written;
+    logic [39:0] line;
+    set_latency(10, 20, 2, 0);
+    set_errors(0);
+    reg_write(REG_TIMEOUT, 3);
+    written = $realtime;
+    counters_snapshot(base);
+    for (int k = 0; k < 4; k++) begin
+      sent[k] = channels[k].trail_sent;
+    end
+    model.keep_returned = 1'b1;
+    model.returned.delete();
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        channels[k].trail_count = 4;
+        channels[k].trail_error = (round == 0);
+      end
+      for (int i = 0; i < 6; i++) begin
+        push_request(random_line(-1), tb_random.range(1, 3), 4'(tb_random.below(16)), 0.0);
+      end
+      drain("errors: beats after beat 1");
+      for (int k = 0; k < 4; k++) begin
+        if (channels[k].trail_count != 0) begin
+          fail($sformatf("errors: channel %0d saw too few commands for its beats after beat 1", k));
+          channels[k].trail_count = 0;
+        end
+      end
+    end
+    clean = 0;
+    foreach (model.returned[n]) begin
+      if ((model.returned[n].claimed[0] != null && model.returned[n].claimed[0].trail != 0) ||
+          (model.returned[n].claimed[1] != null && model.returned[n].claimed[1].trail != 0)) begin
+        clean += model.returned[n].seen_poison ? 0 : 1;
+      end
+    end
+    model.keep_returned = 1'b0;
+    model.returned.delete();
+
+    // beat 1 certainly late (150 cycles against at most 68), and beat 0 on
+    // time or late as well; the other half answers at once
+    if ($realtime < written + CONFIG_SETTLE_NS) begin
+      #(written + CONFIG_SETTLE_NS - $realtime);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 2; i++) begin
+        line = random_line(k / 2);
+        channels[k].fixed_beat0[line[39:1]] = (i == 0) ? 8 : 120;
+        channels[k].fixed_beat1[line[39:1]] = 150;
+        channels[k].stale_data[line[39:1]] = 1'b1;
+        channels[k].trail_at[line[39:1]] = 2;
+        channels[k ^ 1].fixed_beat0[line[39:1]] = 4;
+        channels[k ^ 1].fixed_beat1[line[39:1]] = 8;
+        push_request(line, 0, 4'h9, 0.0);
+      end
+    end
+    drain("errors: beats after a late beat 1");
+    for (int k = 0; k < 4; k++) begin
+      sent[k] = channels[k].trail_sent - sent[k];
+      $display("errors: channel %0d sent %0d beats after beat 1", k, sent[k]);
+      counters_change(base, k, 2, 0, 3, sent[k], "errors: beats after beat 1");
+      channels[k].fixed_error.delete();
+      channels[k].stale_data.delete();
+      channels[k].trail_at.delete();
+    end
+    $display("errors: %0d lines with beats after beat 1 returned clean", clean);
+    if (clean < 8) begin
+      fail($sformatf("errors: only %0d clean lines had beats after beat 1", clean));
+    end
+    clear_delays();
+    reg_write(REG_TIMEOUT, 32'h40);
   endtask
 
   task automatic test_dead();
@@ -1088,10 +1413,118 @@ module rdc_tb;
     core_cycles(20);
     drain("wake picker");
 
+    // one or two finished slots in a group, against fills of their own pair
+    for (int trial = 0; trial < GROUP_TRIALS; trial++) begin
+      group_trial(trial);
+    end
+
+    // the picker reads a slot while its tag memory neighbour is allocated
+    for (int trial = 0; trial < TAG_WORD_TRIALS; trial++) begin
+      tag_word_trial(trial % 2, (trial < 2) ? 2 * trial - 3 : -2);
+    end
+
     // fill bursts that end into an idle partition
     for (int trial = 0; trial < BURST_TRIALS; trial++) begin
       burst_tail(trial);
     end
+  endtask
+
+  localparam int GROUP_TRIALS = 8;
+  localparam int TAG_WORD_TRIALS = 10;
+
+  // Eight lines of one pool mostly take neighbouring free slots, which lie
+  // in one group of sixteen and alternate between the pool's two bank
+  // pairs. Only lines 3 and 5, or line 3 alone, finish first, so the picker
+  // sees one or two finished slots in the group. Lines 1 and 7, of the same
+  // pair, send one half 3 or 4 cycles later, so that those fills meet the
+  // picker's reads of that pair, and their other half much later. rsp_ready
+  // stalls at random.
+  task automatic group_trial(input int trial);
+    logic [39:0] line;
+    int pool;
+    int delay [2];
+    int step;
+    wait_host_idle();
+    pool = trial % 2;
+    step = 3 + (trial / 2) % 2;
+    rsp_stall_permille = 300;
+    rsp_stall_max = 3;
+    for (int i = 0; i < 8; i++) begin
+      line = random_line(pool);
+      if (i == 3 || (i == 5 && trial < 4)) begin
+        delay = '{30, 31};
+      end else if (i == 1) begin
+        delay = '{30 + step, 60};
+      end else if (i == 7) begin
+        delay = '{60, 31 + step};
+      end else begin
+        delay = '{60, 61};
+      end
+      for (int h = 0; h < 2; h++) begin
+        channels[2 * pool + h].fixed_beat0[line[39:1]] = delay[h] - 4;
+        channels[2 * pool + h].fixed_beat1[line[39:1]] = delay[h];
+      end
+      push_request(line, 0, 4'(6 + i), 0.0);
+    end
+    drain("wake: one or two finished slots in a group", 1000.0);
+    rsp_stall_permille = 0;
+    clear_delays();
+  endtask
+
+
+  // Five lines of pool 1 fill the response queue and register while
+  // rsp_ready is low, and a line of pool 0 finishes behind them, so its slot
+  // waits for a free entry. rsp_ready rises on a known edge, which fixes the
+  // cycle of the picker's read, and the next line of pool 0 is presented so
+  // that its allocation falls one cycle before, in or after that read.
+  // Lines of one pool mostly take neighbouring slots in turn, so when the
+  // waiting slot is even the next line gets its odd neighbour in the same
+  // tag memory word. The slots are not visible at the ports, so the trials
+  // step the number of lines of pool 0 ahead of the waiting one to give it
+  // either parity. Both lines differ in tag, opcode, line count and index.
+  task automatic tag_word_trial(input int pads, input int offset);
+    logic [39:0] line;
+    logic [39:0] waiting;
+    logic [40:0] key;
+    real edge_time;
+    wait_host_idle();
+    set_latency(10, 14, 2, 0);
+    rsp_hold_low = 1'b1;
+    for (int i = 0; i < pads; i++) begin
+      line = random_line(0);
+      for (int h = 0; h < 2; h++) begin
+        channels[h].fixed_beat0[line[39:1]] = 8;
+        channels[h].fixed_beat1[line[39:1]] = 80;
+      end
+      push_request(line, 0, 4'h3, 0.0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      push_request(random_line(1), 0, 4'h1, 0.0);
+    end
+
+    // line 1 of this request is the waiting line
+    line = random_line(1);
+    waiting = line + 40'd1;
+    for (int h = 0; h < 2; h++) begin
+      channels[h].fixed_beat0[waiting[39:1]] = 20;
+      channels[h].fixed_beat1[waiting[39:1]] = 30;
+    end
+    push_request(line, 1, 4'h5, 0.0);
+    wait_host_idle();
+    key = model.command_key(line_channel(waiting, 1), waiting[39:1]);
+    edge_time = $realtime;
+    while ((!model.commands.exists(key) || !model.commands[key].items[0].sent[1]) && $realtime - edge_time < 500.0) begin
+      core_cycles(1);
+    end
+    core_cycles(24);
+
+    @(posedge clk_core);
+    edge_time = $realtime + 5.5 * core_period;
+    push_request(random_line(0), 2, 4'ha, edge_time + real'(offset) * core_period - 0.25 * core_period);
+    #(edge_time - $realtime - 0.5 * core_period);
+    rsp_hold_low = 1'b0;
+    drain("wake: read beside an allocation", 1000.0);
+    clear_delays();
   endtask
 
   // Channel 3 answers eight lines in one burst while the picker drains a
@@ -1375,6 +1808,89 @@ module rdc_tb;
     clear_delays();
   endtask
 
+  // Lines reach the channels as rst_core_n falls, so their commands become
+  // orphans. Their beats, some with rd_error and all with data of their
+  // own, come back only after several timeouts have passed since the reset
+  // ended, first with TIMEOUT 2 and then with 1. The counters are read during
+  // the reset, once the channel sides have seen it, and must not move again.
+  task automatic orphan_resets();
+    int base [4][4];
+    int commands_before [4];
+    int sent [4];
+    int delay0;
+    int delay1;
+    int channel;
+    logic [39:0] line;
+    logic [39:0] first;
+    real start;
+    wait_host_idle();
+    drain("resets: before the orphans");
+    set_errors(0);
+    set_latency(5, 8, 2, 0);
+    for (int round = 0; round < 2; round++) begin
+      reg_write(REG_TIMEOUT, 2 - round);
+      for (int k = 0; k < 4; k++) begin
+        commands_before[k] = channels[k].commands;
+      end
+      for (int i = 0; i < 4; i++) begin
+        first = random_line(-1);
+        for (int n = 0; n < 4; n++) begin
+          line = first + 40'(n);
+          for (int h = 0; h < 2; h++) begin
+            channel = line_channel(line, h);
+            delay1 = (round == 0) ? tb_random.range(300, 420) : tb_random.range(290, 370);
+            delay0 = tb_random.chance(500) ? tb_random.range(10, 40) : delay1 - tb_random.range(2, 30);
+            channels[channel].fixed_beat0[line[39:1]] = delay0;
+            channels[channel].fixed_beat1[line[39:1]] = delay1;
+            channels[channel].stale_data[line[39:1]] = 1'b1;
+            channels[channel].fixed_error[line[39:1]] = tb_random.chance(400) ? tb_random.range(1, 3) : 0;
+          end
+        end
+        push_request(first, 3, 4'h7, 0.0);
+      end
+      wait_host_idle();
+
+      @(negedge clk_core);
+      start = $realtime;
+      rst_core_n = 1'b0;
+      model.core_reset_begin(start);
+      #36.0;
+      counters_snapshot(base);
+      while ($realtime < start + RESET_NS) begin
+        @(negedge clk_core);
+      end
+      rst_core_n = 1'b1;
+      model.core_reset_end($realtime);
+      model.timeout_unsettled(start, $realtime);
+      for (int k = 0; k < 4; k++) begin
+        sent[k] = channels[k].commands - commands_before[k];
+      end
+      $display("resets: core reset of %0.1f ns with TIMEOUT %0d after %0d, %0d, %0d and %0d commands",
+               $realtime - start, 2 - round, sent[0], sent[1], sent[2], sent[3]);
+
+      // lines answered at once while the orphans' beats are still out
+      if (round == 0) begin
+        #(CONFIG_SETTLE_NS);
+        for (int i = 0; i < 16; i++) begin
+          push_request(random_line(-1), tb_random.range(0, 3), 4'h2, 0.0);
+        end
+      end
+      drain("resets: orphans");
+      #40.0;
+      for (int k = 0; k < 4; k++) begin
+        counters_change(base, k, 0, 0, 0, 0, "resets: orphan beats");
+      end
+      clear_delays();
+      for (int k = 0; k < 4; k++) begin
+        channels[k].stale_data.delete();
+        channels[k].fixed_error.delete();
+      end
+    end
+    reg_write(REG_TIMEOUT, 32'h40);
+    #250.0;
+    host_auto = 1'b1;
+  endtask
+
   task automatic test_resets();
     int value;
     int rate_lines;
@@ -1439,6 +1955,8 @@ module rdc_tb;
       channels[k].credit_hold = 1'b0;
     end
     #300.0;
+
+    orphan_resets();
 
     // full rate again after the core reset
     set_errors(0);
@@ -1526,6 +2044,83 @@ module rdc_tb;
     reg_write(REG_TIMEOUT, 32'h40);
     #250.0;
     reg_expect(REG_STATUS, 32'h0, 32'hf, "resets: STATUS at the end");
+    flush_bursts();
+  endtask
+
+  localparam int FLUSH_TRIALS = 9;
+  localparam int FLUSH_LINES = 10;
+  real flush_offset [4];
+
+  task automatic reset_after_burst(input int channel, input int trial);
+    real offset;
+    real start;
+    offset = 8.5 * real'(trial) / real'(FLUSH_TRIALS - 1) + ((channel / 2 == 1) ? 0.25 : 0.0);
+    start = $realtime;
+    while (channels[channel].due_sent < FLUSH_LINES && $realtime - start < 1000.0) begin
+      #0.1;
+    end
+    if (channels[channel].due_sent < FLUSH_LINES) begin
+      fail($sformatf("resets: channel %0d sent %0d of the %0d beats 1 of its burst", channel,
+                     channels[channel].due_sent, FLUSH_LINES));
+    end
+    if (channels[channel].due_last_time + CHANNEL_PERIOD_NS * offset > $realtime) begin
+      #(channels[channel].due_last_time + CHANNEL_PERIOD_NS * offset - $realtime);
+    end
+    flush_offset[channel] = offset;
+    channel_reset_pulse(channel, RESET_NS);
+  endtask
+
+  // Completions queued as a channel reset lands: both channels of a pool
+  // answer a burst of beats 1, one a cycle, and one of them is reset 0 to
+  // 8.5 channel cycles after its last beat 1, the offset stepped by half a
+  // cycle from trial to trial and a quarter apart between the pools.
+  task automatic flush_bursts();
+    logic [39:0] line;
+    int good;
+    int poisoned;
+    string outcomes;
+    set_latency(10, 20, 2, 0);
+    set_errors(0);
+    outcomes = "";
+    for (int trial = 0; trial < FLUSH_TRIALS; trial++) begin
+      wait_host_idle();
+      model.keep_returned = 1'b1;
+      model.returned.delete();
+      for (int k = 0; k < 4; k++) begin
+        channels[k].due_sent = 0;
+      end
+      for (int i = 0; i < FLUSH_LINES; i++) begin
+        for (int p = 0; p < 2; p++) begin
+          line = random_line(p);
+          for (int h = 0; h < 2; h++) begin
+            channels[2 * p + h].due_beat1[line[39:1]] = channels[2 * p + h].cycle + 70;
+          end
+          push_request(line, 0, 4'h8, 0.0);
+        end
+      end
+      fork
+        reset_after_burst(trial % 2, trial);
+        reset_after_burst(2 + trial % 2, trial);
+      join
+      drain("resets: channel reset after a burst");
+      for (int p = 0; p < 2; p++) begin
+        good = 0;
+        poisoned = 0;
+        foreach (model.returned[n]) begin
+          if (model.returned[n].opcode == 4'h8 && model.returned[n].addr[0] == p[0]) begin
+            good += model.returned[n].seen_poison ? 0 : 1;
+            poisoned += model.returned[n].seen_poison ? 1 : 0;
+          end
+        end
+        outcomes = {outcomes, $sformatf(" %0d:%0.2f:%0d/%0d", 2 * p + trial % 2, flush_offset[2 * p + trial % 2], good, poisoned)};
+      end
+      for (int k = 0; k < 4; k++) begin
+        channels[k].due_beat1.delete();
+      end
+    end
+    $display("resets: channel, reset offset in cycles after the last beat 1, good/poisoned lines of the burst:%s", outcomes);
+    model.keep_returned = 1'b0;
+    model.returned.delete();
   endtask
 
   task automatic test_all_resets();
