@@ -28,7 +28,7 @@ until it exists.
        It can then read only two lines in three cycles or three in four,
        43 to 48 GB/s against the goal of 60.
      - Four-entry response queue, filled against a free-entry count.
-     - test=workload (``read_gbps`` at least 60), planned
+     - test=workload (``read_gbps`` at least 60)
    * - O2
      - high
      - A registered ``fill_ready`` over a one-entry output register passes a
@@ -36,7 +36,8 @@ until it exists.
        The fill FIFO then overflows and a fragment is lost.
      - The fill port leaves through a two-entry skid buffer, and
        ``issue_ready`` means two free entries.
-     - test=workload and a fill port throughput assertion, planned
+     - test=workload, and a fill port throughput assertion, which is
+       planned
    * - O3
      - high
      - With gate enables taken only from the region's own flops, a request
@@ -47,7 +48,7 @@ until it exists.
        The picker with ``rdc_slots`` and each pair stay open while any of
        their slots is allocated.
        Ready outputs are qualified by the enable register.
-     - test=wake, and the slot leak check at the end of every run, planned
+     - test=wake, and the slot leak check at the end of every run
    * - O4
      - high
      - With only slots 5 and 9 finished, picker stage 1 finds slot 5 again
@@ -57,7 +58,7 @@ until it exists.
      - Stage 1 masks the slot held in stage 2, and the slot is released
        after the tag and pair reads.
      - scoreboard rule of exactly one response per line in every run, and
-       test=wake with one or two finished slots, planned
+       test=wake with one or two finished slots in a group
    * - O5
      - medium
      - The kit's 128x64 model is a different single-port macro that ORs its
@@ -65,8 +66,7 @@ until it exists.
        A slot written with tag 0x0F00 after 0x00F0 would read 0x0FF0.
      - Own behavioural models of both macros from their Liberty pins, with a
        stated outcome for a read and a write of one word.
-     - test=exhaust (every slot used at least twice with different tags),
-       planned
+     - test=exhaust (every slot used at least twice with different tags)
    * - O6
      - high
      - Every slot is released while a line waits in the response queue with
@@ -75,7 +75,7 @@ until it exists.
        ``rsp_valid`` high, and the host takes the same line again and again.
      - The picker gate stays open while a selected slot, a bank read, a line
        in the response queue or the response register is held.
-     - test=wake, planned
+     - test=wake
    * - L1
      - high
      - ``rst_chN_n`` cleared only the channel half of the Gray FIFOs.
@@ -84,7 +84,7 @@ until it exists.
      - Either reset of a partition holds both halves of the request FIFO and
        the completion queue until each side has seen the other's reset.
      - test=resets (each channel reset alone in mid-traffic at the minimum
-       length), planned
+       length)
    * - L2
      - high
      - The flush at ``rst_chN_n`` ran while a fill from before the reset was
@@ -93,8 +93,7 @@ until it exists.
        then completed the new line with old data and no poison.
      - The top's synchronized ``rst_chN_n`` holds partition N's core side in
        reset and ignores its fill port, and the flush runs one cycle later.
-     - test=resets with fills in flight, and the scoreboard's data check,
-       planned
+     - test=resets with fills in flight, and the scoreboard's data check
    * - L3
      - high
      - With beats of many tags interleaved (every beat 0 before any beat 1),
@@ -104,7 +103,7 @@ until it exists.
        is lost because the read port has no backpressure.
      - Fragment store of OUTSTANDING x 256 bits written by tag, and a
        completion queue of tags OUTSTANDING deep, which cannot overflow.
-     - test=interleave with ``rsp_ready`` stalls, planned
+     - test=interleave with ``rsp_ready`` stalls
    * - L4
      - high
      - A channel stops answering.
@@ -116,7 +115,7 @@ until it exists.
        channel in reset for the core side until ``rst_chN_n``, and is
        counted.
      - test=dead (other channels keep answering, every line to the dead one
-       is poisoned), planned
+       is poisoned)
    * - L5
      - medium
      - Toggle handshakes were reset with their own domains.
@@ -125,7 +124,7 @@ until it exists.
      - Full configuration resend after any reset.
        A receiver ignores the handshake while it sees the sender in reset.
      - test=resets (read-back and effect of the configuration after each
-       reset alone) and test=ahb, planned
+       reset alone) and test=ahb
    * - L6
      - high
      - After ``rst_chN_n`` the channel still returns beats of a read from
@@ -134,7 +133,7 @@ until it exists.
        with old data and no poison.
      - The interface requires the channel to discard every read accepted
        before the reset (Interface chapter, section Channel read port).
-     - test=resets, planned
+     - test=resets
    * - L7
      - high
      - ``rst_core_n`` orphaned every outstanding tag, including those whose
@@ -144,8 +143,7 @@ until it exists.
        rate or goes down.
      - At the flush, tags whose beat 1 has arrived are freed, and only tags
        still waiting for beat 1 become orphans.
-     - test=resets (full rate and no channel down after a core reset),
-       planned
+     - test=resets (full rate and no channel down after a core reset)
    * - L8
      - high
      - Across ``rst_chN_n`` the channel and the partition disagree on the
@@ -155,7 +153,7 @@ until it exists.
      - The channel resets its credit state with ``rst_chN_n`` and sends its
        initial credits no earlier than 16 ``clk_chN`` cycles after the
        release, when the partition's channel side is out of reset.
-     - test=resets, planned
+     - test=resets
    * - B1
      - high
      - Enable registers and synchronizers on the free-running clock were
@@ -174,7 +172,7 @@ until it exists.
        and the picker and pair gates stay open while their slots are
        allocated.
      - latency assertion in the testbench, and test=wake with a single line
-       after idle, planned
+       after idle
    * - B3
      - medium
      - With pair = slot[1:0] independent of the channel, all four 256-bit

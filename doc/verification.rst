@@ -168,8 +168,94 @@ Protocol models
 
 The channel protocol and the slot table's pipeline are model-checked before
 their RTL is written, as described in the Protocol models chapter.
-Every counterexample found there becomes a case in one of the runs above,
-and that chapter names the run.
+Every counterexample found there is a case in one of the runs above, reached
+and checked at the ports alone, as the table below gives.
+Each run prints what the case reached, so that a change of timing that
+loses a case is seen in its log.
+
+.. list-table:: Model findings in the runs
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - finding
+     - run
+     - stimulus
+     - checks
+   * - a late beat 1 frees a timed-out tag while its timeout completion
+       is still queued
+     - test=timeout
+     - TIMEOUT 3.
+       All tags but one of every channel are held by fragments that time
+       out and answer about 1.3 us later.
+       A chain of probe lines per pool puts beat 1 0 to 6 cycles after the
+       cycle in which its tag times out, and a plain line presented to
+       arrive just before that takes the probe's tag as soon as it is free.
+       The run learns that cycle for each channel from earlier outcomes,
+       since with a free-running tick it depends only on the command's
+       cycle modulo 16.
+     - Each line once, poison for exactly the timed-out probes, good data
+       on every line that takes such a tag, TIMEOUTS and LATE_BEATS raised
+       by exactly the held and timed-out fragments, and no channel down.
+   * - an orphan times out after the core reset and completes a slot that
+       no longer waits for it
+     - test=resets
+     - Two core resets, with TIMEOUT 2 and then 1, as 16 lines reach the
+       channels.
+       Their beats, some with ``chN_rd_error`` and all with data of their
+       own, return at least three timeout periods of 16(T+1) cycles after
+       the reset ends, while new lines are answered at once.
+     - The four counters of every channel, read during the reset once the
+       channel sides have seen it, do not move again, no response for a
+       lost line, and every tag free again afterwards.
+   * - a channel reset clears completions that the core side has not yet
+       read
+     - test=resets
+     - Nine trials in which both channels of each pool answer a burst of
+       ten beats 1, one a cycle.
+       One channel per pool is reset 0 to 8.75 channel cycles after its
+       last beat 1, in steps of 1.06 cycles, the pools a quarter cycle
+       apart.
+     - Each line once, good lines with the channel's own data, and the
+       rest poisoned.
+       The log gives the good and poisoned lines of each burst.
+   * - a further beat 1 after beat 1 queues the tag a second time
+     - test=errors
+     - A further beat 0 and beat 1, 1 to 4 cycles after the beat 1 of 32
+       commands, half of them with ``chN_rd_error``, then the same after
+       late beats 1 with TIMEOUT 3.
+     - Every line without a timeout clean, UNEXP_BEATS raised by exactly
+       the beats sent, RD_ERRORS unchanged, TIMEOUTS and LATE_BEATS exact.
+   * - a dropped beat is written into the fragment store
+     - test=errors, test=resets, test=timeout
+     - A second beat 0 with data of its own before beat 1 (test=errors) and
+       after it, late beats with data of their own (test=errors and
+       test=timeout), and orphan beats with data of their own
+       (test=resets).
+     - Returned data is always the channel's data for the line's own
+       command.
+   * - stage 1 of the picker finds a slot again while stage 2 reads it
+     - test=wake
+     - Eight trials of eight lines of one pool, which mostly take
+       neighbouring slots of one group of sixteen.
+       Only two lines of one bank pair, or one, finish first, two other
+       lines of that pair send one half 3 or 4 cycles later so that the
+       fills meet the picker's reads, and ``rsp_ready`` stalls at random.
+     - Exactly one response per line.
+   * - a picker read of slot 2k in the cycle in which slot 2k+1 is
+       allocated
+     - test=wake
+     - Ten trials in which five lines fill the response path with
+       ``rsp_ready`` low and a line waits in the picker behind them.
+       ``rsp_ready`` rises on a known edge, and the next line of the same
+       pool is allocated one cycle before, in or after the read, with one
+       or no line ahead of the waiting one to vary its slot's parity.
+     - Tag, opcode, line count and index of the waiting line, which differ
+       from those of the new line.
+
+The slot numbers are not visible at the ports.
+The last two cases therefore rest on lines of one pool taking neighbouring
+free slots, which the Design plan's first-free allocation gives when the
+slots above are free, and on several trials with different histories.
 
 Sign-off of the testbench
 -------------------------
