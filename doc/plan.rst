@@ -77,8 +77,11 @@ Units
      - function
    * - ``rdc_split``
      - Request skid buffer with ``req_ready`` from a flop.
-       Slot allocation in one cycle, which finds the first free slot of the
-       line's pool and clears it.
+       Slot allocation in one cycle from a snapshot of one group of eight
+       slots of the line's pool, whose first free slot is taken and cleared.
+       The next group with a free slot is chosen a cycle ahead, so a slot
+       released meanwhile is taken only when its group comes round again.
+       The order in which slots are given out is free at the ports.
        Sequencing of one to four lines, two fragment issues per line and the
        tag memory write.
    * - ``rdc_slots``
