@@ -39,3 +39,7 @@ Note that the catch of the done_busy mutant depends on a narrow clock-phase wind
 seed 3 of the 20 bursts strand a line, so a later change to the design or bench can lose it.
 The draw moved once during this work, when ``rst_core_n`` was registered in the partition, and
 the new draw was the one that reached 26.
+
+The protocol-model cases added to test=timeout, test=errors, test=resets and test=wake then
+caught two more (the stuck core-reset request of the partition's reset hand-over and the
+splitter's gate enable): 27 of 30 and 18 of 20.

@@ -99,7 +99,8 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      -
      -
      -
-     - 24 of 30 caught at first, 26 of 30 and 17 of 20 after two sharper tests (:doc:`m01_mutants`)
+     - 24 of 30 caught at first, 26 of 30 and 17 of 20 after two sharper tests, 27 of 30 and
+       18 of 20 once the protocol-model cases were in the bench (:doc:`m01_mutants`)
 
 Pictures: ``img/rdc_top_place.png`` (P04) and ``img/rdc_chan_place.png`` (P03), drawn by
 ``flow/image.py`` from the placed DEFs.

@@ -37,7 +37,7 @@ targets below are not measured. The RTL is not frozen.
 | read throughput at 110 ns, `read_gbps_110` | recorded | 50.14 GB/s | B01 |
 | cells per partition | estimate 23,000 | 33,133 at OUTSTANDING 48 | S01 |
 | cells at the top's own level | estimate 20,000 | 23,069 | S01 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | M01 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | M01 |
 
 What is still open, with its figure, is listed in `signoff/pending` (nothing yet, because the
 landing checks only reach placement) and in the table of `runs/runs.rst`.
