@@ -13,7 +13,7 @@ source flow/$level/route.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 
 if {$stage eq "grt"} {
-  read_spef $out/grt.spef
+  read_spef $out/${stage}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -25,8 +25,8 @@ report_worst_slack -min
 
 repair_timing -setup -setup_margin $repair_setup_margin
 
-# The platform bars the HB delay cells with the other fractional drives. Hold repair may use
-# them, since one replaces a string of BUFx2 on a QN to SI hop.
+# Hold repair may also pick the HB delay cells, which the platform bars with the other
+# fractional drives.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells

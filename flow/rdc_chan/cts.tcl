@@ -8,6 +8,7 @@ set repair_cap_margin 10
 set repair_setup_margin 0
 set repair_hold_margin 10
 
-# Every flop's SI hop needs hold repair, far more than the default buffer budget allows.
+# Shift hops between leaf nets and the ports' zero minimum input delays take thousands of hold
+# buffers, so repair may add more than its default share.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
