@@ -59,6 +59,26 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - not run
      - 4,653 um2 of cells and 75,069 um2 of macros, 54.0% of 147,537 um2
      - trial top placed within the period
+   * - C01
+     - rdc_chan
+     - scan stitch and clock tree
+     - setup SS clk_core -52.4, clk_ch +4.5
+     - -73.8
+     - met at SS and FF (+24.2 and +5.5 on clk_ch)
+     - not run
+     - not run
+     - 63.7%
+     - reorder chains by leaf clock net before hold repair (:doc:`c01_partition_tree`)
+   * - R01
+     - rdc_chan
+     - global route
+     - setup SS clk_core -75.0, clk_ch -6.7
+     - -88.7 and -7.6
+     - SS -59.9, FF -77.2 (267 endpoints)
+     - none
+     - not run
+     - 64.5%
+     - detailed routing not started; ``fill_ready`` gate enable and clk_ch skew are the next work
    * - E01
      - both
      - early sign-off on the placed partition and the top's netlist

@@ -13,7 +13,8 @@ The picture is the placed top of run P04 (see `runs/runs.rst`), drawn by `flow/i
 placed DEF.
 
 **Status: not signed off.** Both levels are synthesized at full size and placed at the real
-clock periods. Clock trees, routing, GDS and the full sign-off run are not done yet, so most
+clock periods. The partition also has its scan chains, clock trees and a global route; the top
+has neither yet. Detailed routing, GDS and the full sign-off run are not done, so several
 targets below are not measured. The RTL is not frozen.
 
 ## Targets against results
@@ -22,13 +23,13 @@ targets below are not measured. The RTL is not frozen.
 |---|---|---|---|
 | clk_core setup at SS, placed, ideal clocks | WNS >= 0 at sign-off | rdc_chan +60.4 ps, rdc_top +64.7 ps | P03, P04 |
 | clk_ch setup at SS, placed, ideal clocks | WNS >= 0 at sign-off | rdc_chan +22.2 ps, rdc_top +375.1 ps | P03, P04 |
-| hold at SS and FF | >= 0 | not measured (no clock tree) | |
-| clk_core insertion and skew at every sink | 595 ps, 100 ps | not measured (no clock tree) | |
-| clk_ch insertion and skew | 350 ps, 80 ps | not measured (no clock tree) | |
+| hold at SS and FF | >= 0 | partition after its tree: +24.2 ps SS, +5.5 ps FF; after global route -59.9 ps SS, -77.2 ps FF | C01, R01 |
+| clk_core insertion and skew at every sink | 595 ps, 100 ps | partition only, global route: 300 to 385 ps (spread 85 ps); top not built | R01 |
+| clk_ch insertion and skew | 350 ps, 80 ps | partition only, global route: 291 to 414 ps (spread 122 ps, over) | R01 |
 | port budgets and uncertainty | as specified | in the SDC; early sign-off sdc check passes at both levels | E01 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
 | SLVT share of cells | <= 32% | 0% at both levels | P03, P04 |
-| utilization, partition | 58% | 53.8% after placement | P03 |
+| utilization, partition | 58% | 53.8% after placement, 64.5% after tree and hold repair (over) | P03, R01 |
 | utilization, top (cells, SRAMs, partitions over the core) | 54% | 54.0% after placement | P04 |
 | channel between partitions | <= 12 um | 10.0 um | P04 |
 | routing layers | M5 partition, M7 top | not routed | |
@@ -55,6 +56,8 @@ The protocol models need rumur (`make model-tools` installs it).
 |---|---|
 | `make test` | the landing checks, as CI runs them (bench, mutants, the partition through global placement, early sign-off of both levels, floorplan and scan check) |
 | `make flow-rdc_chan`, `make flow-rdc_top` | synthesis through detailed placement of one level |
+| `make scan-rdc_chan`, `make cts-rdc_chan`, `make grt-rdc_chan` | the partition's scan stitch, clock tree and global route |
+| `make check-gated-share` | share of clk_core flops behind a regional gate over both levels |
 | `make views-rdc_chan` | the partition's abstract LEF and one Liberty per corner, which the top reads |
 | `make check-floorplan`, `make check-floorplan-top` | the placed partition and the floorplanned top against the plan's floorplan and scan targets |
 | `make model` | the Murphi models of the channel protocol and the slot pipeline (outside CI, about 4 minutes) |
