@@ -4,3 +4,7 @@
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include flow/top.mk
+-include scripts/layout_checks.mk
+-include scripts/sim_checks.mk
+-include scripts/flat_timing.mk

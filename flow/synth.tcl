@@ -28,6 +28,14 @@ hierarchy -check -top $synth_top
 # adders go to ABC as plain logic, as a Kogge-Stone carry tree
 synth -flatten -top $synth_top -noabc -extra-map +/choices/kogge-stone.v
 
+# A register that a port steers within the cycle keeps its enable as a mux in front of each
+# flop, since a clock gate's enable is checked at the gate's clock, which runs well ahead of the leaves.
+foreach enable $port_steered_enables {
+  select -assert-min 1 w:$enable %co1 t:\$_DFFE_* %i
+  select -count w:$enable %co1 t:\$_DFFE_* %i
+  dffunmap -ce-only w:$enable %co1 t:\$_DFFE_* %i
+}
+
 # one gate per word of every register array with a write enable
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_bits
 

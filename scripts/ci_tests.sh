@@ -22,8 +22,8 @@ step() {
 # bench, coverage and mutants of the sources
 bench_lane() {
   step lock signoff lock
-  step bench_top signoff run signoff/rdc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
-  step bench_chan signoff run signoff/rdc_chan.toml --only lock,design,bench --out build/ci/signoff_chan
+  step bench_top signoff run signoff/rdc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
+  step bench_chan signoff run signoff/rdc_chan.toml --only lock,design,bench,coverage --out build/ci/signoff_chan
 }
 
 # the flow through global placement of the partition, the top's netlist, constraints and floorplan

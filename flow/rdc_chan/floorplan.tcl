@@ -1,10 +1,9 @@
 # outline
-# Synthesis gives 6,698 um2 of cells at OUTSTANDING 48 (33,133 cells, 16,490 flops). The scan swap
-# adds 0.073 um2 a flop and a tie per 16 flops (1,247 um2), and the tree, the port buffers and
-# repair take another 10%: 8,740 um2, which at 58% needs a core of 15,070 um2. At the plan's
-# 1.2:1 that is 134.6 x 111.8 um, rounded to whole sites and row pairs.
-set core_width 134.622
-set core_height 111.78
+# At global route the partition holds 9,711 um2 of cells (scan netlist 8,100 um2, then the tree,
+# the hold buffers and repair), which at 58% needs a core of 16,743 um2. At the plan's 1.2:1 that
+# is 141.8 x 118.3 um, rounded to whole sites and row pairs.
+set core_width 141.804
+set core_height 118.26
 set core_margin 1.08
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -7,3 +7,6 @@ set abc_delay_ps 760
 
 # narrower enables stay as a mux in front of each flop
 set clock_gate_min_bits 4
+
+# the response register, which rsp_ready steers
+set port_steered_enables {u_pick.rsp_load}
