@@ -1,0 +1,73 @@
+# own simulations: control outputs after reset, and scan shift through every chain
+
+SIM_DIR := build/sim
+SIM_CELLS := $(SIM_DIR)/cells.v
+SIM_TT_LIBS := $(filter %_TT_nldm_211120.lib %_TT_nldm_220122.lib,$(FLOW_LIBS))
+RESET_X_DIR := $(SIM_DIR)/reset_x
+SCAN_SIM ?= verilator
+
+.PHONY: sim-cells sim-reset-x sim-reset-x-damaged
+.PHONY: sim-scan-rdc_chan sim-scan-rdc_chan-damaged sim-scan-rdc_top sim-scan-rdc_top-damaged
+
+sim-cells: $(SIM_CELLS)
+
+$(SIM_CELLS): scripts/sim_cells.py $(SIM_TT_LIBS)
+	@mkdir -p $(@D)
+	python3 scripts/sim_cells.py --out $@
+
+sim_design_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/$(1).json)
+
+# reset_x_build LEVEL, TESTBENCH, EXTRA_FILES
+# Icarus reports that an always_comb reading a part select is sensitive to the whole vector,
+# which costs time only, so those lines are counted and left out of the log.
+define reset_x_build
+	@mkdir -p $(RESET_X_DIR)
+	iverilog -g2012 -o $(RESET_X_DIR)/$(1).vvp -s $(basename $(notdir $(2))) $(2) \
+	  $(call sim_design_files,$(1)) $(3) $(SIM_CELLS) > $(RESET_X_DIR)/$(1).build.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(RESET_X_DIR)/$(1).build.log; exit 1; }
+	@echo "$(1): $$(grep -c 'sorry: constant selects' $(RESET_X_DIR)/$(1).build.log) sensitivity notes from Icarus"
+	@! grep -v "sorry: constant selects" $(RESET_X_DIR)/$(1).build.log | grep .
+endef
+
+# four-state run of both levels from an unknown start, every reset at the specification's minimum
+sim-reset-x: $(SIM_CELLS)
+	$(call reset_x_build,rdc_chan,tb/reset_x_chan_tb.sv,)
+	$(call reset_x_build,rdc_top,tb/reset_x_tb.sv,macros/fakeram7_64x256.sv macros/fakeregfile_128x64.sv)
+	timeout 300 vvp -n $(RESET_X_DIR)/rdc_chan.vvp > $(RESET_X_DIR)/rdc_chan.log 2>&1 || true
+	timeout 300 vvp -n $(RESET_X_DIR)/rdc_top.vvp > $(RESET_X_DIR)/rdc_top.log 2>&1 || true
+	@grep -h "unknown before\|^X on\|unknown samples\|^note\|^RESET-X" $(RESET_X_DIR)/rdc_chan.log $(RESET_X_DIR)/rdc_top.log
+	@grep -q "^RESET-X PASS rdc_chan" $(RESET_X_DIR)/rdc_chan.log
+	@grep -q "^RESET-X PASS rdc_top" $(RESET_X_DIR)/rdc_top.log
+
+# the same run must fail when an unknown value is forced onto ch2_cmd_valid (port 6) after reset
+sim-reset-x-damaged: $(SIM_CELLS)
+	$(call reset_x_build,rdc_top,tb/reset_x_tb.sv,macros/fakeram7_64x256.sv macros/fakeregfile_128x64.sv)
+	timeout 300 vvp -n $(RESET_X_DIR)/rdc_top.vvp +force_x=6 > $(RESET_X_DIR)/rdc_top_damaged.log 2>&1 || true
+	@grep -h "^forcing\|^X on\|unknown samples\|^RESET-X" $(RESET_X_DIR)/rdc_top_damaged.log
+	@grep -q "^RESET-X FAIL rdc_top: [0-9]* unknown samples on 1 ports" $(RESET_X_DIR)/rdc_top_damaged.log
+	@grep -q "^X on ch2_cmd_valid" $(RESET_X_DIR)/rdc_top_damaged.log
+	@echo "reset check failed on the forced X of ch2_cmd_valid, as it must"
+
+# scan shift of the routed netlists; NETLIST and BLOCK_NETLIST take a database or a Verilog netlist
+sim-scan-rdc_chan sim-scan-rdc_chan-damaged: NETLIST ?= build/rdc_chan/final.odb
+sim-scan-rdc_chan sim-scan-rdc_chan-damaged: SCAN_REPORT ?= build/rdc_chan/scan_chains_cts.rpt
+sim-scan-rdc_top sim-scan-rdc_top-damaged: NETLIST ?= build/rdc_top/final.odb
+sim-scan-rdc_top sim-scan-rdc_top-damaged: BLOCK_NETLIST ?= build/rdc_chan/final.odb
+sim-scan-rdc_top sim-scan-rdc_top-damaged: SCAN_REPORT ?= $(lastword $(wildcard build/rdc_top/scan_chains.rpt build/rdc_top/scan_chains_cts.rpt))
+sim-scan-rdc_top sim-scan-rdc_top-damaged: SCAN_BLOCK_REPORT ?= build/rdc_chan/scan_chains_cts.rpt
+
+sim-scan-rdc_chan: $(SIM_CELLS)
+	SCAN_SIM=$(SCAN_SIM) SCAN_REPORT=$(SCAN_REPORT) bash scripts/scan_shift.sh rdc_chan $(NETLIST) - $(SIM_DIR)/rdc_chan/scan
+
+sim-scan-rdc_top: $(SIM_CELLS)
+	SCAN_SIM=$(SCAN_SIM) SCAN_REPORT=$(SCAN_REPORT) SCAN_BLOCK_REPORT=$(SCAN_BLOCK_REPORT) \
+	  bash scripts/scan_shift.sh rdc_top $(NETLIST) $(BLOCK_NETLIST) $(SIM_DIR)/rdc_top/scan
+
+# two scan flops of different chains get each other's SI and a third flop's SI is cut,
+# so exactly those three chains must fail
+sim-scan-rdc_chan-damaged: $(SIM_CELLS)
+	SCAN_SIM=$(SCAN_SIM) SCAN_REPORT=$(SCAN_REPORT) bash scripts/scan_shift.sh rdc_chan $(NETLIST) - $(SIM_DIR)/rdc_chan/scan_damaged damaged
+
+sim-scan-rdc_top-damaged: $(SIM_CELLS)
+	SCAN_SIM=$(SCAN_SIM) SCAN_REPORT=$(SCAN_REPORT) SCAN_BLOCK_REPORT=$(SCAN_BLOCK_REPORT) \
+	  bash scripts/scan_shift.sh rdc_top $(NETLIST) $(BLOCK_NETLIST) $(SIM_DIR)/rdc_top/scan_damaged damaged
