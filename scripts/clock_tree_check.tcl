@@ -63,8 +63,9 @@ proc set_max_transition {args} {
   set objects [lrange $words 1 end]
   set on_clocks [expr {"-clock_path" in $args}]
   if {"-data_path" ni $args && !$on_clocks} {
+    # a limit on a clock or on the design also holds the clock's pins
     foreach object $objects {
-      if {[sta::is_object $object] && [sta::object_type [lindex $object 0]] in {Clock Instance Cell}} {
+      if {![sta::is_object [lindex $object 0]] || [sta::object_type [lindex $object 0]] eq "Clock"} {
         set on_clocks 1
       }
     }
@@ -229,7 +230,7 @@ if {$clock_slew_limit eq ""} {
 } else {
   set worst 0.0
   set worst_pin ""
-  set over 0
+  set over {}
   set pins 0
   foreach iterm [tree_pins] {
     set pin [sta_pin $iterm]
@@ -238,17 +239,20 @@ if {$clock_slew_limit eq ""} {
     if {![string is double -strict $slew]} continue
     incr pins
     if {$slew > $clock_slew_limit} {
-      incr over
+      lappend over [list $slew [get_full_name $pin]]
     }
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]
     }
   }
-  result clock_slew [expr {$over == 0 && $pins > 0}] \
-    [format "%d tree pins, %d over %s ps, worst %.1f ps at %s" $pins $over $clock_slew_limit $worst $worst_pin]
+  result clock_slew [expr {[llength $over] == 0 && $pins > 0}] \
+    [format "%d tree pins, %d over %s ps, worst %.1f ps at %s" $pins [llength $over] $clock_slew_limit $worst $worst_pin]
   set slew_line [format "clock tree slew in %s mode: %d pins, worst %.1f ps at %s, limit %s ps, %d over" \
-    $mode $pins $worst $worst_pin $clock_slew_limit $over]
+    $mode $pins $worst $worst_pin $clock_slew_limit [llength $over]]
+  foreach entry [lsort -real -decreasing -index 0 $over] {
+    append slew_line [format "\n%8.1f  %s" {*}$entry]
+  }
 }
 
 if {$mode ne "func"} {
