@@ -118,7 +118,6 @@ def read_netlist(path):
 
 def split_statements(body):
     statements = []
-    current = []
     index = 0
     start = 0
     while index < len(body):
@@ -409,6 +408,11 @@ def check(args):
         if len(matches) != 1:
             problems.append("no chain identified" if not matches else f"{len(matches)} lags match")
             length, inverted = None, None
+            lag = traced["flops"]
+            if not matches and 0 < lag < cycles:
+                wrong = min(sum(seen_bits[t] != str(sent_bits[t - lag] ^ parity) for t in range(lag, cycles))
+                            for parity in (0, 1))
+                problems.append(f"{wrong} of {cycles - lag} bits differ at the traced length")
         else:
             length, inverted = matches[0]
             total += length
@@ -457,7 +461,6 @@ def check(args):
 def damage(args):
     design = Design([args.netlist] + args.block, args.cells)
     top = json.load(open(args.design))["top"]
-    module = design.modules[top]
     traced = design.chains(top)
     own = [chain for chain in traced if chain["names"] and "/" not in chain["names"][len(chain["names"]) // 2]]
     if len(own) < 3:

@@ -105,8 +105,6 @@ module reset_x_chan_tb;
                                "stat_late_gray", "stat_unexp_gray"};
   int unknown_count [PORTS];
   bit armed = 1'b0;
-  bit core_armed = 1'b0;
-  bit ch_armed = 1'b0;
 
   task automatic check_port(input int port, input logic [15:0] value);
     if ($isunknown(value)) begin
@@ -117,11 +115,9 @@ module reset_x_chan_tb;
     end
   endtask
 
-  always @(posedge clk_core) core_armed <= armed;
-  always @(posedge clk_ch) ch_armed <= armed;
-
+  // each port at both edges of its own clock, from the first one after the release
   always @(posedge clk_core or negedge clk_core) begin
-    if (core_armed) begin
+    if (armed) begin
       check_port(0, issue_ready);
       check_port(1, fill_valid);
       check_port(2, stat_busy);
@@ -129,7 +125,7 @@ module reset_x_chan_tb;
   end
 
   always @(posedge clk_ch or negedge clk_ch) begin
-    if (ch_armed) begin
+    if (armed) begin
       check_port(3, stat_down);
       check_port(4, wake);
       check_port(5, cmd_valid);
@@ -161,19 +157,19 @@ module reset_x_chan_tb;
       $isunknown(stat_down), $isunknown(wake), $isunknown(cmd_valid),
       $isunknown(stat_timeout_gray), $isunknown(stat_error_gray),
       $isunknown(stat_late_gray), $isunknown(stat_unexp_gray)}), PORTS);
-    $display("both resets asserted for %.1f ns at %.3f ns", RESET_NS, $realtime);
     set_core_reset(1'b0);
     rst_ch_n = 1'b0;
+    $display("both resets asserted for %.1f ns at %.3f ns", RESET_NS, $realtime);
     #(RESET_NS);
-    rst_ch_n = 1'b1;
     set_core_reset(1'b1);
+    rst_ch_n = 1'b1;
     armed = 1'b1;
     $display("both resets released at %.3f ns", $realtime);
     idle(IDLE_CYCLES);
 
     // each reset alone, with the checks still armed
-    $display("rst_core_n alone for %.1f ns at %.3f ns", RESET_NS, $realtime);
     set_core_reset(1'b0);
+    $display("rst_core_n alone for %.1f ns at %.3f ns", RESET_NS, $realtime);
     #(RESET_NS);
     set_core_reset(1'b1);
     idle(GAP_CYCLES);

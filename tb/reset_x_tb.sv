@@ -164,34 +164,24 @@ module reset_x_tb;
     end
   endtask
 
-  // Each port is checked at both edges of its own clock, from the first rising edge
-  // after the common reset release on.
-  bit core_armed = 1'b0;
-  bit hclk_armed = 1'b0;
-  bit [3:0] ch_armed = '0;
-
-  always @(posedge clk_core) core_armed <= armed;
-  always @(posedge hclk) hclk_armed <= armed;
-
+  // each port at both edges of its own clock, from the first one after the release
   always @(posedge clk_core or negedge clk_core) begin
-    if (core_armed) begin
+    if (armed) begin
       check_port(0, req_ready);
       check_port(1, rsp_valid);
     end
   end
 
   always @(posedge hclk or negedge hclk) begin
-    if (hclk_armed) begin
+    if (armed) begin
       check_port(2, ahb_hreadyout);
       check_port(3, ahb_hresp);
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_channel_check
-    always @(posedge clk_ch[k]) ch_armed[k] <= armed;
-
     always @(posedge clk_ch[k] or negedge clk_ch[k]) begin
-      if (ch_armed[k]) begin
+      if (armed) begin
         check_port(4 + k, cmd_valid[k]);
       end
     end
