@@ -343,7 +343,13 @@ foreach clock $clocks {
   foreach region [list all {*}$regions] {
     lassign [dict get $table [list $clock $region]] count low high
     if {[llength $limit] == 2} {
-      set target "[join $limit { / }][expr {$high > [lindex $limit 0] ? " over" : ""}]"
+      set target [join $limit " / "]
+      if {$high > [lindex $limit 0]} {
+        append target ", insertion over"
+      }
+      if {$high - $low > [lindex $limit 1]} {
+        append target ", skew over"
+      }
     } else {
       set target none
     }
