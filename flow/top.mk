@@ -11,3 +11,63 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.sum $(TOP_DIR)/place.odb
 
 .PHONY: scan-rdc_top
 scan-rdc_top: $(TOP_DIR)/scan.odb
+
+$(TOP_DIR)/cts.sum: flow_force
+	$(call flow_stamp,flow/top_cts.tcl flow/top_balance.tcl flow/top_cts_repair.tcl flow/top_scan_reorder.tcl flow/top_scan_common.tcl flow/scan_common.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl $(TOP_SDC) $(FLOW_COMMON))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sum $(TOP_DIR)/scan.odb
+	$(TOP_RUN) $(OPENROAD) -log $(@D)/cts_tree.log flow/top_cts.tcl
+	$(TOP_RUN) $(OPENROAD) -log $(@D)/cts.log flow/top_cts_repair.tcl
+
+$(TOP_DIR)/grt.sum: flow_force
+	$(call flow_stamp,flow/top_global_route.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl flow/rdc_top/route.tcl $(TOP_SDC) $(FLOW_COMMON))
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.sum $(TOP_DIR)/cts.odb
+	$(TOP_RUN) $(OPENROAD) -log $(@D)/grt.log flow/top_global_route.tcl
+
+# setup and hold by corner, one corner a session
+$(TOP_DIR)/%_ss.rpt: $(TOP_DIR)/%.odb flow/corner_report.tcl
+	$(TOP_RUN) STAGE=$* CORNER=ss $(OPENROAD) -log $(@D)/$*_ss.log flow/corner_report.tcl
+
+$(TOP_DIR)/%_ff.rpt: $(TOP_DIR)/%.odb flow/corner_report.tcl
+	$(TOP_RUN) STAGE=$* CORNER=ff $(OPENROAD) -log $(@D)/$*_ff.log flow/corner_report.tcl
+
+.PHONY: cts-rdc_top grt-rdc_top
+cts-rdc_top: $(TOP_DIR)/cts.odb $(TOP_DIR)/cts_ss.rpt $(TOP_DIR)/cts_ff.rpt
+grt-rdc_top: $(TOP_DIR)/grt.odb $(TOP_DIR)/grt_ss.rpt $(TOP_DIR)/grt_ff.rpt
+
+# detailed route, final database, GDS and picture
+TOP_LEFS = $(FLOW_LEFS) $(abspath $(filter %.lef,$(rdc_top.views)))
+TOP_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(FLOW_BUILD)/rdc_chan/final.gds
+# the platform ships no layout for either SRAM
+TOP_GDS_EMPTY := fakeram7_64x256|fakeregfile_128x64
+
+$(TOP_DIR)/route.sum: flow_force
+	$(call flow_stamp,flow/detail_route.tcl flow/common.tcl flow/rdc_top/route.tcl $(FLOW_COMMON))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum $(TOP_DIR)/grt.odb
+	$(TOP_RUN) $(OPENROAD) -log $(@D)/route.log flow/detail_route.tcl
+
+$(TOP_DIR)/final.sum: flow_force
+	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),route)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum $(TOP_DIR)/route.odb
+	$(TOP_RUN) FINAL_SOURCE=route $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+
+# supply nets of the routed top
+$(TOP_DIR)/final_grid.rpt: $(TOP_DIR)/final.odb flow/top_grid.tcl
+	$(TOP_RUN) $(OPENROAD) -log $(@D)/final_grid.log flow/top_grid.tcl
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(FLOW_BUILD)/rdc_chan/final.gds flow/gds.py
+	klayout -zz -rd design=rdc_top -rd def_file=$(@D)/final.def -rd lefs="$(TOP_LEFS)" \
+	  -rd gds_files="$(TOP_GDS)" -rd allow_empty='$(TOP_GDS_EMPTY)' \
+	  -rd platform_lyt=$(FLOW_PLATFORM)/KLayout/asap7.lyt -rd out_file=$(@D)/final_tmp.gds -r flow/gds.py > $(@D)/gds.log 2>&1
+	mv $(@D)/final_tmp.gds $@
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/image.py
+	klayout -zz -rd design=$(@D)/final.def -rd image=$@ -rd lefs="$(TOP_LEFS)" -r flow/image.py
+
+.PHONY: route-rdc_top final-rdc_top grid-rdc_top
+route-rdc_top: $(TOP_DIR)/route.odb $(TOP_DIR)/route_ss.rpt $(TOP_DIR)/route_ff.rpt
+final-rdc_top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+grid-rdc_top: $(TOP_DIR)/final_grid.rpt

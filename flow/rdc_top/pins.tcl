@@ -15,17 +15,21 @@ set pin_sides {
 set middle [expr {([[$block getDieArea] xMax] / $microns) / 2}]
 set pin_sides [linsert $pin_sides 0 top:[expr {$middle - 2}]-[expr {$middle + 2}] {clk_core rst_core_n}]
 
-# each channel on the south edge under its partition, which the floorplan put in channel order
+# each channel on the south edge under its partition, which the floorplan put in channel order,
+# and its clock right under the partition's clk_ch pin, so that the branch through the scan mux stays short
 set spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rdc_chan"} {
     set box [$inst getBBox]
-    lappend spans [list [expr {[$box xMin] / $microns}] [expr {[$box xMax] / $microns}]]
+    set clock_box [[lindex [[[$inst getMaster] findMTerm clk_ch] getMPins] 0] getBBox]
+    set clock_x [expr {([$box xMin] + ([$clock_box xMin] + [$clock_box xMax]) / 2) / $microns}]
+    lappend spans [list [expr {[$box xMin] / $microns}] [expr {[$box xMax] / $microns}] $clock_x]
   }
 }
 foreach span [lsort -real -index 0 $spans] channel {0 1 2 3} {
-  lassign $span left right
-  lappend pin_sides bottom:$left-$right [list ch${channel}_* clk_ch$channel rst_ch${channel}_n]
+  lassign $span left right clock_x
+  lappend pin_sides bottom:[expr {$clock_x - 1}]-[expr {$clock_x + 1}] [list clk_ch$channel]
+  lappend pin_sides bottom:$left-$right [list ch${channel}_* rst_ch${channel}_n]
 }
 
 set unplaced {}

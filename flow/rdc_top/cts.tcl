@@ -1,0 +1,35 @@
+# The platform's clock wire (51 ohm/um) is far above M5's 19, where the trunks run.
+set cts_wire_layer M5
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+
+# The partition and pair branches run 130 to 270 um from the trunk, so branches are buffered
+# every 60 um. Global route drops the tree's non-default rules (GRT-0183), so the tree is built
+# without them too.
+set cts_options {-distance_between_buffers 60 -apply_ndr none}
+
+# trunk at the middle of the north edge: scan mux, root buffer, then the ten regional gates and
+# the ungated branch's buffer in a cluster of two rows below them
+set trunk_root_cell BUFx16f_ASAP7_75t_L
+set trunk_free_cell BUFx12f_ASAP7_75t_L
+set trunk_cluster_pitch 2.7
+set trunk_cluster_columns 6
+
+# partition branches by repeaters down the spine and along the crossbar band
+set branch_repeater_cell BUFx12f_ASAP7_75t_L
+set branch_spacing 60
+
+# Branches are balanced by buffers ahead of their gate, to the latest branch at the slow corner
+# within the plan's insertion limit.
+set balance_cell BUFx4f_ASAP7_75t_L
+set balance_tolerance 6
+set balance_rounds 4
+set balance_limit 595
+
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_setup_margin 0
+set repair_hold_margin 10
+
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40

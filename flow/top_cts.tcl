@@ -1,0 +1,191 @@
+source flow/common.tcl
+source flow/timing_report.tcl
+source flow/top_common.tcl
+
+read_top_repair_libraries
+read_db $out/scan.odb
+source flow/$level/cts.tcl
+set block [ord::get_db_block]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc place_cell {inst x y} {
+  global site_width row_height
+  $inst setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+  $inst setPlacementStatus PLACED
+}
+
+# trunk
+# The scan mux and the root buffer go under the clk_core pin. The root buffer drives only the
+# ten regional gates and the ungated branch's buffer, which stand in two rows below it.
+set mux [$block findInst u_clocks.u_core_mux.u_mux]
+set trunk_net [[$mux findITerm Y] getNet]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set trunk_y [expr {[[$block getCoreArea] yMax] - $row_height}]
+place_cell $mux $trunk_x $trunk_y
+
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_root_cell] clk_core_root]
+set mux_net [odb::dbNet_create $block clk_core_mux]
+$mux_net setSigType CLOCK
+[$mux findITerm Y] disconnect
+[$mux findITerm Y] connect $mux_net
+[$root findITerm A] connect $mux_net
+[$root findITerm Y] connect $trunk_net
+place_cell $root $trunk_x [expr {$trunk_y - $row_height}]
+
+set free [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_free_cell] clk_free_branch]
+set free_net [odb::dbNet_create $block clk_free_branch]
+$free_net setSigType CLOCK
+set gates [trunk_gates]
+foreach iterm [$trunk_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] in $gates || [$iterm getInst] eq $root} continue
+  $iterm disconnect
+  $iterm connect $free_net
+}
+[$free findITerm A] connect $trunk_net
+[$free findITerm Y] connect $free_net
+
+set pitch [expr {round($trunk_cluster_pitch * $microns)}]
+set index 0
+foreach inst [concat $gates [list $free]] {
+  set column [expr {$index % $trunk_cluster_columns}]
+  set row [expr {$index / $trunk_cluster_columns}]
+  set x [expr {$trunk_x + ($column - $trunk_cluster_columns / 2) * $pitch}]
+  place_cell $inst $x [expr {$trunk_y - (2 + $row) * $row_height}]
+  incr index
+}
+puts "trunk: root at ([expr {$trunk_x / double($microns)}], [expr {$trunk_y / double($microns)}]) um, [llength $gates] gates and the ungated branch below it"
+
+# SRAM clock pins
+# The tree builder would give each region's SRAMs a macro tree of their own, clocked well ahead
+# of the registers. Instead each region's SRAM clock pins take a net of their own from a buffer
+# beside the region's gate, whose tree is then balanced with the registers' like any branch.
+set sram_roots {}
+foreach gate $gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gate_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in {fakeram7_64x256 fakeregfile_128x64}} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} continue
+  set name [string trimright [regsub -all {[^a-z0-9]+} [$gate_net getName] _] _]_sram
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_free_cell] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $net
+  lassign [$gate getLocation] x y
+  place_cell $buffer $x [expr {$y - 2 * $row_height}]
+  lappend sram_roots $buffer
+  puts "sram clock: [llength $pins] pins of [$gate getName] on $name"
+}
+
+# partition branches
+# The tree builder leaves a net with a single sink alone, so each partition's clk_core branch is
+# buffered here, down the spine under the trunk and along the crossbar band to the partition's
+# pin, one repeater every spacing.
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set sink NULL
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "rdc_chan"} {
+      set sink $iterm
+    }
+  }
+  if {$sink eq "NULL"} continue
+  lassign [$sink getAvgXY] found pin_x pin_y
+  lassign [$gate getLocation] gate_x gate_y
+  set band_y [expr {$pin_y + 2 * $row_height}]
+  set spacing [expr {round($branch_spacing * $microns)}]
+  set points {}
+  for {set y $gate_y} {$y > $band_y} {incr y -$spacing} {
+    lappend points [list $trunk_x $y]
+  }
+  set step [expr {$pin_x > $trunk_x ? $spacing : -$spacing}]
+  for {set x $trunk_x} {abs($x - $pin_x) > $spacing / 2} {incr x $step} {
+    lappend points [list $x $band_y]
+  }
+  set name [string trimright [regsub -all {[^a-z0-9]+} [$net getName] _] _]
+  $sink disconnect
+  set index 0
+  foreach point $points {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $branch_repeater_cell] ${name}_repeater_$index]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_$index]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    place_cell $repeater {*}$point
+    incr index
+  }
+  $sink connect $net
+  puts [format "partition branch: %s, %d repeaters over %.0f um" [$net getName] $index \
+    [expr {(abs($gate_y - $band_y) + abs($pin_x - $trunk_x)) / double($microns)}]]
+}
+
+# branch nets below the trunk, gated ones included, and the hclk and channel clock roots
+proc clock_nets_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $found
+}
+set tree_nets [clock_nets_below $free_net]
+foreach root [concat $gates $sram_roots] {
+  set output [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]
+  lappend tree_nets {*}[clock_nets_below [[$root findITerm $output] getNet]]
+}
+set other_muxes [list [$block findInst u_clocks.u_hclk_mux.u_mux]]
+foreach channel {0 1 2 3} {
+  lappend other_muxes [$block findInst "u_clocks.g_ch_mux\\\[$channel\\\].u_mux.u_mux"]
+}
+foreach other $other_muxes {
+  lappend tree_nets {*}[clock_nets_below [[$other findITerm Y] getNet]]
+}
+puts "trunk: [llength $tree_nets] clock nets below the trunk"
+
+read_constraints
+set_wire_rc -clock -layer $cts_wire_layer
+
+# The stitched chain ends run long to their port buffers, and scan_en reaches every flop.
+# scan_en is held by case analysis in this mode, so repair_design sees no slew on it until
+# the case is lifted.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# tree below the trunk; the trunk keeps its own cells
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -sink_clustering_enable -repair_clock_nets \
+  {*}$cts_options
+write_db $out/cts_unbalanced.odb
+
+estimate_parasitics -placement
+
+source flow/top_balance.tcl
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -digits 1
+stage_done cts_tree
