@@ -6,7 +6,7 @@ SIM_TT_LIBS := $(filter %_TT_nldm_211120.lib %_TT_nldm_220122.lib,$(FLOW_LIBS))
 RESET_X_DIR := $(SIM_DIR)/reset_x
 SCAN_SIM ?= verilator
 
-.PHONY: sim-cells sim-reset-x sim-reset-x-damaged
+.PHONY: sim-cells sim-reset-x sim-reset-x-synth sim-reset-x-damaged
 .PHONY: sim-scan-rdc_chan sim-scan-rdc_chan-damaged sim-scan-rdc_top sim-scan-rdc_top-damaged
 
 sim-cells: $(SIM_CELLS)
@@ -17,33 +17,49 @@ $(SIM_CELLS): scripts/sim_cells.py $(SIM_TT_LIBS)
 
 sim_design_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/$(1).json)
 
-# reset_x_build LEVEL, TESTBENCH, EXTRA_FILES
+# reset_x_build NAME, TESTBENCH, SOURCES
 # Icarus reports that an always_comb reading a part select is sensitive to the whole vector,
 # which costs time only, so those lines are counted and left out of the log.
 define reset_x_build
 	@mkdir -p $(RESET_X_DIR)
-	iverilog -g2012 -o $(RESET_X_DIR)/$(1).vvp -s $(basename $(notdir $(2))) $(2) \
-	  $(call sim_design_files,$(1)) $(3) $(SIM_CELLS) > $(RESET_X_DIR)/$(1).build.log 2>&1 \
-	  || { grep -v "sorry: constant selects" $(RESET_X_DIR)/$(1).build.log; exit 1; }
+	iverilog -g2012 -o $(RESET_X_DIR)/$(1).vvp -s $(basename $(notdir $(2))) $(2) $(3) $(SIM_CELLS) \
+	  > $(RESET_X_DIR)/$(1).build.log 2>&1 || { grep -v "sorry: constant selects" $(RESET_X_DIR)/$(1).build.log; exit 1; }
 	@echo "$(1): $$(grep -c 'sorry: constant selects' $(RESET_X_DIR)/$(1).build.log) sensitivity notes from Icarus"
 	@! grep -v "sorry: constant selects" $(RESET_X_DIR)/$(1).build.log | grep .
 endef
 
+# reset_x_run NAME, LOG, PLUSARGS
+define reset_x_run
+	timeout 300 vvp -n $(RESET_X_DIR)/$(1).vvp $(3) > $(RESET_X_DIR)/$(2).log 2>&1 || true
+	@grep -h "unknown before\|^forcing\|^X on\|unknown samples\|^note\|^RESET-X" $(RESET_X_DIR)/$(2).log
+endef
+
+SIM_MACROS := macros/fakeram7_64x256.sv macros/fakeregfile_128x64.sv
+
 # four-state run of both levels from an unknown start, every reset at the specification's minimum
 sim-reset-x: $(SIM_CELLS)
-	$(call reset_x_build,rdc_chan,tb/reset_x_chan_tb.sv,)
-	$(call reset_x_build,rdc_top,tb/reset_x_tb.sv,macros/fakeram7_64x256.sv macros/fakeregfile_128x64.sv)
-	timeout 300 vvp -n $(RESET_X_DIR)/rdc_chan.vvp > $(RESET_X_DIR)/rdc_chan.log 2>&1 || true
-	timeout 300 vvp -n $(RESET_X_DIR)/rdc_top.vvp > $(RESET_X_DIR)/rdc_top.log 2>&1 || true
-	@grep -h "unknown before\|^X on\|unknown samples\|^note\|^RESET-X" $(RESET_X_DIR)/rdc_chan.log $(RESET_X_DIR)/rdc_top.log
+	$(call reset_x_build,rdc_chan,tb/reset_x_chan_tb.sv,$(call sim_design_files,rdc_chan))
+	$(call reset_x_build,rdc_top,tb/reset_x_tb.sv,$(call sim_design_files,rdc_top) $(SIM_MACROS))
+	$(call reset_x_run,rdc_chan,rdc_chan)
+	$(call reset_x_run,rdc_top,rdc_top)
 	@grep -q "^RESET-X PASS rdc_chan" $(RESET_X_DIR)/rdc_chan.log
 	@grep -q "^RESET-X PASS rdc_top" $(RESET_X_DIR)/rdc_top.log
 
-# the same run must fail when an unknown value is forced onto ch2_cmd_valid (port 6) after reset
+# The same runs on the synthesized netlists, where a gate passes X on where an if in the RTL
+# would pick a branch. The netlists are taken as they are and never rebuilt from here.
+sim-reset-x-synth: $(SIM_CELLS)
+	@test -f build/rdc_chan/synth.v && test -f build/rdc_top/synth.v || { echo "RESET-X FAIL: no synthesized netlist"; exit 1; }
+	$(call reset_x_build,rdc_chan_synth,tb/reset_x_chan_tb.sv,build/rdc_chan/synth.v)
+	$(call reset_x_build,rdc_top_synth,tb/reset_x_tb.sv,build/rdc_top/synth.v build/rdc_chan/synth.v $(SIM_MACROS))
+	$(call reset_x_run,rdc_chan_synth,rdc_chan_synth)
+	$(call reset_x_run,rdc_top_synth,rdc_top_synth)
+	@grep -q "^RESET-X PASS rdc_chan" $(RESET_X_DIR)/rdc_chan_synth.log
+	@grep -q "^RESET-X PASS rdc_top" $(RESET_X_DIR)/rdc_top_synth.log
+
+# the RTL run must fail when an unknown value is forced onto ch2_cmd_valid (port 6) after reset
 sim-reset-x-damaged: $(SIM_CELLS)
-	$(call reset_x_build,rdc_top,tb/reset_x_tb.sv,macros/fakeram7_64x256.sv macros/fakeregfile_128x64.sv)
-	timeout 300 vvp -n $(RESET_X_DIR)/rdc_top.vvp +force_x=6 > $(RESET_X_DIR)/rdc_top_damaged.log 2>&1 || true
-	@grep -h "^forcing\|^X on\|unknown samples\|^RESET-X" $(RESET_X_DIR)/rdc_top_damaged.log
+	$(call reset_x_build,rdc_top,tb/reset_x_tb.sv,$(call sim_design_files,rdc_top) $(SIM_MACROS))
+	$(call reset_x_run,rdc_top,rdc_top_damaged,+force_x=6)
 	@grep -q "^RESET-X FAIL rdc_top: [0-9]* unknown samples on 1 ports" $(RESET_X_DIR)/rdc_top_damaged.log
 	@grep -q "^X on ch2_cmd_valid" $(RESET_X_DIR)/rdc_top_damaged.log
 	@echo "reset check failed on the forced X of ch2_cmd_valid, as it must"
