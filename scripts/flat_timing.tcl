@@ -160,6 +160,20 @@ proc add_partition_roots {command args} {
   uplevel 1 [list $command {*}$args]
 }
 
+# The timer splits a SPEF's hierarchical names at its own path divider, so each file is read
+# with the divider that it declares.
+proc read_parasitics {file args} {
+  set channel [open $file]
+  set divider /
+  for {set count 0} {$count < 50 && [gets $channel line] >= 0} {incr count} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $channel
+  sta::set_path_divider $divider
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+
 proc fail {text} {
   lappend ::problems $text
   puts "FAIL  $text"
@@ -194,7 +208,7 @@ set read_error [catch {
 
   # The top's parasitics must be read ahead of the partitions'. Read the other way round, a net
   # that crosses a boundary keeps only the half on its driver's side.
-  read_spef $::env(FLAT_TOP_SPEF)
+  read_parasitics $::env(FLAT_TOP_SPEF)
   if {!$view} {
     set spefs $::env(FLAT_CHAN_SPEFS)
     foreach instance $partitions {
@@ -202,7 +216,7 @@ set read_error [catch {
         fail "$instance has no parasitics given"
         continue
       }
-      read_spef -path $instance [dict get $spefs $instance]
+      read_parasitics [dict get $spefs $instance] -path $instance
     }
     foreach instance [dict keys $spefs] {
       if {$instance ni $partitions} {
