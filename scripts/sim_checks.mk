@@ -58,8 +58,8 @@ sim-reset-x-synth: $(SIM_CELLS)
 
 # the RTL run must fail when an unknown value is forced onto ch2_cmd_valid (port 6) after reset
 sim-reset-x-damaged: $(SIM_CELLS)
-	$(call reset_x_build,rdc_top,tb/reset_x_tb.sv,$(call sim_design_files,rdc_top) $(SIM_MACROS))
-	$(call reset_x_run,rdc_top,rdc_top_damaged,+force_x=6)
+	$(call reset_x_build,rdc_top_damaged,tb/reset_x_tb.sv,$(call sim_design_files,rdc_top) $(SIM_MACROS))
+	$(call reset_x_run,rdc_top_damaged,rdc_top_damaged,+force_x=6)
 	@grep -q "^RESET-X FAIL rdc_top: [0-9]* unknown samples on 1 ports" $(RESET_X_DIR)/rdc_top_damaged.log
 	@grep -q "^X on ch2_cmd_valid" $(RESET_X_DIR)/rdc_top_damaged.log
 	@echo "reset check failed on the forced X of ch2_cmd_valid, as it must"
