@@ -1,6 +1,6 @@
 # flat timing over both levels
 
-FLAT_DIR := build/flat_timing
+FLAT_DIR = build/flat_timing/$(FLAT_TOP_STAGE)_$(FLAT_CHAN_STAGE)
 FLAT_CORNERS := SS TT FF
 FLAT_MODES := func shift
 FLAT_PARTITIONS := u_chan0 u_chan1 u_chan2 u_chan3
@@ -29,9 +29,9 @@ flat_top_spef = build/signoff/rdc_top/parasitics/$(1).spef
 FLAT_TOP_TREE := 1
 else
 FLAT_TOP_NETLIST := $(FLAT_DIR)/inputs/rdc_top.v
-# placement estimate, one for every corner
+# placement estimate with the level's clock wire layer, one for every corner
 flat_top_spef = $(FLAT_DIR)/inputs/rdc_top.spef
-FLAT_TOP_TREE := $(if $(filter place gpl floorplan,$(FLAT_TOP_STAGE)),0,1)
+FLAT_TOP_TREE := $(if $(filter floorplan gpl place scan,$(FLAT_TOP_STAGE)),0,1)
 endif
 
 flat_view_lib = build/rdc_chan/views/rdc_chan_$(if $(filter SS,$(1)),ss,$(if $(filter TT,$(1)),tt,ff)).lib
@@ -50,7 +50,7 @@ $(FLAT_DIR)/inputs/rdc_chan.v: flat_force
 
 $(FLAT_DIR)/inputs/rdc_top.v $(FLAT_DIR)/inputs/rdc_top.spef &: flat_force
 	@mkdir -p $(@D)
-	FLAT_STEP=export FLAT_OUT=$(@D) FLAT_ODB=build/rdc_top/$(FLAT_TOP_STAGE).odb FLAT_NETLIST=$(FLAT_DIR)/inputs/rdc_top.v \
+	FLAT_STEP=export FLAT_LEVEL=rdc_top FLAT_OUT=$(@D) FLAT_ODB=build/rdc_top/$(FLAT_TOP_STAGE).odb FLAT_NETLIST=$(FLAT_DIR)/inputs/rdc_top.v \
 	  FLAT_SPEF=$(FLAT_DIR)/inputs/rdc_top.spef FLAT_VIEW_LIB=$(call flat_view_lib,SS) \
 	  $(FLAT_OPENROAD) -log $(@D)/rdc_top_export.log $(FLAT_SCRIPT)
 

@@ -25,6 +25,8 @@ if {$step eq "export"} {
   write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
   if {[info exists ::env(FLAT_SPEF)]} {
     source $platform_dir/setRC.tcl
+    source flow/$::env(FLAT_LEVEL)/cts.tcl
+    set_wire_rc -clock -layer $cts_wire_layer
     estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
   }
   exit
