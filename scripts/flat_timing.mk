@@ -78,7 +78,8 @@ $(foreach step,flat views,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_C
 FLAT_RESULTS := $(foreach step,flat views,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
   $(FLAT_DIR)/$(step)/$(mode)/$(corner)/result)))
 
-FLAT_INPUTS = top $(FLAT_TOP_STAGE): $(FLAT_TOP_NETLIST) $(call flat_top_spef,SS) (tree $(FLAT_TOP_TREE)); \
+FLAT_INPUTS = top $(FLAT_TOP_STAGE): $(FLAT_TOP_NETLIST) $(call flat_top_spef,SS) \
+  ($(if $(filter 1,$(FLAT_TOP_TREE)),clocks propagated,top clocks ideal and partition trees timed from their pins)); \
   partition $(FLAT_CHAN_STAGE): $(FLAT_CHAN_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(call flat_chan_spef,$(corner)))
 
 .PHONY: flat-timing flat-timing-sessions flat-timing-damaged

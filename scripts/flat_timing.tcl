@@ -1,36 +1,6 @@
-source flow/platform.tcl
 set step $::env(FLAT_STEP)
 set out $::env(FLAT_OUT)
 file mkdir $out
-
-# netlist and estimated parasitics from a flow database (openroad)
-if {$step eq "export"} {
-  source $platform_dir/liberty_suppressions.tcl
-  foreach lib [concat [cell_libs SS] $macro_libs] {
-    read_liberty $lib
-  }
-  if {[info exists ::env(FLAT_VIEW_LIB)]} {
-    read_liberty $::env(FLAT_VIEW_LIB)
-  }
-  read_db $::env(FLAT_ODB)
-  set physical {}
-  foreach master [[ord::get_db] getLibs] {
-    foreach cell [$master getMasters] {
-      if {[string match CORE_WELLTAP* [$cell getType]] || [string match CORE_SPACER* [$cell getType]]
-          || [string match ENDCAP* [$cell getType]]} {
-        lappend physical [$cell getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
-  if {[info exists ::env(FLAT_SPEF)]} {
-    source $platform_dir/setRC.tcl
-    source flow/$::env(FLAT_LEVEL)/cts.tcl
-    set_wire_rc -clock -layer $cts_wire_layer
-    estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
-  }
-  exit
-}
 
 # report over every session, against the top timed with the partitions' views (tclsh)
 if {$step eq "collate"} {
@@ -130,6 +100,37 @@ if {$step eq "collate"} {
   close $report
   puts [join [lines $out/flat_timing.rpt] \n]
   exit [expr {$verdict ne "PASS"}]
+}
+
+source flow/platform.tcl
+
+# netlist and estimated parasitics from a flow database (openroad)
+if {$step eq "export"} {
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lib [concat [cell_libs SS] $macro_libs] {
+    read_liberty $lib
+  }
+  if {[info exists ::env(FLAT_VIEW_LIB)]} {
+    read_liberty $::env(FLAT_VIEW_LIB)
+  }
+  read_db $::env(FLAT_ODB)
+  set physical {}
+  foreach master [[ord::get_db] getLibs] {
+    foreach cell [$master getMasters] {
+      if {[string match CORE_WELLTAP* [$cell getType]] || [string match CORE_SPACER* [$cell getType]]
+          || [string match ENDCAP* [$cell getType]]} {
+        lappend physical [$cell getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
+  if {[info exists ::env(FLAT_SPEF)]} {
+    source $platform_dir/setRC.tcl
+    source flow/$::env(FLAT_LEVEL)/cts.tcl
+    set_wire_rc -clock -layer $cts_wire_layer
+    estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
+  }
+  exit
 }
 
 set corner $::env(FLAT_CORNER)
