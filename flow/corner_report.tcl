@@ -14,6 +14,8 @@ set_wire_rc -clock -layer $cts_wire_layer
 
 if {$stage eq "grt"} {
   read_spef $out/${stage}_$corner.spef
+} elseif {$stage eq "route"} {
+  read_spef $out/route.spef
 } else {
   estimate_parasitics -placement
 }

@@ -18,7 +18,7 @@ detailed_placement
 
 # tree for every clock; inferred clock gates stay in place as tree nodes
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$cts_options
 estimate_parasitics -placement
 detailed_placement
 stage_done cts_tree

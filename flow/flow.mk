@@ -100,11 +100,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(FLOW_BUILD)/rdc_chan/views.sum: flow_force
 	$(call flow_stamp,flow/views.tcl flow/common.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
 
-$(FLOW_BUILD)/rdc_chan/views/rdc_chan.lef: $(FLOW_BUILD)/rdc_chan/views.sum $(FLOW_BUILD)/rdc_chan/place.odb
+$(FLOW_BUILD)/rdc_chan/views/rdc_chan.lef: $(FLOW_BUILD)/rdc_chan/views.sum $(FLOW_BUILD)/rdc_chan/final.odb
 	@mkdir -p $(@D)
 	LEVEL=rdc_chan LEVEL_DIR=$(FLOW_BUILD)/rdc_chan CORNER=lef SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/lef.log flow/views.tcl
 
-$(FLOW_BUILD)/rdc_chan/views/rdc_chan_%.lib: $(FLOW_BUILD)/rdc_chan/views.sum $(FLOW_BUILD)/rdc_chan/place.odb
+$(FLOW_BUILD)/rdc_chan/views/rdc_chan_%.lib: $(FLOW_BUILD)/rdc_chan/views.sum $(FLOW_BUILD)/rdc_chan/final.odb
 	@mkdir -p $(@D)
 	LEVEL=rdc_chan LEVEL_DIR=$(FLOW_BUILD)/rdc_chan CORNER=$* SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/$*.log flow/views.tcl
 
@@ -149,3 +149,33 @@ $(FLOW_BUILD)/rdc_chan/%_ff.rpt: $(FLOW_BUILD)/rdc_chan/%.odb flow/corner_report
 scan-rdc_chan: $(FLOW_BUILD)/rdc_chan/scan.odb
 cts-rdc_chan: $(FLOW_BUILD)/rdc_chan/cts.odb $(FLOW_BUILD)/rdc_chan/cts_ss.rpt $(FLOW_BUILD)/rdc_chan/cts_ff.rpt
 grt-rdc_chan: $(FLOW_BUILD)/rdc_chan/grt.odb $(FLOW_BUILD)/rdc_chan/grt_ss.rpt $(FLOW_BUILD)/rdc_chan/grt_ff.rpt
+
+# detailed route, final database and GDS; the router runs on more threads, pinned as well
+DRT_THREADS := 8
+FLOW_GDS := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+$(FLOW_BUILD)/rdc_chan/route.sum: flow_force
+	$(call flow_stamp,flow/detail_route.tcl flow/common.tcl flow/rdc_chan/route.tcl $(FLOW_COMMON))
+
+$(FLOW_BUILD)/rdc_chan/route.odb: $(FLOW_BUILD)/rdc_chan/route.sum $(FLOW_BUILD)/rdc_chan/grt.odb
+	LEVEL=rdc_chan LEVEL_DIR=$(@D) FLOW_THREADS=$(DRT_THREADS) openroad -no_init -no_splash -threads $(DRT_THREADS) -exit -log $(@D)/route.log flow/detail_route.tcl
+
+$(FLOW_BUILD)/rdc_chan/final.sum: flow_force
+	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),route)
+
+$(FLOW_BUILD)/rdc_chan/final.odb: $(FLOW_BUILD)/rdc_chan/final.sum $(FLOW_BUILD)/rdc_chan/route.odb
+	LEVEL=rdc_chan LEVEL_DIR=$(@D) FINAL_SOURCE=route $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+
+$(FLOW_BUILD)/rdc_chan/final.gds: $(FLOW_BUILD)/rdc_chan/final.odb flow/gds.py
+	klayout -zz -rd design=rdc_chan -rd def_file=$(@D)/final.def -rd lefs="$(FLOW_LEFS)" \
+	  -rd gds_files="$(FLOW_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd platform_lyt=$(FLOW_PLATFORM)/KLayout/asap7.lyt -rd out_file=$(@D)/final_tmp.gds -r flow/gds.py > $(@D)/gds.log 2>&1
+	mv $(@D)/final_tmp.gds $@
+
+$(FLOW_BUILD)/rdc_chan/final.png: $(FLOW_BUILD)/rdc_chan/final.odb flow/image.py
+	klayout -zz -rd design=$(@D)/final.def -rd image=$@ -rd lefs="$(FLOW_LEFS)" -r flow/image.py
+
+.PHONY: route-rdc_chan final-rdc_chan
+route-rdc_chan: $(FLOW_BUILD)/rdc_chan/route.odb $(FLOW_BUILD)/rdc_chan/route_ss.rpt $(FLOW_BUILD)/rdc_chan/route_ff.rpt
+final-rdc_chan: $(FLOW_BUILD)/rdc_chan/final.gds $(FLOW_BUILD)/rdc_chan/final.png views-rdc_chan

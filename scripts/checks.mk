@@ -36,3 +36,8 @@ check-gated-share-damaged: build/rdc_chan/place.odb
 	  echo "gated share passed a design without regional gates"; exit 1; fi
 	grep -q "FAIL: under the target" build/ci/gated_damaged.log
 	@echo "gated share check failed on the damaged input, as it must"
+
+# every level to GDS, the sign-off command and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh

@@ -3,6 +3,11 @@ set cts_wire_layer M5
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 
+# Unbuffered branch nets of up to 200 um across the fill path's gated registers took 170 ps of
+# wire delay at global route, so branches are buffered every 60 um. Global route drops the tree's
+# non-default rules (GRT-0183), so the tree is built without them too.
+set cts_options {-distance_between_buffers 60 -balance_levels -apply_ndr none}
+
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
