@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a netlist: testbench generation, result check and netlist damage."""
 
 import argparse
 import json

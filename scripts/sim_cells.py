@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Writes zero-delay Verilog models of the ASAP7 cells for simulation of RTL and netlists.
-
-Combinational cells and flops come from the Liberty functions through Yosys read_liberty.
-Yosys leaves out cells described by a statetable, so the integrated clock gates get a model
-written here from their pins, and cells of the LEF that have only supply pins (taps, fillers,
-decaps) get empty modules, since netlists written from a database still instantiate them.
-"""
 
 import argparse
 import os
@@ -17,6 +10,8 @@ import tempfile
 GROUPS = [("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120")]
 FLAVOURS = [("LVT", "L"), ("RVT", "R"), ("SLVT", "SL")]
 
+# Yosys leaves out cells described by a statetable, so the integrated clock gates get this
+# model, written from their pins (latch open while CLK is low)
 ICG_MODEL = """module {name}(CLK, ENA, SE, GCLK);
   input CLK;
   input ENA;
@@ -59,8 +54,9 @@ def clock_gates(path):
     return gates
 
 
+# Taps, fillers and decaps have only supply pins, but netlists written from a database still
+# instantiate them, so they get empty modules.
 def supply_only_macros(path):
-    """LEF macros whose pins are all power or ground."""
     macros = {}
     current = None
     pin = None
