@@ -1,5 +1,5 @@
-# holds the built clock trees of one level, at one corner and in one mode, to the plan's insertion,
-# skew and clock slew targets
+# holds the built clock trees of one level, at one corner and in one mode, to the specification's
+# insertion, skew and clock slew limits
 # usage: LEVEL=rdc_chan ODB=build/rdc_chan/final.odb CORNER=SS MODE=func SPEF=file.spef OUT=dir \
 #   openroad -no_init -exit scripts/clock_tree_check.tcl
 # SPEF=placement estimates the wires from placement instead, for a database that is not routed.
@@ -30,7 +30,7 @@ proc finish {} {
   exit [expr {$failures > 0}]
 }
 
-# targets of the plan, insertion and skew in ps
+# the specification's limits, insertion and skew in ps
 set limits {clk_core {595 100} clk_ch {350 80}}
 
 proc limit_of {clock} {

@@ -1,4 +1,4 @@
-# the plan's layout targets that sign-off does not measure: clock insertion and skew, SLVT share,
+# layout targets that sign-off does not measure: clock insertion and skew, SLVT share,
 # utilization, partition channels and port buffers
 
 LAYOUT_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
@@ -12,6 +12,7 @@ LAYOUT_MODES := func shift
 # DB_rdc_top and DB_rdc_chan name one level's database, and SPEF=placement estimates the wires.
 layout_db = $(or $(DB_$(1)),$(DB),build/$(1)/final.odb)
 layout_spef = $(or $(SPEF),$(SPEF_$(2)),build/signoff/$(1)/parasitics/$(2).spef)
+# the top adds the partition's own insertion, from the partition's last run of its check
 PARTITION_REPORTS ?= $(LAYOUT_OUT)/rdc_chan
 
 LAYOUT_LEVELS := rdc_chan rdc_top

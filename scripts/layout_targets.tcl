@@ -1,4 +1,4 @@
-# holds a placed or routed level to the plan's utilization, partition channels and port buffers
+# holds a placed or routed level to the specification's utilization, partition channels and port buffers
 # usage: LEVEL=rdc_top ODB=build/rdc_top/final.odb openroad -no_init -exit scripts/layout_targets.tcl
 
 set level $::env(LEVEL)
@@ -30,7 +30,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 puts [format "read %s: die %.2f x %.2f um, core %.2f x %.2f um, %d instances" \
   $::env(ODB) [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [llength [$block getInsts]]]
 
-# targets of the plan
+# the specification's limits
 array set utilization_target {rdc_chan 58.0 rdc_top 54.0}
 set max_channel 12.0
 
@@ -87,7 +87,7 @@ for {set i 1} {$i < [llength $row]} {incr i} {
 result channels [expr {[llength $row] == 4 && $widest ne "inf" && $widest <= $max_channel}] \
   "[llength $row] partitions, channels [join $channels {, }] um, at most $max_channel um and no overlap"
 
-# Port buffers. The plan's south strip, between the die's south edge and the partition row, is
+# Port buffers. The south strip of top rows, between the die's south edge and the partition row, is
 # the only place for the channel ports' buffers, so its depth is the distance allowed between any
 # port and its buffer.
 set row_bottom ""
