@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {$utilization <= $utilization_target($level)}] \
-  [format "%.2f%% (%d cells %.0f um2, %d macros %.0f um2) of %.0f um2, at most %.0f%%" \
+  [format "%.2f%% (%d standard cells and taps %.0f um2, %d macros %.0f um2, no fill or decap) of %.0f um2, at most %.0f%%" \
     $utilization $cells $cell_area $macros $macro_area $core_area $utilization_target($level)]
 
 if {$level ne "rdc_top"} {

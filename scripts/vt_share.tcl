@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 
 set total [tcl::mathop::+ {*}[dict values $counts]]
 set share [expr {100.0 * [dict get $counts SL] / max(1, $total)}]
-puts [format "read %s: %d standard cells counted, LVT %d, RVT %d, SLVT %d" $::env(ODB) $total \
+puts [format "read %s: %d standard cells with a function (no taps, fill, decap or macros), LVT %d, RVT %d, SLVT %d" $::env(ODB) $total \
   [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
 
 set failures 0
