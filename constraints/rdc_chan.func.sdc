@@ -20,10 +20,15 @@ set channel_outside [at_mean_arrival clk_ch]
 # Every core side port is registered next to its pin, and the top needs most of the cycle to
 # cross the spine, so the partition keeps 250 ps of each 1000 ps cycle. Inputs arrive 750 ps
 # after the clock and outputs must leave 750 ps before the next one.
-set core_inputs [get_ports {issue_valid issue_slot* issue_half issue_addr* issue_kind* fill_ready cfg_* rst_core_n}]
+set core_inputs [get_ports {issue_valid issue_slot* issue_half issue_addr* issue_kind* cfg_* rst_core_n}]
 set core_outputs [get_ports {issue_ready fill_valid fill_slot* fill_half fill_status* fill_data* stat_busy}]
 set_input_delay {*}$core_outside -max 750 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
+
+# fill_ready steers the 267 flops of the fill output register. At the top it is one AND of the
+# crossbar's own flops beside the partition's north edge, so it arrives by 550 ps.
+set_input_delay {*}$core_outside -max 550 [get_ports fill_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports fill_ready]
 set_output_delay {*}$core_outside -max 750 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
@@ -70,8 +75,13 @@ set_false_path -hold -from [get_ports rst_ch_n]
 # words in the writing domain, the fragment store entry is read by a queued tag, and configuration
 # and reset status cross by synchronized handshakes. Only the flight time is bounded, and the
 # hold check has no meaning.
+
+# core side into the channel side, flight time only
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ch]
+# no hold check on a synchronized crossing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ch]
-# the same schemes from the channel side into the core side
+
+# channel side into the core side, flight time only
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_ch] -to [get_clocks clk_core]
+# no hold check on a synchronized crossing
 set_false_path -hold -from [get_clocks clk_ch] -to [get_clocks clk_core]

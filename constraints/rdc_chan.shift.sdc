@@ -3,7 +3,7 @@
 # (595 ps against 350 ps), so the two domains keep their functional crossings here as well.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_ch -period 10000 [get_ports clk_ch]
-# the tester's own scan_clk, which launches scan_in and captures scan_out at the top's pins
+# the tester's own scan_clk at the top's pins, which the partition's ports are not timed against
 create_clock -name scan_clk -period 10000
 
 set_clock_uncertainty -setup 100 [get_clocks {clk_core clk_ch scan_clk}]
@@ -33,10 +33,17 @@ set_input_delay {*}$channel_outside -max 6000 $channel_inputs
 set_input_delay {*}$channel_outside -min 0 $channel_inputs
 set_output_delay {*}$channel_outside -max 6000 $channel_outputs
 set_output_delay {*}$channel_outside -min 0 $channel_outputs
-set_input_delay -clock scan_clk -max 6000 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
-set_output_delay -clock scan_clk -max 6000 [get_ports scan_out*]
-set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+
+# Chain ends count from their own chain's clock arrival, as the other ports do, so the top's
+# chain wiring carries the hold margin into the partition.
+set chain 0
+foreach outside [list $core_outside {*}[lrepeat 5 $channel_outside]] {
+  set_input_delay {*}$outside -max 6000 [get_ports scan_in\[$chain\]]
+  set_input_delay {*}$outside -min 0 [get_ports scan_in\[$chain\]]
+  set_output_delay {*}$outside -max 6000 [get_ports scan_out\[$chain\]]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out\[$chain\]]
+  incr chain
+}
 
 # channel reset pin
 # rst_ch_n is the raw asynchronous pin and reaches only its reset synchronizer.
@@ -51,8 +58,13 @@ set_false_path -hold -from [get_ports rst_ch_n]
 # words in the writing domain, the fragment store entry is read by a queued tag, and configuration
 # and reset status cross by synchronized handshakes. Only the flight time is bounded, and the
 # hold check has no meaning.
+
+# core side into the channel side, flight time only
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ch]
+# no hold check on a synchronized crossing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ch]
-# the same schemes from the channel side into the core side
+
+# channel side into the core side, flight time only
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_ch] -to [get_clocks clk_core]
+# no hold check on a synchronized crossing
 set_false_path -hold -from [get_clocks clk_ch] -to [get_clocks clk_core]

@@ -5,6 +5,21 @@ read_db $out/gpl.odb
 read_constraints
 source flow/$level/place.tcl
 
+# Input ports get a buffer by their pins, kept out of repair, which would take it off a critical port.
+if {$buffer_input_ports} {
+  buffer_ports -inputs -buffer_cell $port_buffer_cell
+  set port_buffers {}
+  foreach port [get_ports -filter "direction == input"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $port_buffer_cell} {
+        lappend port_buffers [get_cells -of_objects $pin]
+      }
+    }
+  }
+  set_dont_touch $port_buffers
+  puts "port buffers: [llength $port_buffers]"
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect

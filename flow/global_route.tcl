@@ -26,6 +26,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the routes' own layers, then the moved cells routed again
+# Routed wires push slews on the chain links and long repair buffers past the cells' 320 ps limit,
+# which placement's estimate did not show, so slew and load are repaired here as well.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $repair_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -17,10 +17,17 @@ sdc = ["constraints/rdc_chan.shift.sdc"]
 # Port budgets derived from the top's: the top owns most of each core side cycle, and only a port
 # buffer and 12 um of wire on the channel side.
 [[timing.port]]
-name = ["issue_*", "fill_*", "cfg_*", "rst_core_n", "stat_busy"]
+name = ["issue_*", "fill_valid", "fill_slot*", "fill_half", "fill_status*", "fill_data*", "cfg_*", "rst_core_n", "stat_busy"]
 modes = ["func"]
 input_ns = [0.0, 0.750]
 output_ns = [0.0, 0.750]
+
+# fill_ready steers the fill output register's 267 flops, and the top makes it from its crossbar
+# flops by one AND gate beside the partition, so it gets 200 ps more of the cycle.
+[[timing.port]]
+name = ["fill_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["rd_*"]
@@ -74,12 +81,6 @@ modes = ["func"]
 reason = "raw channel reset pin, synchronized in the channel domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_ch_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizer flops are links of a chain and take scan_in"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_issue.write_gray*", "u_issue.read_gray*", "u_done.write_gray*", "u_done.return_gray*"]
 reason = "Gray pointers of the request FIFO and the completion queue"
@@ -113,6 +114,11 @@ reason = "fragment store entry and its slot, held until the tag is released and 
 scheme = "qualified"
 from = ["u_cfg.held*"]
 reason = "timeout value held in the core domain while its toggle crosses"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_data[47]"]
+reason = "the top bit of the command tag is constant 0 with 48 tags"
 
 [[inserted]]
 hold = { scan_en = 0 }
