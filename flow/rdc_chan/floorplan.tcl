@@ -1,9 +1,9 @@
 # outline
-# At global route the partition holds 9,711 um2 of cells (scan netlist 8,100 um2, then the tree,
-# the hold buffers and repair), which at 58% needs a core of 16,743 um2. At the plan's 1.2:1 that
-# is 141.8 x 118.3 um, rounded to whole sites and row pairs.
-set core_width 141.804
-set core_height 118.26
+# The first routed partition held 9,845 um2 of cells and taps (59.0% of 16,770 um2), and port
+# buffers and slew repair add about 100 um2, so 58% needs a core of 17,155 um2. At the plan's 1.2:1
+# that is 143.5 x 119.9 um, rounded to whole sites and row pairs.
+set core_width 143.532
+set core_height 119.88
 set core_margin 1.08
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
