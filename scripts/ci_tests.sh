@@ -29,6 +29,8 @@ bench_lane() {
 # the flow through global placement of the partition, the top's netlist, constraints and floorplan
 flow_lane() {
   step place_chan make ci-place
+  step reset_x make sim-reset-x
+  step reset_x_damaged make sim-reset-x-damaged
   step early_chan signoff run signoff/rdc_chan.toml --early build/rdc_chan/gpl.odb
   step floorplan_chan make check-floorplan
   step floorplan_damaged make check-floorplan-damaged
@@ -47,7 +49,7 @@ wait $bench_pid $flow_pid
 
 passed=0
 failed=0
-names=(lock bench_top bench_chan place_chan early_chan floorplan_chan floorplan_damaged synth_top early_top floorplan_top gated_share gated_share_damaged)
+names=(lock bench_top bench_chan place_chan reset_x reset_x_damaged early_chan floorplan_chan floorplan_damaged synth_top early_top floorplan_top gated_share gated_share_damaged)
 for name in "${names[@]}"; do
   result=$(cat "build/ci/$name.result" 2>/dev/null || echo "FAILED 0 (no result)")
   echo "== $name: $result"
