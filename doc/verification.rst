@@ -270,3 +270,55 @@ netlist, from three random start states and from all ones.
 The project's own scripts add a scan shift simulation through each of the
 28 chains and a short four-state simulation in which no control output is
 unknown after reset.
+
+Reset from an unknown state
+---------------------------
+
+``make sim-reset-x`` runs each level in Icarus Verilog, four-state, from a start
+in which every flop and memory bit is unknown.
+All resets are held for 64 ns, the specification's minimum, and released
+together, and after 400 idle cycles each reset is asserted alone for 64 ns.
+From the first clock edge after each release, every control output must be 0
+or 1 at both edges of its own clock.
+``make sim-reset-x-synth`` runs the same testbenches on the synthesized
+netlists with cell models generated from the typical Liberty.
+
+.. list-table:: Outputs held to known values
+   :header-rows: 1
+
+   * - level
+     - control outputs
+     - not judged
+   * - ``rdc_top``
+     - ``req_ready``, ``rsp_valid``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``chN_cmd_valid``
+     - the response payload, ``chN_cmd_data``, ``ahb_hrdata`` and ``scan_out``,
+       which mean something only under their valid or the AHB data phase
+   * - ``rdc_chan``
+     - ``issue_ready``, ``fill_valid``, ``stat_busy``, ``stat_down``, ``wake``,
+       ``cmd_valid`` and the four ``stat_*_gray`` counts
+     - ``cmd_data`` and the fill payload
+
+The Gray counts are judged because the other clock domain samples them every
+cycle with no qualifier.
+``make sim-reset-x-damaged`` forces an unknown value onto ``ch2_cmd_valid`` and
+passes only when the check names that port.
+
+Scan shift
+----------
+
+``make sim-scan-LEVEL`` reads the routed database, traces every chain in its
+netlist from ``scan_in`` to ``scan_out``, and simulates the netlist with cell
+models in Verilator, every flop starting from a random value.
+The partition's clock pins are tied to scan_clk as the top's clock muxes do,
+and the top runs with ``scan_mode`` high and its functional clocks running, so
+that the muxes must block them.
+Each chain shifts a random pattern of its own for the longest chain plus 64
+cycles.
+A chain passes when its ``scan_out`` matches its own ``scan_in`` at exactly one
+length and polarity, that length equals both the netlist trace and the flow's
+chain report, and the lengths add up to the netlist's scan flops.
+``SCAN_SIM=icarus`` runs the same check four-state, where the first known bit
+reaches ``scan_out`` exactly one chain length after the start.
+The damaged variant swaps the ``SI`` pins of two flops in different chains and
+cuts a third, and passes only when exactly those three chains fail.
