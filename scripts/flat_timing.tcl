@@ -115,11 +115,10 @@ if {$step eq "export"} {
   }
   read_db $::env(FLAT_ODB)
   set physical {}
-  foreach master [[ord::get_db] getLibs] {
-    foreach cell [$master getMasters] {
-      if {[string match CORE_WELLTAP* [$cell getType]] || [string match CORE_SPACER* [$cell getType]]
-          || [string match ENDCAP* [$cell getType]]} {
-        lappend physical [$cell getName]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+        lappend physical [$master getName]
       }
     }
   }
