@@ -3,6 +3,9 @@ TOP_DIR := $(FLOW_BUILD)/rdc_top
 TOP_SDC := $(rdc_top.func_sdc)
 TOP_RUN = LEVEL=rdc_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC)
 
+# clock tree balance, one session a round
+TOP_BALANCE_ROUNDS := 0 1 2
+
 $(TOP_DIR)/scan.sum: flow_force
 	$(call flow_stamp,flow/top_scan_stitch.tcl flow/top_scan_common.tcl flow/scan_common.tcl flow/common.tcl $(FLOW_COMMON))
 
@@ -13,14 +16,17 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.sum $(TOP_DIR)/place.odb
 scan-rdc_top: $(TOP_DIR)/scan.odb
 
 $(TOP_DIR)/cts.sum: flow_force
-	$(call flow_stamp,flow/top_cts.tcl flow/top_balance.tcl flow/top_cts_repair.tcl flow/top_scan_reorder.tcl flow/top_scan_common.tcl flow/scan_common.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl $(TOP_SDC) $(FLOW_COMMON))
+	$(call flow_stamp,flow/top_cts.tcl flow/top_balance.tcl flow/top_branches.tcl flow/top_cts_repair.tcl flow/top_scan_reorder.tcl flow/top_scan_common.tcl flow/scan_common.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl $(TOP_SDC) $(FLOW_COMMON))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sum $(TOP_DIR)/scan.odb
-	$(TOP_RUN) $(OPENROAD) -log $(@D)/cts_tree.log flow/top_cts.tcl
+	$(TOP_RUN) $(OPENROAD) -log $(@D)/cts_build.log flow/top_cts.tcl
+	for round in $(TOP_BALANCE_ROUNDS); do \
+	  $(TOP_RUN) BALANCE_ROUND=$$round $(OPENROAD) -log $(@D)/cts_balance_$$round.log flow/top_balance.tcl || exit 1; \
+	done
 	$(TOP_RUN) $(OPENROAD) -log $(@D)/cts.log flow/top_cts_repair.tcl
 
 $(TOP_DIR)/grt.sum: flow_force
-	$(call flow_stamp,flow/top_global_route.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl flow/rdc_top/route.tcl $(TOP_SDC) $(FLOW_COMMON))
+	$(call flow_stamp,flow/top_global_route.tcl flow/top_branches.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl flow/rdc_top/route.tcl $(TOP_SDC) $(FLOW_COMMON))
 
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.sum $(TOP_DIR)/cts.odb
 	$(TOP_RUN) $(OPENROAD) -log $(@D)/grt.log flow/top_global_route.tcl
@@ -67,7 +73,17 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(FLOW_BUILD)/rdc_chan/final.gds flow
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/image.py
 	klayout -zz -rd design=$(@D)/final.def -rd image=$@ -rd lefs="$(TOP_LEFS)" -r flow/image.py
 
-.PHONY: route-rdc_top final-rdc_top grid-rdc_top
+# the same check must fail on a copy whose V6 arrays stand at the LEF's spacing
+$(TOP_DIR)/grid_damaged/final_grid.rpt: $(TOP_DIR)/final.odb flow/top_grid.tcl flow/top_grid_damage.tcl
+	@mkdir -p $(@D)
+	SOURCE_ODB=$< DAMAGED_ODB=$(@D)/final.odb $(OPENROAD) -log $(@D)/damage.log flow/top_grid_damage.tcl
+	if LEVEL=rdc_top LEVEL_DIR=$(@D) $(OPENROAD) -log $(@D)/final_grid.log flow/top_grid.tcl; then \
+	  echo "grid check passed a damaged database"; exit 1; fi
+	grep -q "cut spacing V6: .* FAIL" $@
+	@echo "grid check failed on the damaged database, as it must"
+
+.PHONY: route-rdc_top final-rdc_top grid-rdc_top grid-damaged-rdc_top
 route-rdc_top: $(TOP_DIR)/route.odb $(TOP_DIR)/route_ss.rpt $(TOP_DIR)/route_ff.rpt
 final-rdc_top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 grid-rdc_top: $(TOP_DIR)/final_grid.rpt
+grid-damaged-rdc_top: $(TOP_DIR)/grid_damaged/final_grid.rpt

@@ -1,77 +1,23 @@
+source flow/common.tcl
+source flow/timing_report.tcl
+source flow/top_common.tcl
+
+# The tree is measured in sessions of its own, one round each. Within the session that built or
+# padded it, the timer reads every branch up to twice as late as a fresh session does.
+set balance_round $::env(BALANCE_ROUND)
+read_top_repair_libraries
+read_db $out/[expr {$balance_round == 0 ? "cts_unbalanced" : "cts_tree"}].odb
+source flow/$level/cts.tcl
+read_constraints
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+
 # branch balance
-# Every branch is measured at the slow corner by the mean latency of its sinks, a partition by
-# its pin plus the insertion that its view gives. Buffers go ahead of each early branch's root.
-set_propagated_clock [all_clocks]
-set insertion [partition_insertion ss]
-puts "balance: partition clk_core insertion $insertion ps at ss"
-set block [ord::get_db_block]
-set microns [[ord::get_db_tech] getDbUnitsPerMicron]
-set branch_roots [concat [trunk_gates] [list [$block findInst clk_free_branch]]]
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_.*_sram$} [$inst getName]]} {
-    lappend branch_roots $inst
-  }
-}
-proc branch_means {} {
-  global block branch_roots insertion
-  set owner [dict create]
-  foreach root $branch_roots {
-    set output [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]
-    set nets [list [[$root findITerm $output] getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL"} continue
-      dict set owner [$net getName] $root
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^BUF} $master]} {
-          lappend nets [[$inst findITerm Y] getNet]
-        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend nets [[$inst findITerm GCLK] getNet]
-        }
-      }
-    }
-  }
-  set sums [dict create]
-  set measured [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![dict exists $owner [$net getName]]} continue
-    set time [sta::time_sta_ui [dict get $corners ss]]
-    if {[[[$iterm getInst] getMaster] getName] eq "rdc_chan"} {
-      set time [expr {$time + $insertion}]
-    }
-    dict lappend sums [dict get $owner [$net getName]] $time
-    dict set measured $iterm 1
-  }
+# Every branch is measured at the slow corner by the mean latency of its sinks. Buffers go ahead
+# of each early branch's root.
+source flow/top_branches.tcl
 
-  # an SRAM clock pin without a check against its clock, such as the tag memory's write clock,
-  # is measured at the pin
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [dict exists $measured $iterm] || ![dict exists $owner [$net getName]]} continue
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {![dict exists $times clk_core ss]} continue
-      dict lappend sums [dict get $owner [$net getName]] [sta::time_sta_ui [dict get $times clk_core ss]]
-    }
-  }
-  set means [dict create]
-  dict for {root times} $sums {
-    dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $means
-}
-
-# The target is set once, by the latest branch within the limit. A regional gate's SRAM branch
-# hangs below the gate, so the gates are balanced first and the SRAM branches after them.
+# The target is the latest branch within the limit.
 proc pad_branch {root count} {
   global heads pad_count balance_cell microns
   if {![dict exists $heads $root]} {
@@ -89,46 +35,56 @@ proc pad_branch {root count} {
   }
 }
 
-set unit 15.0
+# the regional gate ahead of an SRAM branch, through the pads of earlier rounds
+proc upstream_gate {inst} {
+  while {![string match ICG* [[$inst getMaster] getName]]} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  return $inst
+}
+
 set heads [dict create]
 set pad_count 0
 set means [branch_means]
 set within [lmap mean [dict values $means] {expr {$mean <= $balance_limit ? $mean : [continue]}}]
 set target [expr {[llength $within] ? [tcl::mathfunc::max {*}$within] : $balance_limit}]
 dict for {root mean} $means {
-  puts [format "balance: %-44s %7.1f ps before" [$root getName] $mean]
+  puts [format "balance %d: %-44s %7.1f ps" $balance_round [$root getName] $mean]
 }
-puts [format "balance: target %.1f ps" $target]
+
+# In the first round the trunk takes what the latest branch lacks of the floor.
+if {$balance_round == 0 && $target < $balance_floor} {
+  set count [expr {int(($balance_floor - $target) / $balance_unit)}]
+  pad_branch [$block findInst clk_core_root] $count
+  puts [format "balance 0: %d buffers ahead of the root buffer" $count]
+}
+
+# An SRAM branch hangs below its region's gate, so it lacks what its gate takes less.
+set added [dict create]
 foreach phase {gates srams} {
-  set previous {}
-  for {set round 0} {$round < $balance_rounds} {incr round} {
-    set gains {}
-    dict for {root mean} $means {
-      if {[dict exists $previous $root]} {
-        lassign [dict get $previous $root] before count
-        lappend gains [expr {($mean - $before) / $count}]
+  dict for {root mean} $means {
+    set sram [regexp {_sram$} [$root getName]]
+    if {($phase eq "srams") != $sram} continue
+    set deficit [expr {$target - $mean}]
+    if {$sram} {
+      set gate [upstream_gate $root]
+      if {[dict exists $added $gate]} {
+        set deficit [expr {$deficit - [dict get $added $gate]}]
       }
     }
-    if {[llength $gains]} {
-      set unit [expr {max(2.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
-    }
-    set previous [dict create]
-    dict for {root mean} $means {
-      set sram [regexp {_sram$} [$root getName]]
-      if {($phase eq "srams") != $sram} continue
-      set deficit [expr {$target - $mean}]
-      if {$deficit < $balance_tolerance} continue
-      set count [expr {max(1, int($deficit / $unit))}]
-      dict set previous $root [list $mean $count]
-      pad_branch $root $count
-    }
-    if {![dict size $previous]} break
-    estimate_parasitics -placement
-    set means [branch_means]
-    puts [format "balance: %s round %d, %d branches padded, %.1f ps a buffer" $phase $round [dict size $previous] $unit]
+    if {$deficit < $balance_tolerance} continue
+    set count [expr {max(1, int($deficit / $balance_unit))}]
+    pad_branch $root $count
+    dict set added $root [expr {$count * $balance_unit}]
   }
 }
-dict for {root mean} $means {
-  puts [format "balance: %-44s %7.1f ps after" [$root getName] $mean]
-}
-puts "balance: $pad_count buffers ahead of the branches"
+puts [format "balance %d: target %.1f ps, %d buffers" $balance_round $target $pad_count]
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -digits 1
+stage_done cts_tree

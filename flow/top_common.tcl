@@ -10,23 +10,25 @@ proc read_top_repair_libraries {} {
   }
 }
 
-# the partition's clk_core insertion at a corner, from its view's clock tree path
-proc partition_insertion {corner} {
+# The partition's insertion from a clock pin at a corner, midway between its view's shortest and
+# longest clock tree paths to a register, as the sign-off latency is midway between early and late.
+proc partition_insertion {corner {clock clk_core}} {
   set channel [open [lindex [block_libs $corner] 0]]
   set text [read $channel]
   close $channel
-  set start [string first {pin("clk_core")} $text]
+  set start [string first "pin(\"$clock\")" $text]
   if {$start < 0} {
-    set start [string first {pin (clk_core)} $text]
-  }
-  if {$start < 0} {
-    error "no clk_core pin in the $corner view"
+    error "no $clock pin in the $corner view"
   }
   set text [string range $text $start end]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text -> rise]} {
-    error "no clk_core clock tree path in the $corner view"
+  foreach side {min max} {
+    set pattern "timing_type : ${side}_clock_tree_path;"
+    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}
+    if {![regexp $pattern $text -> time($side)]} {
+      error "no $clock $side clock tree path in the $corner view"
+    }
   }
-  return $rise
+  return [expr {($time(min) + $time(max)) / 2}]
 }
 
 # regional gates of the trunk, by name

@@ -179,13 +179,4 @@ detailed_placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -sink_clustering_enable -repair_clock_nets \
   {*}$cts_options
-write_db $out/cts_unbalanced.odb
-
-estimate_parasitics -placement
-
-source flow/top_balance.tcl
-
-detailed_placement
-estimate_parasitics -placement
-report_clock_latency -digits 1
-stage_done cts_tree
+stage_done cts_unbalanced

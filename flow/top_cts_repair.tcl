@@ -43,4 +43,6 @@ report_worst_slack -min
 check_setup -verbose > $out/cts_check_setup.rpt
 report_design_area
 report_cell_mix $out/cts_cells.rpt
+source flow/top_branches.tcl
+report_branches $out/cts_branches.rpt
 stage_done cts

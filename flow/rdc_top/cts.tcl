@@ -20,11 +20,13 @@ set branch_repeater_cell BUFx12f_ASAP7_75t_L
 set branch_spacing 60
 
 # Branches are balanced by buffers ahead of their gate, to the latest branch at the slow corner
-# within the plan's insertion limit.
+# within the plan's insertion limit. The host controller's flops land 595 ps after clk_core, so
+# the trunk is padded up to a floor that leaves the host outputs some hold margin.
 set balance_cell BUFx4f_ASAP7_75t_L
+set balance_unit 16.0
 set balance_tolerance 6
-set balance_rounds 4
 set balance_limit 595
+set balance_floor 545
 
 set repair_slew_margin 10
 set repair_cap_margin 10

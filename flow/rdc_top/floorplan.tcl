@@ -96,7 +96,10 @@ foreach partition $partitions {
 # bank row over a crossbar band. Bank b is {pair, half}, and pairs 0 and 1 take the fills of
 # channels 0 and 1 (2 and 3 those of 2 and 3), so pair p goes over partition p, its half 0 to
 # the left and mirrored, so that both pin edges face the shared channel.
-set crossbar_band 15.0
+# The band carries each partition's north pins to its pair's channel and one fill stream across to
+# the neighbouring pair. At 15 um its horizontal layers overflowed at global route by 4,600 gcell
+# tracks beside every pair channel, so it is 24 um high.
+set crossbar_band 24.0
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [micron [$bank_master getWidth]]
 set bank_height [micron [$bank_master getHeight]]
