@@ -254,6 +254,19 @@ set read_error [catch {
       }
     }
   }
+  # The port budgets count from the mean clock arrival at registers, which the SDC's helper finds
+  # without macros (SRAMs, and partitions read as views) only where openroad's database names
+  # them. sta has none, so these commands name the same masters for it.
+  set ::block_masters [concat fakeram7_64x256 fakeregfile_128x64 [expr {$view ? "rdc_chan" : ""}]]
+  namespace eval ::ord {
+    proc get_db {} { return ::ord::database }
+    proc database {method} { return ::ord::library }
+    proc library {method} { lmap name $::block_masters { set name ::ord::master_$name } }
+    proc master {name method} { expr {$method eq "isBlock" ? 1 : $name} }
+  }
+  foreach name $::block_masters {
+    interp alias {} ::ord::master_$name {} ::ord::master $name
+  }
   read_sdc constraints/rdc_top.$mode.sdc
 } read_message]
 log_end
