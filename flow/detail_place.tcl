@@ -8,16 +8,19 @@ source flow/$level/place.tcl
 # Input ports get a buffer by their pins, kept out of repair, which would take it off a critical port.
 if {$buffer_input_ports} {
   buffer_ports -inputs -buffer_cell $port_buffer_cell
-  set port_buffers {}
-  foreach port [get_ports -filter "direction == input"] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
-      if {[get_property [get_cells -of_objects $pin] ref_name] eq $port_buffer_cell} {
-        lappend port_buffers [get_cells -of_objects $pin]
+  set port_buffers 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell} {
+        [$iterm getInst] setDoNotTouch 1
+        incr port_buffers
       }
     }
   }
-  set_dont_touch $port_buffers
-  puts "port buffers: [llength $port_buffers]"
+  puts "port buffers: $port_buffers"
 }
 
 estimate_parasitics -placement
