@@ -4,7 +4,7 @@ TOP_SDC := $(rdc_top.func_sdc)
 TOP_RUN = LEVEL=rdc_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC)
 
 # clock tree balance, one session a round
-TOP_BALANCE_ROUNDS := 0 1 2
+TOP_BALANCE_ROUNDS := 0 1 2 3
 
 $(TOP_DIR)/scan.sum: flow_force
 	$(call flow_stamp,flow/top_scan_stitch.tcl flow/top_scan_common.tcl flow/scan_common.tcl flow/common.tcl $(FLOW_COMMON))

@@ -2,14 +2,16 @@ source flow/common.tcl
 source flow/timing_report.tcl
 source flow/top_common.tcl
 
-# The tree is measured in sessions of its own, one round each. Within the session that built or
-# padded it, the timer reads every branch up to twice as late as a fresh session does.
+# one round a session
 set balance_round $::env(BALANCE_ROUND)
 read_top_repair_libraries
 read_db $out/[expr {$balance_round == 0 ? "cts_unbalanced" : "cts_tree"}].odb
 source flow/$level/cts.tcl
 read_constraints
 set_wire_rc -clock -layer $cts_wire_layer
+
+# Ideal clock nets get no wire parasitics, so clocks are propagated before the estimate.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # branch balance
@@ -49,38 +51,48 @@ proc upstream_gate {inst} {
 
 set heads [dict create]
 set pad_count 0
-set means [branch_means]
-set within [lmap mean [dict values $means] {expr {$mean <= $balance_limit ? $mean : [continue]}}]
-set target [expr {[llength $within] ? [tcl::mathfunc::max {*}$within] : $balance_limit}]
-dict for {root mean} $means {
-  puts [format "balance %d: %-44s %7.1f ps" $balance_round [$root getName] $mean]
-}
 
-# In the first round the trunk takes what the latest branch lacks of the floor.
-if {$balance_round == 0 && $target < $balance_floor} {
-  set count [expr {int(($balance_floor - $target) / $balance_unit)}]
-  pad_branch [$block findInst clk_core_root] $count
-  puts [format "balance 0: %d buffers ahead of the root buffer" $count]
-}
-
-# An SRAM branch hangs below its region's gate, so it lacks what its gate takes less.
-set added [dict create]
-foreach phase {gates srams} {
-  dict for {root mean} $means {
-    set sram [regexp {_sram$} [$root getName]]
-    if {($phase eq "srams") != $sram} continue
-    set deficit [expr {$target - $mean}]
-    if {$sram} {
-      set gate [upstream_gate $root]
-      if {[dict exists $added $gate]} {
-        set deficit [expr {$deficit - [dict get $added $gate]}]
-      }
-    }
-    if {$deficit < $balance_tolerance} continue
-    set count [expr {max(1, int($deficit / $balance_unit))}]
-    pad_branch $root $count
-    dict set added $root [expr {$count * $balance_unit}]
+# The first rounds pad whole branches, so that each branch's latest sink meets the latest of all
+# within the cap. The later rounds pad every early leaf of the register trees up to that target,
+# since a gated sub-branch runs up to 170 ps behind the registers on its gate's own tree.
+if {$balance_round < $balance_branch_rounds} {
+  set latest [branch_latest]
+  set within [lmap time [dict values $latest] {expr {$time <= $balance_limit ? $time : [continue]}}]
+  set target [expr {[llength $within] ? [tcl::mathfunc::max {*}$within] : $balance_limit}]
+  dict for {root time} $latest {
+    puts [format "balance %d: %-44s %7.1f ps latest" $balance_round [$root getName] $time]
   }
+
+  # An SRAM branch hangs below its region's gate, so it lacks what its gate takes less.
+  set added [dict create]
+  foreach phase {gates srams} {
+    dict for {root time} $latest {
+      set sram [regexp {_sram$} [$root getName]]
+      if {($phase eq "srams") != $sram} continue
+      set deficit [expr {$target - $time}]
+      if {$sram} {
+        set gate [upstream_gate $root]
+        if {[dict exists $added $gate]} {
+          set deficit [expr {$deficit - [dict get $added $gate]}]
+        }
+      }
+      if {$deficit < $balance_tolerance} continue
+      set count [expr {max(1, int($deficit / $balance_unit))}]
+      pad_branch $root $count
+      dict set added $root [expr {$count * $balance_unit}]
+    }
+  }
+} else {
+  set means [leaf_means]
+  set target [tcl::mathfunc::min $balance_limit [tcl::mathfunc::max {*}[dict values $means]]]
+  set padded 0
+  dict for {driver mean} $means {
+    set deficit [expr {$target - $mean}]
+    if {$deficit < $balance_tolerance} continue
+    pad_branch $driver [expr {max(1, int($deficit / $balance_unit))}]
+    incr padded
+  }
+  puts [format "balance %d: %d of %d leaves padded" $balance_round $padded [dict size $means]]
 }
 puts [format "balance %d: target %.1f ps, %d buffers" $balance_round $target $pad_count]
 

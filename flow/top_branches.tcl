@@ -74,6 +74,48 @@ proc branch_means {} {
   return $means
 }
 
+proc branch_latest {} {
+  set latest [dict create]
+  dict for {root times} [branch_times ss] {
+    dict set latest $root [tcl::mathfunc::max {*}$times]
+  }
+  return $latest
+}
+
+# Register clock pins at the slow corner by the cell that drives their net. A driver whose net
+# also clocks a gate or an SRAM is left out, since a delay ahead of it would move that too.
+proc leaf_means {} {
+  set times [dict create]
+  set mixed [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || [dict exists $mixed $driver]} continue
+    if {![dict exists $times $driver]} {
+      foreach other [$net getITerms] {
+        set master [[$other getInst] getMaster]
+        if {[$other isInputSignal] && ([$master isBlock] || [string match ICG* [$master getName]])} {
+          dict set mixed $driver 1
+        }
+      }
+      if {[dict exists $mixed $driver]} continue
+    }
+    dict lappend times $driver [sta::time_sta_ui [dict get $corners ss]]
+  }
+  set means [dict create]
+  dict for {driver values} $times {
+    dict set means $driver [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
 # clk_core latency by branch and corner, partitions with their view's insertion
 proc report_branches {file} {
   set channel [open $file w]

@@ -16,6 +16,21 @@ proc place_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# The trunk's cells keep their sites, in the row's orientation. The legalizer moved them up to
+# 50 um out of the crowded north band, which cost the trunk 60 ps of wire.
+proc place_trunk_cell {inst x y} {
+  global block site_width row_height
+  set y [expr {$y / $row_height * $row_height}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation [expr {$x / $site_width * $site_width}] $y
+  $inst setPlacementStatus FIRM
+}
+
 # trunk
 # The scan mux and the root buffer go under the clk_core pin. The root buffer drives only the
 # ten regional gates and the ungated branch's buffer, which stand in two rows below it.
@@ -24,7 +39,7 @@ set trunk_net [[$mux findITerm Y] getNet]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set trunk_y [expr {[[$block getCoreArea] yMax] - $row_height}]
-place_cell $mux $trunk_x $trunk_y
+place_trunk_cell $mux $trunk_x $trunk_y
 
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_root_cell] clk_core_root]
 set mux_net [odb::dbNet_create $block clk_core_mux]
@@ -33,7 +48,7 @@ $mux_net setSigType CLOCK
 [$mux findITerm Y] connect $mux_net
 [$root findITerm A] connect $mux_net
 [$root findITerm Y] connect $trunk_net
-place_cell $root $trunk_x [expr {$trunk_y - $row_height}]
+place_trunk_cell $root $trunk_x [expr {$trunk_y - $row_height}]
 
 set free [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_free_cell] clk_free_branch]
 set free_net [odb::dbNet_create $block clk_free_branch]
@@ -53,7 +68,7 @@ foreach inst [concat $gates [list $free]] {
   set column [expr {$index % $trunk_cluster_columns}]
   set row [expr {$index / $trunk_cluster_columns}]
   set x [expr {$trunk_x + ($column - $trunk_cluster_columns / 2) * $pitch}]
-  place_cell $inst $x [expr {$trunk_y - (2 + $row) * $row_height}]
+  place_trunk_cell $inst $x [expr {$trunk_y - (2 + $row) * $row_height}]
   incr index
 }
 puts "trunk: root at ([expr {$trunk_x / double($microns)}], [expr {$trunk_y / double($microns)}]) um, [llength $gates] gates and the ungated branch below it"
@@ -83,38 +98,56 @@ foreach gate $gates {
   [$buffer findITerm A] connect $gate_net
   [$buffer findITerm Y] connect $net
   lassign [$gate getLocation] x y
-  place_cell $buffer $x [expr {$y - 2 * $row_height}]
+  place_trunk_cell $buffer $x [expr {$y - 2 * $row_height}]
   lappend sram_roots $buffer
   puts "sram clock: [llength $pins] pins of [$gate getName] on $name"
 }
 
-# partition branches
-# The tree builder leaves a net with a single sink alone, so each partition's clk_core branch is
-# buffered here, down the spine under the trunk and along the crossbar band to the partition's
-# pin, one repeater every spacing.
-foreach gate $gates {
-  set net [[$gate findITerm GCLK] getNet]
-  set sink NULL
+# branch trunks
+# The tree builder starts each branch's tree at the centre of its sinks and left the wire from the
+# gate unbuffered, 180 ps from an ICGx1 over 200 um. Each branch therefore gets repeaters from its
+# root down the spine and across to the centre of its sinks, one every spacing. A partition's
+# branch, a single sink that the tree builder leaves alone, runs this way to its pin, along the
+# crossbar band.
+proc buffer_branch {root output} {
+  global block microns row_height trunk_x branch_spacing branch_repeater_cell
+  set net [[$root findITerm $output] getNet]
+  set sinks {}
+  set sum_x 0
+  set sum_y 0
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "rdc_chan"} {
-      set sink $iterm
-    }
+    if {![$iterm isInputSignal] || [regexp {_sram$} [[$iterm getInst] getName]]} continue
+    lappend sinks $iterm
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  if {$sink eq "NULL"} continue
-  lassign [$sink getAvgXY] found pin_x pin_y
-  lassign [$gate getLocation] gate_x gate_y
-  set band_y [expr {$pin_y + 2 * $row_height}]
+  set target_x [expr {$sum_x / [llength $sinks]}]
+  set target_y [expr {$sum_y / [llength $sinks]}]
+  if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] getName] eq "rdc_chan"} {
+    incr target_y [expr {2 * $row_height}]
+  }
+  lassign [$root getLocation] root_x root_y
   set spacing [expr {round($branch_spacing * $microns)}]
+  if {abs($root_y - $target_y) + abs($trunk_x - $target_x) < $spacing} {
+    return 0
+  }
   set points {}
-  for {set y $gate_y} {$y > $band_y} {incr y -$spacing} {
+  set step [expr {$target_y < $root_y ? -$spacing : $spacing}]
+  for {set y $root_y} {abs($y - $target_y) > $spacing / 2} {incr y $step} {
     lappend points [list $trunk_x $y]
   }
-  set step [expr {$pin_x > $trunk_x ? $spacing : -$spacing}]
-  for {set x $trunk_x} {abs($x - $pin_x) > $spacing / 2} {incr x $step} {
-    lappend points [list $x $band_y]
+  set step [expr {$target_x > $trunk_x ? $spacing : -$spacing}]
+  for {set x $trunk_x} {abs($x - $target_x) > $spacing / 2} {incr x $step} {
+    lappend points [list $x $target_y]
+  }
+  if {![llength $points]} {
+    set points [list [list $trunk_x $root_y]]
   }
   set name [string trimright [regsub -all {[^a-z0-9]+} [$net getName] _] _]
-  $sink disconnect
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
   set index 0
   foreach point $points {
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $branch_repeater_cell] ${name}_repeater_$index]
@@ -125,9 +158,35 @@ foreach gate $gates {
     place_cell $repeater {*}$point
     incr index
   }
-  $sink connect $net
-  puts [format "partition branch: %s, %d repeaters over %.0f um" [$net getName] $index \
-    [expr {(abs($gate_y - $band_y) + abs($pin_x - $trunk_x)) / double($microns)}]]
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  puts [format "branch trunk: %s, %d repeaters over %.0f um" [$net getName] $index \
+    [expr {(abs($root_y - $target_y) + abs($target_x - $trunk_x)) / double($microns)}]]
+  return $index
+}
+foreach root [concat $gates [list $free] $sram_roots] {
+  buffer_branch $root [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+# Each channel clock's scan mux drove its partition's clk_ch pin with a 244 ps slew, so a
+# buffer beside the mux drives the pin.
+foreach channel {0 1 2 3} {
+  set mux [$block findInst "u_clocks.g_ch_mux\\\[$channel\\\].u_mux.u_mux"]
+  set net [[$mux findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_free_cell] clk_ch${channel}_root]
+  set pin_net [odb::dbNet_create $block clk_ch${channel}_root]
+  $pin_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $pin_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pin_net
+  lassign [$mux getLocation] x y
+  place_cell $buffer $x [expr {$y + $row_height}]
 }
 
 # branch nets below the trunk, gated ones included, and the hclk and channel clock roots
@@ -144,6 +203,8 @@ proc clock_nets_below {net} {
       set master [[$inst getMaster] getName]
       if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match *_repeater_* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }

@@ -8,9 +8,18 @@ read_top_repair_libraries
 read_db $out/cts_tree.odb
 source flow/top_scan_reorder.tcl
 
+# The trunk's cells were held on their sites through the tree's rounds, some of them over taps, so
+# the legalizer may now move them the few sites to a free one.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # port budgets move with the tree, so the constraints are read with clocks propagated
 set ::clock_tree_built 1
 read_constraints
+count_channel_ports_from_partitions
 source flow/$level/cts.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 

@@ -12,21 +12,20 @@ set cts_options {-distance_between_buffers 60 -apply_ndr none}
 # the ungated branch's buffer in a cluster of two rows below them
 set trunk_root_cell BUFx16f_ASAP7_75t_L
 set trunk_free_cell BUFx12f_ASAP7_75t_L
-set trunk_cluster_pitch 2.7
+set trunk_cluster_pitch 1.35
 set trunk_cluster_columns 6
 
 # partition branches by repeaters down the spine and along the crossbar band
 set branch_repeater_cell BUFx12f_ASAP7_75t_L
 set branch_spacing 60
 
-# Branches are balanced by buffers ahead of their gate, to the latest branch at the slow corner
-# within the plan's insertion limit. The host controller's flops land 595 ps after clk_core, so
-# the trunk is padded up to a floor that leaves the host outputs some hold margin.
+# Branches, then the leaves of the register trees, are balanced by buffers ahead of their root to
+# the latest sink at the slow corner, capped 15 ps under the plan's 595 ps for the routes.
 set balance_cell BUFx4f_ASAP7_75t_L
 set balance_unit 16.0
 set balance_tolerance 6
-set balance_limit 595
-set balance_floor 545
+set balance_limit 580
+set balance_branch_rounds 2
 
 set repair_slew_margin 10
 set repair_cap_margin 10

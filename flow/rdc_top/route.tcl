@@ -1,0 +1,7 @@
+# The partitions route to M5 and the top's M6 and M7 straps run over them, so the top's
+# signals take M2 to M7. Clocks stay off M2 and M3, where the pin access crowds.
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+set route_adjustment 0.25
+set route_iterations 30
+set route_end_iteration 64
