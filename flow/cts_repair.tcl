@@ -23,7 +23,7 @@ detailed_placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
 
 # Hold repair may also pick the HB delay cells, which the platform bars with the other
 # fractional drives.

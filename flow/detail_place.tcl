@@ -5,7 +5,8 @@ read_db $out/gpl.odb
 read_constraints
 source flow/$level/place.tcl
 
-# Input ports get a buffer by their pins, kept out of repair, which would take it off a critical port.
+# Input ports get a buffer by their pins, kept out of setup repair, which would take it off a
+# critical port. Later stages keep it by repairing setup without buffer removal.
 if {$buffer_input_ports} {
   buffer_ports -inputs -buffer_cell $port_buffer_cell
   set port_buffers 0
@@ -31,6 +32,13 @@ global_connect
 report_timing_summary $out/place_before_repair
 repair_timing -setup -setup_margin $repair_setup_margin
 global_connect
+
+# hold repair after the tree may put delay ahead of a port buffer
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 
 detailed_placement
 optimize_mirroring

@@ -1,0 +1,45 @@
+F01 and F02: the partition's first full sign-off runs
+=====================================================
+
+F01 ran ``signoff run signoff/rdc_chan.toml`` on the routed R03 partition (0 router violations,
+GDS streamed from the final DEF).
+It took 11 minutes, and 20 checks passed, among them drc, lvs, routing, equiv, rtl, gatesim,
+power, ir and mutants.
+Seven failed:
+
+.. code-block:: text
+
+   FAIL  structure    fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": cmd_data[47]
+   FAIL  crossings    fail other/rst_ch_n: rst_ch_n: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   fail slew/func/SS: 351 pins over; worst u_done.c_data[280]_reg/SI 0.4897 ns (at most 0.32)
+                      fail port_buffers: 2 ports meet logic with no buffer or pad between: fill_ready, rst_ch_n
+   FAIL  slack        fail setup/func/SS: -0.025546 ns, fill_ready to u_done.fill_data[224]_reg/D; 180 of 33248 endpoints miss
+                      fail hold/func/FF: -0.063985 ns, u_store.g_entry[18].high[22]_reg/QN to u_store.g_entry[30].high[14]_reg/SI; 640 of 33219 endpoints miss
+                      fail hold/shift/SS: -0.2632 ns, scan_in[5] to u_done.entries[53][3]_reg/SI; 53 of 33219 endpoints miss
+   FAIL  exceptions   fail reasons: 1 of 14 exceptions have no reason
+   FAIL  sdc          fail input_delay/shift: scan_in[0]: [-0.2829, 5.717] ns against the mean clock arrival at SS (min at most 0, max at least 6)
+   ERROR record       runs/signoff.csv has no row for rdc_chan
+
+Fixes before F02
+----------------
+
+* ``cmd_data[47]`` is the command tag's top bit, constant 0 with 48 tags, and is now listed
+  under ``[[allow]]`` with that reason.
+* The shift-mode crossing entry for ``rst_ch_n`` was removed, because the command searches only
+  the functional mode for crossings.
+* Input ports are buffered by their pins at placement (202 ``BUFx4f_ASAP7_75t_L``), and the
+  buffers are marked ``dont_touch`` so that repair cannot take them off a critical port.
+* Slew and load are repaired on the global routes as well, because routed wires took the chain
+  links and long repair buffers past the cells' 320 ps limit, which placement had not shown.
+* ``fill_ready`` is given an input delay of 550 ps instead of 750 ps.
+  At the top it is one AND of the crossbar's own flops beside the partition, and it steers the
+  267 flops of the fill output register.
+* In shift the chain ends are timed from their own chain's mean clock arrival, as the command
+  reads every port budget, instead of from the tester's ideal scan_clk.
+* Each crossing exception has a reason of its own right above it.
+* The outline grew to 143.5 x 119.9 um, because the routed cells and taps held 59.05% of the
+  core (9,845 um2 of 16,770 um2).
+
+F01's clock figures at SS from its own extraction: mean clk_core arrival 283 ps, mean clk_ch
+arrival 336 ps, skew 154 ps.
+Power 12.96 mW over the workload, static IR drop 0.25% (1.75 mV) fed from the partition's M5 pins.
