@@ -103,7 +103,9 @@ set crossbar_band 24.0
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [micron [$bank_master getWidth]]
 set bank_height [micron [$bank_master getHeight]]
-set pin_channel 16.0
+# The pair's channel takes both banks' pins, the write data from the band and the read data to the
+# north band. At 16 um its mouths overflowed vertically at global route, so it is 24 um wide.
+set pin_channel 24.0
 set bank_y [snap [expr {$partition_y + $partition_height + $crossbar_band}] $row_height]
 foreach bank $banks {
   if {![regexp {u_bank([0-7])} [$bank getName] -> index]} {
