@@ -43,3 +43,55 @@ Fixes before F02
 F01's clock figures at SS from its own extraction: mean clk_core arrival 283 ps, mean clk_ch
 arrival 336 ps, skew 154 ps.
 Power 12.96 mW over the workload, static IR drop 0.25% (1.75 mV) fed from the partition's M5 pins.
+
+F02
+---
+
+F02 ran with ``--record`` on the rebuilt partition and took 10 minutes.
+Structure, crossings, sdc and exceptions now pass, so do the port buffers and all but 46 of
+the data slews.
+What fails is the fragment store's gated clock nets and the hold of the shift links among them:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 46 pins over; worst clkbuf_4_1_0_u_store.g_entry[42].clk_low/A 0.5726 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.075577 ns, u_cmd.cmd_data[46]_reg/QN to u_store.g_entry[39].u_gate_low.u_cell/ENA; 4 of 33248 endpoints miss
+                      fail hold/func/FF: -0.064728 ns, u_store.g_entry[38].low[27]_reg/QN to u_store.g_entry[42].low[35]_reg/SI; 396 of 33219 endpoints miss
+   FAIL  clocks       fail slew/func/TT: 69.679 ps (at most 60), u_store.g_entry[2].low[125]_reg/CLK; 3 of 16490 pins over
+
+.. list-table:: F01 against F02
+   :header-rows: 1
+
+   * - figure
+     - F01
+     - F02
+   * - setup SS (worst, failing endpoints)
+     - -25.5 ps, 180
+     - -75.6 ps, 4
+   * - hold FF
+     - -64.0 ps, 640
+     - -64.7 ps, 396
+   * - hold shift SS
+     - -263.2 ps, 53
+     - -34.0 ps, 23
+   * - data pins over the slew limit at SS
+     - 351
+     - 46
+   * - clock skew (sign-off's figure)
+     - 154 ps
+     - 209 ps
+   * - utilization
+     - 59.05%
+     - 57.51%
+   * - power, IR drop
+     - 12.96 mW, 0.25%
+     - 13.07 mW, 0.27%
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+
+The deck ran on 39 of the die's 195 windows in both runs, as the command chooses.
+Every store gate drives one unbuffered branch net across the partition, because each entry's
+bits sit by their read muxes.
+That net sets the clk_ch spread, the clock slew, the data slew behind it and most hold misses,
+and splitting each gate by region is the first task of closure.

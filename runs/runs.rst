@@ -79,6 +79,58 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - not run
      - 64.5%
      - detailed routing not started; ``fill_ready`` gate enable and clk_ch skew are the next work
+   * - R02
+     - rdc_chan
+     - global route, outline 141.8 x 118.3 um, fill register without a clock gate
+     - setup SS clk_core -11.5, clk_ch -16.0
+     - -482.5 and -31.2
+     - SS -46.6, FF -94.9 (450 endpoints)
+     - none
+     - not run
+     - 57.8%
+     - branch nets behind gates unbuffered (:doc:`r02_partition_retry`)
+   * - R03
+     - rdc_chan
+     - global route, tree buffered every 60 um with level balancing
+     - setup SS clk_core -24.8, clk_ch +3.6
+     - -1,295.8
+     - SS -43.0, FF -67.1 (684 endpoints)
+     - none
+     - not run
+     - 59.0%
+     - kept and routed; clk_ch spread 145 ps remains (:doc:`r02_partition_retry`)
+   * - R04
+     - rdc_chan
+     - global route, R03 with ``repair_clock_nets -max_wire_length 60``
+     - setup SS clk_core -20.7, clk_ch -16.9
+     - -2,161.5 and -85.1
+     - SS -47.5, FF -71.7
+     - none
+     - not run
+     - 58.9%
+     - worse than R03, not kept
+   * - F01
+     - rdc_chan
+     - detailed route of R03, GDS, full sign-off
+     - setup SS -25.5 (180 endpoints)
+     - -1,837
+     - FF -64.0 (640), shift SS -263.2
+     - none
+     - 0 (router and deck)
+     - 59.05%
+     - SIGNOFF FAIL, 20 checks pass; fixes listed in :doc:`f01_partition_signoff`
+   * - F02
+     - rdc_chan
+     - outline 143.5 x 119.9 um, port buffers, slew repair at global route, detailed route, GDS,
+       full sign-off
+     - setup SS -75.6 (4 endpoints), TT and FF met
+     - -139.3
+     - FF -64.7 (396), SS -34.0 (23)
+     - none
+     - 0 (router and deck)
+     - 57.5%
+     - SIGNOFF FAIL, 23 checks pass; slack, clocks and electrical pending
+       (:doc:`f01_partition_signoff`)
    * - E01
      - both
      - early sign-off on the placed partition and the top's netlist
