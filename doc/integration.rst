@@ -90,8 +90,9 @@ checkout.
 Outline and pins
 ----------------
 
-The outline is a 2.3:1 rectangle, about 520 x 226 um by the plan's
-estimate, and is set from the first full pass at RTL freeze.
+The die is 618.35 x 271.08 um (167,622 um2, 2.28:1), set from the areas of
+the first full pass at 54% utilization of its 614.0 x 266.8 um core.
+Each partition is 145.7 x 122.0 um.
 
 .. list-table::
    :header-rows: 1

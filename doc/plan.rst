@@ -558,7 +558,7 @@ The partition is about 40% larger than estimated, mainly because the 256-bit
 read of the fragment store by tag takes about 10,000 cells.
 ``OUTSTANDING`` stays 48, the allowed value nearest the 23,000 cells planned.
 
-.. list-table:: Synthesized sizes (run S01) and placed outlines (runs P03 and P04)
+.. list-table:: Synthesized sizes (run S01) and routed outlines (runs F02 and T01)
    :header-rows: 1
    :widths: 22 78
 
@@ -567,14 +567,17 @@ read of the fragment store by tag takes about 10,000 cells.
    * - ``rdc_chan``
      - 33,133 cells at OUTSTANDING 48 (16,490 flops, 269 clock gates),
        6,698 um2; 42,043 cells at 64 and 61,885 at 96.
-       Core 134.6 x 111.8 um, sized at 58% for the area after scan, tree and
-       repair; 53.8% after placement.
+       After routing 46,311 cells and 9,837 um2 (with taps 9,896 um2).
+       Core 143.5 x 119.9 um and die 145.7 x 122.0 um, sized from the first
+       routed run's 9,845 um2 at 58%; 57.5% after routing.
    * - ``rdc_top`` own logic
-     - 23,069 cells (7,103 flops, 36 inferred clock gates), 4,653 um2 of
-       cells after placement.
+     - 23,069 cells (7,103 flops, 36 inferred clock gates), 4,067 um2 of
+       cells at the floorplan, before scan, tree and repair.
    * - ``rdc_top``
-     - Die 586.9 x 257.6 um (2.28:1), 54.0% of the core counting cells,
-       SRAMs and partitions; 10 um between partitions.
+     - Die 618.35 x 271.08 um (167,622 um2, 2.28:1), core 614.0 x 266.8 um,
+       54% of the core at the floorplan counting cells, SRAMs and
+       partitions (83,851 um2 of SRAMs and partitions); 10 um between
+       partitions, a crossbar band of 24 um and pair channels of 24 um.
 
 The top's utilization counts standard cells, SRAMs and partitions over the
 core area (4,000 + 12,730 + 4 x 11,600 = 63,130 um2 over 117,520 um2).
