@@ -19,23 +19,41 @@ step() {
   fi
 }
 
-# partition to GDS and its views, then its sign-off beside the top's flow
-step build_chan make final-rdc_chan
-step signoff_chan signoff run signoff/rdc_chan.toml &
-chan_pid=$!
-step build_top make final-rdc_top
-wait $chan_pid
-step signoff_top signoff run signoff/rdc_top.toml
+# SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv
+record=${SIGNOFF_RECORD:+--record}
 
-# own checks on the routed levels and the sign-off netlists
-for level in rdc_chan rdc_top; do
-  step clock_tree_$level make check-clock-tree-$level
-  step vt_share_$level make check-vt-share-$level
-  step layout_$level make check-layout-$level
-  step scan_$level make sim-scan-$level
-done
-step reset_x make sim-reset-x
+# partition to GDS and its views, then its sign-off and own checks beside the top's flow
+step build_chan make final-rdc_chan
+partition_lane() {
+  step signoff_chan signoff run signoff/rdc_chan.toml $record
+  step clock_tree_rdc_chan make check-clock-tree-rdc_chan
+  step vt_share_rdc_chan make check-vt-share-rdc_chan
+  step layout_rdc_chan make check-layout-rdc_chan
+  step scan_rdc_chan make sim-scan-rdc_chan
+  step reset_x make sim-reset-x
+
+  # each own check fails on its damaged input
+  step clock_tree_damaged make check-clock-tree-damaged
+  step vt_share_damaged make check-vt-share-damaged
+  step layout_damaged make check-layout-damaged
+  step scan_damaged_rdc_chan make sim-scan-rdc_chan-damaged
+  step reset_x_damaged make sim-reset-x-damaged
+}
+partition_lane &
+partition_pid=$!
+
+# the top to GDS, its sign-off and own checks, which read the partition's clock tree report
+step build_top make final-rdc_top
+step signoff_top signoff run signoff/rdc_top.toml $record
+wait $partition_pid
+step clock_tree_rdc_top make check-clock-tree-rdc_top
+step vt_share_rdc_top make check-vt-share-rdc_top
+step layout_rdc_top make check-layout-rdc_top
+step scan_rdc_top make sim-scan-rdc_top
+
+# flat timing over both sign-off netlists and their extraction
 step flat_timing make flat-timing
+step flat_timing_damaged make flat-timing-damaged
 
 passed=0
 failed=0
