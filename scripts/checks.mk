@@ -41,3 +41,19 @@ check-gated-share-damaged: build/rdc_chan/place.odb
 .PHONY: signoff
 signoff:
 	bash scripts/signoff_all.sh
+
+# CI's top checks on views of the placed partition, which are then taken as up to date
+CI_VIEWS_KEPT := $(foreach view,$(rdc_top.views),-o $(view))
+.PHONY: ci-views ci-floorplan-top ci-gated-share
+ci-views: build/rdc_chan/place.odb
+	@mkdir -p build/rdc_chan/views
+	for corner in lef ss tt ff; do \
+	  LEVEL=rdc_chan LEVEL_DIR=build/rdc_chan CORNER=$$corner SDC_FILE=$(rdc_chan.func_sdc) \
+	    $(CHECK_OPENROAD) -threads $(FLOW_THREADS) flow/ci_views.tcl || exit 1; \
+	done
+
+ci-floorplan-top: ci-views
+	$(MAKE) $(CI_VIEWS_KEPT) check-floorplan-top
+
+ci-gated-share: ci-views
+	$(MAKE) $(CI_VIEWS_KEPT) check-gated-share

@@ -36,8 +36,8 @@ flow_lane() {
   step floorplan_damaged make check-floorplan-damaged
   step synth_top make synth-rdc_top
   step early_top signoff run signoff/rdc_top.toml --early build/rdc_top/synth.v
-  step floorplan_top make check-floorplan-top
-  step gated_share make check-gated-share
+  step floorplan_top make ci-floorplan-top
+  step gated_share make ci-gated-share
   step gated_share_damaged make check-gated-share-damaged
 }
 
