@@ -34,9 +34,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $repair_setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
+if {$route_hold_repair} {
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_delay_cells
+}
 global_connect
 global_route -start_incremental
 detailed_placement

@@ -5,3 +5,8 @@ set route_clock_layers M4-M7
 set route_adjustment 0.25
 set route_iterations 30
 set route_end_iteration 64
+
+# On the views of the routed partition, hold repair at global route had not left its first
+# iteration after 40 minutes (730 endpoints, worst -212 ps at SS), so hold is left to an ECO on
+# the routed database.
+set route_hold_repair 0
