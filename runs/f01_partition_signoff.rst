@@ -95,3 +95,25 @@ Every store gate drives one unbuffered branch net across the partition, because 
 bits sit by their read muxes.
 That net sets the clk_ch spread, the clock slew, the data slew behind it and most hold misses,
 and splitting each gate by region is the first task of closure.
+
+Worst F02 setup path at SS, from the command's own report (launch clock path cut short)::
+
+   Startpoint: u_cmd.cmd_data[46]_reg (rising edge-triggered flip-flop clocked by clk_ch)
+   Endpoint: u_store.g_entry[39].u_gate_low.u_cell (rising clock gating-check end-point clocked by clk_ch)
+        1    2.4833    0.0413    0.0350    0.2880 ^ _48123_/GCLK (ICGx1_ASAP7_75t_R)
+                       0.0190    0.0025    0.3528 ^ u_cmd.cmd_data[46]_reg/CLK (SDFHx1_ASAP7_75t_L)
+        3    2.6685    0.0429    0.0739    0.4266 v u_cmd.cmd_data[46]_reg/QN (SDFHx1_ASAP7_75t_L)
+        1    0.5303    0.0112    0.0401    0.4667 v hold9528/Y (BUFx2_ASAP7_75t_R)
+        1    0.8531    0.0119    0.0293    0.4960 v hold4912/Y (BUFx2_ASAP7_75t_R)
+       25   26.9846    0.1222    0.0600    0.6654 v _41964_/Y (AO211x2_ASAP7_75t_SL)
+        1   29.4826    0.3844    0.1333    0.9943 ^ _42302_/Y (INVx1_ASAP7_75t_L)
+                       0.4298    0.0725    1.0668 ^ u_store.g_entry[39].u_gate_low.u_cell/ENA (ICGx1_ASAP7_75t_R)
+                                 0.0014    1.1134 ^ u_store.g_entry[39].u_gate_low.u_cell/CLK (ICGx1_ASAP7_75t_R)
+                                -0.1089    0.9912   library setup time
+
+The path carries two hold buffers that repair put on the shift link through the same flop, and
+ends on an ``INVx1`` that drives 29.5 fF of wire to the gate, which a routed repair of the enable
+net would size up.
+
+Global route of F02 had no overflow; at the end of the repairs it used 43% of M2, 42% of M3, 45%
+of M4 and 16% of M5 (the router's final congestion report).

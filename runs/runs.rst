@@ -2,8 +2,9 @@ Runs
 ====
 
 Every figure in the README and the documents names one of these runs.
-Timing is setup at SS (0.63 V, 100 C) with the level's func SDC, 5% OCV derates, the specified
-uncertainty and ideal clocks, after detailed placement.
+Timing is at SS (0.63 V, 100 C) with the level's func SDC, 5% OCV derates and the specified
+uncertainty: with ideal clocks after placement, with the flow's parasitics after the tree and
+global route, and from the sign-off command's own extraction where a run reached it (F01, F02).
 Hold, overflow and DRC are blank where the stage reached has no clock tree or routing.
 
 .. list-table::
@@ -131,6 +132,26 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - 57.5%
      - SIGNOFF FAIL, 23 checks pass; slack, clocks and electrical pending
        (:doc:`f01_partition_signoff`)
+   * - T00
+     - rdc_top
+     - scan, planned tree, global and detailed route, GDS, on the views before F02; part of sign-off
+     - setup SS clk_core -11.4; channel ports -454.9 from the clock edge
+     - -18.1 (clk_core)
+     - SS -317.1 (channel and scan ports), clk_core -14.6
+     - none
+     - 0 router violations; deck not run
+     - 55.0%
+     - net renaming, port buffers and channel port references needed (:doc:`t00_top_first_route`)
+   * - T01
+     - rdc_top
+     - rerun on the F02 views: floorplan, scan, tree, global route; unfinished when the pass ended
+     -
+     -
+     -
+     - none at the first global route
+     - not run
+     - 54% at the floorplan
+     - die 618.35 x 271.08 um, core 614.0 x 266.8 um; hold repair at global route switched off
    * - E01
      - both
      - early sign-off on the placed partition and the top's netlist
@@ -174,5 +195,5 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - 24 of 30 caught at first, 26 of 30 and 17 of 20 after two sharper tests, 27 of 30 and
        18 of 20 once the protocol-model cases were in the bench (:doc:`m01_mutants`)
 
-Pictures: ``img/rdc_top_place.png`` (P04) and ``img/rdc_chan_place.png`` (P03), drawn by
-``flow/image.py`` from the placed DEFs.
+Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03) and
+``img/rdc_chan_final.png`` (F02), drawn by ``flow/image.py`` from the placed and final DEFs.

@@ -7,41 +7,72 @@ port, one line in and one line out per cycle of its 1.0 GHz core clock. It is im
 as the top `rdc_top` (splitter, slot table, crossbar, picker, tag memory, register block, clock
 gates) with four copies of the hardened channel partition `rdc_chan`.
 
-![rdc_top after detailed placement](runs/img/rdc_top_place.png)
+![rdc_chan after detailed routing](runs/img/rdc_chan_final.png)
 
-The picture is the placed top of run P04 (see `runs/runs.rst`), drawn by `flow/image.py` from the
-placed DEF.
+The picture is the routed partition of run F02 (see `runs/runs.rst`), drawn by `flow/image.py`
+from its final DEF. `runs/img/rdc_top_t00.png` is the routed top of run T00, in which the filler
+cells hide the wiring.
 
-**Status: not signed off.** Both levels are synthesized at full size and placed at the real
-clock periods. The partition also has its scan chains, clock trees and a global route; the top
-has neither yet. Detailed routing, GDS and the full sign-off run are not done, so several
-targets below are not measured. The RTL is not frozen.
+**Status: not signed off.** The partition is routed at full size, streamed to GDS and run through
+the full sign-off command in both modes at SS, TT and FF (run F02): 23 checks pass, and slack,
+clocks and electrical fail. The top was routed and streamed once (T00) on the partition views
+from before F02, and part of the sign-off command was run on it; its rerun on the current views,
+its full sign-off run, flat timing over both sign-off netlists and `make signoff` end to end have
+not been done yet. What fails or was not run is listed with its figure in `signoff/pending`. The
+RTL is frozen.
+
+## RTL freeze
+
+The RTL (`rtl/` and `macros/`) is frozen at commit `ead4566`, the last change to it. The first
+full pass called for no further RTL change: the fill register's clock-gate timing was solved in
+synthesis. From here an RTL change needs a reason from a report, a review or a failing test,
+given in its commit message and in a run record under `runs/`.
 
 ## Targets against results
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, placed, ideal clocks | WNS >= 0 at sign-off | rdc_chan +60.4 ps, rdc_top +64.7 ps | P03, P04 |
-| clk_ch setup at SS, placed, ideal clocks | WNS >= 0 at sign-off | rdc_chan +22.2 ps, rdc_top +375.1 ps | P03, P04 |
-| hold at SS and FF | >= 0 | partition after its tree: +24.2 ps SS, +5.5 ps FF; after global route -59.9 ps SS, -77.2 ps FF | C01, R01 |
-| clk_core insertion and skew at every sink | 595 ps, 100 ps | partition only, global route: 300 to 385 ps (spread 85 ps); top not built | R01 |
-| clk_ch insertion and skew | 350 ps, 80 ps | partition only, global route: 291 to 414 ps (spread 122 ps, over) | R01 |
-| port budgets and uncertainty | as specified | in the SDC; early sign-off sdc check passes at both levels | E01 |
+| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -75.6 ps on 4 endpoints (TT +26, FF +48 met); rdc_top T00 clk_core -11.4 ps, channel ports -454.9 ps from the clock edge | F02, T00 |
+| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan -34.0 ps SS, -64.7 ps FF (396 endpoints); rdc_top T00 -317.1 ps at SS on channel and scan ports | F02, T00 |
+| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 253 to 306 ps, 53 ps at SS; top T00 569 to 701 ps at SS after global route (over), partition sinks counted at their own insertion | F02, T00 |
+| clk_chN insertion and skew | 350 ps, 80 ps | rdc_chan alone 296 to 505 ps, 209 ps at SS (over) | F02 |
+| clock slew | 60 ps (sign-off) | rdc_chan 69.7 ps at TT on 3 pins (over); rdc_top T00 129.9 ps on 14 pins (over) | F02, T00 |
+| data slew | Liberty's 320 ps | rdc_chan 46 pins over at SS, worst 573 ps; rdc_top T00 108 pins, worst 2.87 ns on the unbuffered scan_clk net | F02, T00 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
-| SLVT share of cells | <= 32% | 0% at both levels | P03, P04 |
-| utilization, partition | 58% | 53.8% after placement, 64.5% after tree and hold repair (over) | P03, R01 |
-| utilization, top (cells, SRAMs, partitions over the core) | 54% | 54.0% after placement | P04 |
-| channel between partitions | <= 12 um | 10.0 um | P04 |
-| routing layers | M5 partition, M7 top | not routed | |
-| static IR drop | 3% (2.5% top, 0.5% partition) | not measured | |
+| SLVT share of cells | <= 32% | rdc_chan 1.8%, rdc_top 0% (placed) | F02, T00 |
+| utilization, partition (cells and taps over the core) | 58% | 57.5% | F02 |
+| utilization, top (cells, SRAMs, partitions over the core) | 54% | 54.06% at placement (over), 55.0% after global route | T00 |
+| channel between partitions | <= 12 um | 10.0 um | T00 |
+| routing layers | M5 partition, M7 top | partition M2 to M5, 0 router violations; top M2 to M7, 0 router violations on the earlier views | F02, T00 |
+| DRC and LVS | no marker beyond a stock block's | rdc_chan 0 and pass; rdc_top not run | F02, T00 |
+| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top not run | F02, T00 |
+| power over the workload | recorded | rdc_chan 13.07 mW; rdc_top not run | F02, T00 |
 | sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | B01 |
 | read throughput at 110 ns, `read_gbps_110` | recorded | 50.14 GB/s | B01 |
-| cells per partition | estimate 23,000 | 33,133 at OUTSTANDING 48 | S01 |
-| cells at the top's own level | estimate 20,000 | 23,069 | S01 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | M01 |
+| coverage of lines and branches | >= 90% | 100% and 100% (617 lines, 229 branches) | F02 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | F02 |
+| cells per partition | estimate 23,000 | 33,636 synthesized, 46,311 routed at OUTSTANDING 48 | F02 |
+| cells at the top's own level | estimate 20,000 | 23,069 synthesized | S01 |
+| die outline of the top | 2.3:1 | 618.35 x 271.08 um (2.28:1), from this pass's areas | T01 |
 
-What is still open, with its figure, is listed in `signoff/pending` (nothing yet, because the
-landing checks only reach placement) and in the table of `runs/runs.rst`.
+The partition's misses all come from the fragment store's entry clock gates, each of which
+drives one unbuffered branch net across the partition (record F01 and F02 in `runs/`).
+
+## Own checks
+
+The sign-off command does not measure these, so the project's own scripts do. Each was seen to
+fail on a damaged input (`make check-*-damaged`, `make sim-*-damaged`, `make flat-timing-damaged`).
+
+| command | checks |
+|---|---|
+| `make check-clock-tree-LEVEL` | insertion and skew of every clock sink by region and over all sinks, at SS, TT and FF, against 595/100 ps (clk_core) and 350/80 ps (clk_chN) |
+| `make check-vt-share-LEVEL` | SLVT share of standard cells, at most 32% |
+| `make check-layout-LEVEL` | utilization as the plan counts it, channels between partitions, port buffers by their pins |
+| `make check-gated-share` | clk_core flops behind a regional gate, at least 85% |
+| `make sim-reset-x` | four-state Icarus run of both levels: no control output unknown after any reset |
+| `make sim-scan-LEVEL` | scan shift through every chain of the routed netlist in Verilator |
+| `make flat-timing` | both sign-off netlists linked flat in sta with each partition's SPEF, every mode and corner |
+| `make grid-rdc_top` | the routed top's supply nets and the cut spacing of its via arrays |
 
 ## Tools
 
@@ -54,9 +85,11 @@ The protocol models need rumur (`make model-tools` installs it).
 
 | command | does |
 |---|---|
-| `make test` | the landing checks, as CI runs them (bench, mutants, the partition through global placement, early sign-off of both levels, floorplan and scan check) |
+| `make test` | the landing checks, as CI runs them (bench, coverage, mutants, the four-state reset check, the partition through global placement, early sign-off of both levels, floorplan and scan check) |
+| `make signoff` | every level to GDS, `signoff run` on each, then every own check above; `SIGNOFF_RECORD=1` records the figures |
 | `make flow-rdc_chan`, `make flow-rdc_top` | synthesis through detailed placement of one level |
-| `make scan-rdc_chan`, `make cts-rdc_chan`, `make grt-rdc_chan` | the partition's scan stitch, clock tree and global route |
+| `make scan-LEVEL`, `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL` | scan stitch, clock tree, global and detailed route of one level, with corner reports |
+| `make final-rdc_chan`, `make final-rdc_top` | final database, GDS and picture (and the partition's views) |
 | `make check-gated-share` | share of clk_core flops behind a regional gate over both levels |
 | `make views-rdc_chan` | the partition's abstract LEF and one Liberty per corner, which the top reads |
 | `make check-floorplan`, `make check-floorplan-top` | the placed partition and the floorplanned top against the plan's floorplan and scan targets |
