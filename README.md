@@ -32,14 +32,14 @@ given in its commit message and in a run record under `runs/`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -75.6 ps on 4 endpoints (TT +26, FF +48 met); rdc_top T00 clk_core -11.4 ps, channel ports -454.9 ps from the clock edge | F02, T00 |
+| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -75.6 ps on 4 endpoints (TT +68.3, FF +100.3 met); rdc_top T00 clk_core -11.4 ps, channel ports -454.9 ps from the clock edge | F02, T00 |
 | hold at SS, TT and FF, func and shift | >= 0 | rdc_chan -34.0 ps SS, -64.7 ps FF (396 endpoints); rdc_top T00 -317.1 ps at SS on channel and scan ports | F02, T00 |
 | clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 253 to 306 ps, 53 ps at SS; top T00 569 to 701 ps at SS after global route (over), partition sinks counted at their own insertion | F02, T00 |
 | clk_chN insertion and skew | 350 ps, 80 ps | rdc_chan alone 296 to 505 ps, 209 ps at SS (over) | F02 |
 | clock slew | 60 ps (sign-off) | rdc_chan 69.7 ps at TT on 3 pins (over); rdc_top T00 129.9 ps on 14 pins (over) | F02, T00 |
 | data slew | Liberty's 320 ps | rdc_chan 46 pins over at SS, worst 573 ps; rdc_top T00 108 pins, worst 2.87 ns on the unbuffered scan_clk net | F02, T00 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
-| SLVT share of cells | <= 32% | rdc_chan 1.8%, rdc_top 0% (placed) | F02, T00 |
+| SLVT share of cells | <= 32% | rdc_chan 1.8%, rdc_top 0% after placement | F02, P04 |
 | utilization, partition (cells and taps over the core) | 58% | 57.5% | F02 |
 | utilization, top (cells, SRAMs, partitions over the core) | 54% | 54.06% at placement (over), 55.0% after global route | T00 |
 | channel between partitions | <= 12 um | 10.0 um | T00 |
