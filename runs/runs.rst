@@ -144,13 +144,14 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - net renaming, port buffers and channel port references needed (:doc:`t00_top_first_route`)
    * - T01
      - rdc_top
-     - rerun on the F02 views: floorplan, scan, tree, global route; unfinished when the pass ended
+     - rerun on the F02 views: floorplan, scan, tree and global route; detailed routing started
+       when the pass ended
+     - -133.7 after global route (the flow's two-corner session)
      -
-     -
-     -
-     - none at the first global route
+     - -42.5 (same session, no hold repair)
+     - none
      - not run
-     - 54% at the floorplan
+     - 54% at the floorplan, 55% after global route
      - die 618.35 x 271.08 um, core 614.0 x 266.8 um; hold repair at global route switched off
    * - E01
      - both

@@ -71,7 +71,8 @@ the top's own, while the partitions' registers see that clock about 410 ps later
 repair sessions count them from the partitions' clk_ch pins plus the view's insertion, but the
 committed SDC does not yet.
 
-A rerun of the top on the F02 views (die 618.35 x 271.08 um) had reached global route, with no
-overflow, when this pass ended.
+A rerun of the top on the F02 views (T01, die 618.35 x 271.08 um) finished global route with no
+overflow (12% of the derated resources) and worst slacks of -133.7 ps setup and -42.5 ps hold in
+the flow's two-corner session, and its detailed routing had started when this pass ended.
 Its hold repair at global route had not left its first iteration after 40 minutes, so hold
 repair at that stage is switched off for the rerun and left to an ECO.

@@ -16,10 +16,10 @@ cells hide the wiring.
 **Status: not signed off.** The partition is routed at full size, streamed to GDS and run through
 the full sign-off command in both modes at SS, TT and FF (run F02): 23 checks pass, and slack,
 clocks and electrical fail. The top was routed and streamed once (T00) on the partition views
-from before F02, and part of the sign-off command was run on it; its rerun on the current views,
-its full sign-off run, flat timing over both sign-off netlists and `make signoff` end to end have
-not been done yet. What fails or was not run is listed with its figure in `signoff/pending`. The
-RTL is frozen.
+from before F02, and part of the sign-off command was run on it. Its rerun on the current views
+(T01) reached detailed routing. The top's current routed database and GDS, its full sign-off run,
+flat timing over both sign-off netlists and `make signoff` end to end are not done yet. What
+fails or was not run is listed with its figure in `signoff/pending`. The RTL is frozen.
 
 ## RTL freeze
 
