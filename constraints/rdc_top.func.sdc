@@ -76,16 +76,19 @@ if {$host_role ne "several"} {
 }
 
 # channel ports
+# clk_chN reaches no register of the top's own, so these ports count from a virtual clock at the
+# mean arrival of clk_chN at partition N's registers (constraints/rdc_top_channels.tcl). As for the
+# host ports, a session with several corners checks only setup against it.
+source constraints/rdc_top_channels.tcl
+foreach clock $channel_clocks {
+  dict set port_clock $clock [channel_port_clock $clock 937.65 28 8]
+}
 foreach clock $channel_clocks {
   set channel [string index $clock end]
-  set read_inputs [get_ports ch${channel}_rd_*]
-  set command_outputs [get_ports [list ch${channel}_cmd_valid ch${channel}_cmd_data*]]
-  set_input_delay {*}[dict get $outside $clock] -max 470 $read_inputs
-  set_input_delay {*}[dict get $outside $clock] -min 0 $read_inputs
-  set_input_delay {*}[dict get $outside $clock] -max 420 [get_ports ch${channel}_cmd_credit]
-  set_input_delay {*}[dict get $outside $clock] -min 0 [get_ports ch${channel}_cmd_credit]
-  set_output_delay {*}[dict get $outside $clock] -max 420 $command_outputs
-  set_output_delay {*}[dict get $outside $clock] -min 0 $command_outputs
+  set phy [dict get $port_clock $clock]
+  channel_budget input $phy 470 [get_ports ch${channel}_rd_*]
+  channel_budget input $phy 420 [get_ports ch${channel}_cmd_credit]
+  channel_budget output $phy 420 [get_ports [list ch${channel}_cmd_valid ch${channel}_cmd_data*]]
 }
 
 # configuration port
@@ -106,10 +109,16 @@ foreach clock $channel_clocks {
 lappend chain_clocks clk_core clk_core clk_core hclk
 set chain 0
 foreach clock $chain_clocks {
-  set_input_delay {*}[dict get $outside $clock] -max 200 [get_ports scan_in\[$chain\]]
-  set_input_delay {*}[dict get $outside $clock] -min 0 [get_ports scan_in\[$chain\]]
-  set_output_delay {*}[dict get $outside $clock] -max 200 [get_ports scan_out\[$chain\]]
-  set_output_delay {*}[dict get $outside $clock] -min 0 [get_ports scan_out\[$chain\]]
+  if {$clock in $channel_clocks} {
+    # a partition's channel-clock chain, whose registers lie only in the partition
+    channel_budget input [dict get $port_clock $clock] 200 [get_ports scan_in\[$chain\]]
+    channel_budget output [dict get $port_clock $clock] 200 [get_ports scan_out\[$chain\]]
+  } else {
+    set_input_delay {*}[dict get $outside $clock] -max 200 [get_ports scan_in\[$chain\]]
+    set_input_delay {*}[dict get $outside $clock] -min 0 [get_ports scan_in\[$chain\]]
+    set_output_delay {*}[dict get $outside $clock] -max 200 [get_ports scan_out\[$chain\]]
+    set_output_delay {*}[dict get $outside $clock] -min 0 [get_ports scan_out\[$chain\]]
+  }
   incr chain
 }
 

@@ -42,17 +42,24 @@ foreach clock [list clk_core {*}$channel_clocks hclk] {
 
 # ports
 # The tester holds or samples every port within 2000 ps of the edge, against the tree that the port
-# serves in functional operation.
-set port_groups [list clk_core {req_* rsp_*}]
+# serves in functional operation. clk_chN reaches no register of the top's own, so channel N's
+# ports and its partition's channel-clock chains count from a virtual clock at the mean arrival of
+# clk_chN at partition N's registers (constraints/rdc_top_channels.tcl).
+source constraints/rdc_top_channels.tcl
 foreach clock $channel_clocks {
-  lappend port_groups $clock ch[string index $clock end]_*
+  dict set port_clock $clock [channel_port_clock $clock 10000 100 8]
 }
-lappend port_groups hclk ahb_*
+set port_groups [list clk_core {req_* rsp_*} hclk ahb_*]
 foreach {clock pattern} $port_groups {
   set_input_delay {*}[dict get $outside $clock] -max 2000 [get_ports $pattern -filter "direction == input"]
   set_input_delay {*}[dict get $outside $clock] -min 0 [get_ports $pattern -filter "direction == input"]
   set_output_delay {*}[dict get $outside $clock] -max 2000 [get_ports $pattern -filter "direction == output"]
   set_output_delay {*}[dict get $outside $clock] -min 0 [get_ports $pattern -filter "direction == output"]
+}
+foreach clock $channel_clocks {
+  set pattern ch[string index $clock end]_*
+  channel_budget input [dict get $port_clock $clock] 2000 [get_ports $pattern -filter "direction == input"]
+  channel_budget output [dict get $port_clock $clock] 2000 [get_ports $pattern -filter "direction == output"]
 }
 
 # scan ports
@@ -63,10 +70,15 @@ foreach clock $channel_clocks {
 lappend chain_clocks clk_core clk_core clk_core hclk
 set chain 0
 foreach clock $chain_clocks {
-  set_input_delay {*}[dict get $outside $clock] -max 2000 [get_ports scan_in\[$chain\]]
-  set_input_delay {*}[dict get $outside $clock] -min 0 [get_ports scan_in\[$chain\]]
-  set_output_delay {*}[dict get $outside $clock] -max 2000 [get_ports scan_out\[$chain\]]
-  set_output_delay {*}[dict get $outside $clock] -min 0 [get_ports scan_out\[$chain\]]
+  if {$clock in $channel_clocks} {
+    channel_budget input [dict get $port_clock $clock] 2000 [get_ports scan_in\[$chain\]]
+    channel_budget output [dict get $port_clock $clock] 2000 [get_ports scan_out\[$chain\]]
+  } else {
+    set_input_delay {*}[dict get $outside $clock] -max 2000 [get_ports scan_in\[$chain\]]
+    set_input_delay {*}[dict get $outside $clock] -min 0 [get_ports scan_in\[$chain\]]
+    set_output_delay {*}[dict get $outside $clock] -max 2000 [get_ports scan_out\[$chain\]]
+    set_output_delay {*}[dict get $outside $clock] -min 0 [get_ports scan_out\[$chain\]]
+  }
   incr chain
 }
 

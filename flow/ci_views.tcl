@@ -16,3 +16,6 @@ proc set_driving_cell {args} {}
 read_constraints
 estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+# before the tree the clocks are ideal and the mean arrival is 0
+source flow/views_arrival.tcl
+write_register_arrival $views/${level}_${corner}_arrival.tcl $corner

@@ -20,7 +20,8 @@ rdc_top.func_sdc := $(or $(FUNC_SDC),constraints/rdc_top.func.sdc)
 # the top reads the partition through its abstract
 rdc_chan.views :=
 rdc_top.views := $(FLOW_BUILD)/rdc_chan/views/rdc_chan.lef \
-  $(foreach corner,ss tt ff,$(FLOW_BUILD)/rdc_chan/views/rdc_chan_$(corner).lib)
+  $(foreach corner,ss tt ff,$(FLOW_BUILD)/rdc_chan/views/rdc_chan_$(corner).lib) \
+  $(foreach corner,ss tt ff,$(FLOW_BUILD)/rdc_chan/views/rdc_chan_$(corner)_arrival.tcl)
 
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -98,13 +99,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # partition views for the top, one corner a session
 $(FLOW_BUILD)/rdc_chan/views.sum: flow_force
-	$(call flow_stamp,flow/views.tcl flow/common.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
+	$(call flow_stamp,flow/views.tcl flow/views_arrival.tcl flow/common.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/views/rdc_chan.lef: $(FLOW_BUILD)/rdc_chan/views.sum $(FLOW_BUILD)/rdc_chan/final.odb
 	@mkdir -p $(@D)
 	LEVEL=rdc_chan LEVEL_DIR=$(FLOW_BUILD)/rdc_chan CORNER=lef SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/lef.log flow/views.tcl
 
-$(FLOW_BUILD)/rdc_chan/views/rdc_chan_%.lib: $(FLOW_BUILD)/rdc_chan/views.sum $(FLOW_BUILD)/rdc_chan/final.odb
+# a corner's timing view and its registers' mean clock arrival, from one session
+$(FLOW_BUILD)/rdc_chan/views/rdc_chan_%.lib $(FLOW_BUILD)/rdc_chan/views/rdc_chan_%_arrival.tcl: $(FLOW_BUILD)/rdc_chan/views.sum $(FLOW_BUILD)/rdc_chan/final.odb
 	@mkdir -p $(@D)
 	LEVEL=rdc_chan LEVEL_DIR=$(FLOW_BUILD)/rdc_chan CORNER=$* SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/$*.log flow/views.tcl
 

@@ -43,31 +43,23 @@ proc trunk_gates {} {
 }
 
 # Channel ports
-# clk_chN reaches no register of the top, so the constraints time its ports from the clock's ideal
-# edge, while the plan counts every port budget from the mean clock arrival at our registers,
-# which for clk_chN are partition N's. Repair therefore counts these ports from the partition's
-# clk_ch pin plus its view's clk_ch insertion, the slow corner's for setup and the fast corner's
-# for hold. The committed constraints still time them from the edge.
+# The constraints count channel ports from a virtual clock at the mean arrival of clk_chN at the
+# partition's registers, and with several corners loaded, as here, they check only setup against
+# the slow corner's figure. Repair also needs their hold, so these ports get a hold budget from the
+# partition's clk_ch pin plus its registers' mean arrival at the fast corner.
 proc count_channel_ports_from_partitions {} {
-  set late [partition_insertion ss clk_ch]
-  set early [partition_insertion ff clk_ch]
+  set early [partition_register_arrival clk_ch ff]
   foreach channel {0 1 2 3} {
     set clock clk_ch$channel
-    set reference [list -clock $clock -reference_pin [get_pins u_chan$channel/clk_ch]]
+    set reference [list -clock $clock -reference_pin [get_pins u_chan$channel/clk_ch] -add_delay]
     set scan_in {}
     set scan_out {}
     for {set chain [expr {6 * $channel + 1}]} {$chain < 6 * $channel + 6} {incr chain} {
       lappend scan_in [get_ports scan_in\[$chain\]]
       lappend scan_out [get_ports scan_out\[$chain\]]
     }
-    foreach {ports budget} [list [get_ports ch${channel}_rd_*] 470 [get_ports ch${channel}_cmd_credit] 420 $scan_in 200] {
-      set_input_delay {*}$reference -max [expr {$budget + $late}] $ports
-      set_input_delay {*}$reference -min $early $ports
-    }
-    foreach {ports budget} [list [get_ports [list ch${channel}_cmd_valid ch${channel}_cmd_data*]] 420 $scan_out 200] {
-      set_output_delay {*}$reference -max [expr {$budget - $late}] $ports
-      set_output_delay {*}$reference -min [expr {-$early}] $ports
-    }
+    set_input_delay {*}$reference -min $early [concat [get_ports ch${channel}_rd_*] [get_ports ch${channel}_cmd_credit] $scan_in]
+    set_output_delay {*}$reference -min [expr {-$early}] [concat [get_ports [list ch${channel}_cmd_valid ch${channel}_cmd_data*]] $scan_out]
   }
-  puts [format "channel ports: counted from the partitions' clk_ch pins plus %.1f ps (setup) and %.1f ps (hold)" $late $early]
+  puts [format "channel ports: hold counted from the partitions' clk_ch pins plus %.1f ps" $early]
 }

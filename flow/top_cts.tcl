@@ -228,12 +228,12 @@ read_constraints
 set_wire_rc -clock -layer $cts_wire_layer
 
 # The stitched chain ends run long to their port buffers, and scan_en reaches every flop.
-# scan_en is held by case analysis in this mode, so repair_design sees no slew on it until
+# scan_en and scan_mode are held by case analysis in this mode, so repair_design sees no slew on them until
 # the case is lifted.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # tree below the trunk; the trunk keeps its own cells

@@ -25,15 +25,15 @@ set_wire_rc -clock -layer $cts_wire_layer
 
 # chain ends buffered again
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
 
 # Hold repair may also pick the HB delay cells, which the platform bars with the other
 # fractional drives.

@@ -30,10 +30,10 @@ report_worst_slack -min
 # repair on the routes' own layers, then the moved cells routed again
 # Routed wires push slews on the chain links past what placement's estimate showed, so slew and
 # load are repaired here too, with scan_en free as at the tree.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $repair_setup_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
 if {$route_hold_repair} {
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent

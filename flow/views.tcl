@@ -1,5 +1,7 @@
 source flow/common.tcl
 set views $out/views
+
+source flow/views_arrival.tcl
 set corner $::env(CORNER)
 
 if {$corner eq "lef"} {
@@ -18,3 +20,4 @@ set ::clock_tree_built 1
 read_constraints
 read_spef $out/route.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+write_register_arrival $views/${level}_${corner}_arrival.tcl $corner

@@ -35,8 +35,9 @@ flow_lane() {
   step floorplan_chan make check-floorplan
   step floorplan_damaged make check-floorplan-damaged
   step synth_top make synth-rdc_top
-  step early_top signoff run signoff/rdc_top.toml --early build/rdc_top/synth.v
+  # the top's constraints read the partition's register arrival, which the views step writes
   step floorplan_top make ci-floorplan-top
+  step early_top signoff run signoff/rdc_top.toml --early build/rdc_top/synth.v
   step gated_share make ci-gated-share
   step gated_share_damaged make check-gated-share-damaged
 }
