@@ -156,6 +156,12 @@ against a controller clock of 595 ps latency at SS, for setup and for hold
 A controller whose flops land elsewhere must be timed against the block's
 Liberty views.
 
+The channel ports are budgeted from the mean arrival of ``clk_chN`` at the
+registers of partition N, which are the only registers on that clock
+(Design plan, section Channel ports against the partitions' registers).
+A PHY whose flops land elsewhere must be timed against the block's Liberty
+views.
+
 Resets
 ------
 

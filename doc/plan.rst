@@ -393,6 +393,28 @@ The same input and output delays are applied against it, for setup and for
 hold, and the budgets of the next section are still counted from our mean
 arrival.
 
+Channel ports against the partitions' registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_chN`` reaches no register of the top's own: its registers are all in
+partition N, behind the partition's own tree.
+Counted from the clock's edge, as the top's constraints first did, a command
+output then has the partition's whole insertion (about 410 ps at SS) taken
+from its 420 ps budget, and a read input's hold is checked about 330 ps too
+early (run T00).
+The top's constraints therefore time each channel's ports, and the
+partition's channel-clock scan chains, against a virtual clock of the
+channel's period whose latency is the mean arrival of ``clk_chN`` at
+partition N's registers: the arrival at the partition's ``clk_ch`` pin in
+the same session plus the partition's own mean insertion from that pin at
+the session's corner.
+The run that writes the partition's timing views measures that mean in the
+same session as each corner's view.
+The budgets themselves are unchanged.
+A session with several corners, as in the flow, checks only setup against
+this clock, and the flow adds the hold side from the partition's pin and
+its fast-corner mean.
+
 Port budgets
 ------------
 

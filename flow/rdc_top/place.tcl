@@ -15,36 +15,47 @@ set clock_port_buffer_cell BUFx12f_ASAP7_75t_L
 # command pins and the partitions' chain ends would otherwise reach the pins straight from a
 # partition. buffer_ports leaves out the clock inputs and the inputs held by case analysis, which
 # get theirs by insert_buffer. All are kept out of placement's repair, which would take them off
-# critical ports; later stages repair setup without buffer removal.
+# critical ports; later stages repair setup without buffer removal. Global placement reads these
+# settings too, before any cell is placed, and buffers nothing.
 proc port_buffer_location {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   return [list [expr {([$box xMin] + [$box xMax]) / 2 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]]
 }
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-set block [ord::get_db_block]
-foreach {name cell} [list clk_core $clock_port_buffer_cell clk_ch0 $clock_port_buffer_cell \
-  clk_ch1 $clock_port_buffer_cell clk_ch2 $clock_port_buffer_cell clk_ch3 $clock_port_buffer_cell \
-  hclk $clock_port_buffer_cell scan_clk $clock_port_buffer_cell scan_mode $port_buffer_cell \
-  scan_en $port_buffer_cell] {
-  set bterm [$block findBTerm $name]
-  insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -location [port_buffer_location $bterm] \
-    -buffer_name ${name}_port_buffer
-}
-set port_buffers 0
-set unbuffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
+proc standard_cells_placed {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      return [$inst isPlaced]
+    }
   }
-  set iterms [$net getITerms]
-  set inst [[lindex $iterms 0] getInst]
-  if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    incr port_buffers
-  } else {
-    lappend unbuffered [$bterm getName]
-  }
+  return 0
 }
-puts "port buffers: $port_buffers; ports without one: [llength $unbuffered] [lrange $unbuffered 0 9]"
+if {[standard_cells_placed]} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+  set block [ord::get_db_block]
+  foreach {name cell} [list clk_core $clock_port_buffer_cell clk_ch0 $clock_port_buffer_cell \
+    clk_ch1 $clock_port_buffer_cell clk_ch2 $clock_port_buffer_cell clk_ch3 $clock_port_buffer_cell \
+    hclk $clock_port_buffer_cell scan_clk $clock_port_buffer_cell scan_mode $port_buffer_cell \
+    scan_en $port_buffer_cell] {
+    set bterm [$block findBTerm $name]
+    insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -location [port_buffer_location $bterm] \
+      -buffer_name ${name}_port_buffer
+  }
+  set port_buffers 0
+  set unbuffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    } else {
+      lappend unbuffered [$bterm getName]
+    }
+  }
+  puts "port buffers: $port_buffers; ports without one: [llength $unbuffered] [lrange $unbuffered 0 9]"
+}
