@@ -32,16 +32,29 @@ proc partition_register_arrival {clock corner} {
 }
 
 # arrival of a clock's rising edge at a pin in ps, midway between early and late, as the sign-off
-# latency is; the latest corner when several are loaded; 0 while the clock is ideal
+# latency is; the latest corner when several are loaded. Where the partition is linked as its
+# netlist (flat timing), its clock pin is hierarchical and has no arrival of its own, so the mean
+# over the cells that the pin drives inside stands for it.
 proc clock_pin_arrival {clock pin} {
   sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set found [::clock_arrival::at_vertex $vertex rise 1]
-  if {![dict exists $found $clock]} {
-    error "$clock reaches $pin with no rising edge"
+  set vertices [[get_pins $pin] vertices]
+  if {![llength $vertices]} {
+    foreach load [get_pins -of_objects [get_nets $pin] -filter "direction == input"] {
+      lappend vertices [lindex [$load vertices] 0]
+    }
   }
-  set times [dict values [dict get $found $clock]]
-  return [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]
+  if {![llength $vertices]} {
+    error "no clock arrival at $pin"
+  }
+  set sum 0.0
+  foreach vertex $vertices {
+    set found [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $found $clock]} {
+      error "$clock reaches $pin with no rising edge"
+    }
+    set sum [expr {$sum + [tcl::mathfunc::max {*}[dict values [dict get $found $clock]]]}]
+  }
+  return [sta::time_sta_ui [expr {$sum / [llength $vertices]}]]
 }
 
 # The virtual clock of channel N's ports, named CLOCK_phy, with the mean arrival of clk_chN at the

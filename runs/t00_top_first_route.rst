@@ -64,8 +64,12 @@ parasitics, electrical, slack, corners, macros, clocks, constrained, exceptions 
 
 The tree's nets carried the names of their buffers, which stopped the netlist reader and the
 SPEF reader, so the final stage now renames every net named like an instance (11 nets).
-The flow buffers no top port yet, and the scan_clk net to the four channel clock muxes has no
-buffer at all.
+The flow buffers no top port yet.
+The pins over the slew limit are on the scan_mode net, which reaches the clock muxes' select
+pins (B2 and the select inverter) with no buffer, because the flow held it by case analysis
+through every slew repair.
+This record first named the scan_clk net there; the mux's pins show scan_mode, and the scan_clk
+path has buffers.
 The channel ports are timed from the ideal clock edge, because clk_chN reaches no register of
 the top's own, while the partitions' registers see that clock about 410 ps later; the flow's
 repair sessions count them from the partitions' clk_ch pins plus the view's insertion, but the
