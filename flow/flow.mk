@@ -16,6 +16,9 @@ export FLOW_LIB_DIR FLOW_THREADS TMPDIR := /tmp
 # constraints by level and mode; a trial may point FUNC_SDC at a scratch file under build/
 rdc_chan.func_sdc := $(or $(FUNC_SDC),constraints/rdc_chan.func.sdc)
 rdc_top.func_sdc := $(or $(FUNC_SDC),constraints/rdc_top.func.sdc)
+# files that the constraints source: a stage's stamp hashes them with the SDC
+rdc_chan.sdc_sources := constraints/rdc_common.tcl /opt/signoff/sdc.tcl
+rdc_top.sdc_sources := constraints/rdc_common.tcl constraints/rdc_top_channels.tcl /opt/signoff/sdc.tcl
 
 # the top reads the partition through its abstract
 rdc_chan.views :=
@@ -71,13 +74,13 @@ $(FLOW_BUILD)/$(1)/pdn.odb: $(FLOW_BUILD)/$(1)/pdn.sum $(FLOW_BUILD)/$(1)/floorp
 	LEVEL=$(1) LEVEL_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/pdn.log flow/pdn.tcl
 
 $(FLOW_BUILD)/$(1)/gpl.sum: flow_force
-	$$(call flow_stamp,flow/global_place.tcl flow/common.tcl flow/$(1)/place.tcl flow/$(1)/pins.tcl $$($(1).func_sdc) $(FLOW_COMMON))
+	$$(call flow_stamp,flow/global_place.tcl flow/common.tcl flow/$(1)/place.tcl flow/$(1)/pins.tcl $$($(1).func_sdc) $$($(1).sdc_sources) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/$(1)/gpl.odb: $(FLOW_BUILD)/$(1)/gpl.sum $(FLOW_BUILD)/$(1)/pdn.odb
 	LEVEL=$(1) LEVEL_DIR=$$(@D) SDC_FILE=$$($(1).func_sdc) $$(OPENROAD) -log $$(@D)/gpl.log flow/global_place.tcl
 
 $(FLOW_BUILD)/$(1)/place.sum: flow_force
-	$$(call flow_stamp,flow/detail_place.tcl flow/common.tcl flow/$(1)/place.tcl $$($(1).func_sdc) $(FLOW_COMMON))
+	$$(call flow_stamp,flow/detail_place.tcl flow/common.tcl flow/$(1)/place.tcl $$($(1).func_sdc) $$($(1).sdc_sources) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.sum $(FLOW_BUILD)/$(1)/gpl.odb
 	LEVEL=$(1) LEVEL_DIR=$$(@D) SDC_FILE=$$($(1).func_sdc) $$(OPENROAD) -log $$(@D)/place.log flow/detail_place.tcl
@@ -99,7 +102,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # partition views for the top, one corner a session
 $(FLOW_BUILD)/rdc_chan/views.sum: flow_force
-	$(call flow_stamp,flow/views.tcl flow/views_arrival.tcl flow/common.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
+	$(call flow_stamp,flow/views.tcl flow/views_arrival.tcl flow/common.tcl $(rdc_chan.func_sdc) $(rdc_chan.sdc_sources) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/views/rdc_chan.lef: $(FLOW_BUILD)/rdc_chan/views.sum $(FLOW_BUILD)/rdc_chan/final.odb
 	@mkdir -p $(@D)
@@ -128,14 +131,14 @@ $(FLOW_BUILD)/rdc_chan/scan.odb: $(FLOW_BUILD)/rdc_chan/scan.sum $(FLOW_BUILD)/r
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) $(OPENROAD) -log $(@D)/scan.log flow/scan_stitch.tcl
 
 $(FLOW_BUILD)/rdc_chan/cts.sum: flow_force
-	$(call flow_stamp,flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
+	$(call flow_stamp,flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl $(rdc_chan.func_sdc) $(rdc_chan.sdc_sources) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/cts.odb: $(FLOW_BUILD)/rdc_chan/cts.sum $(FLOW_BUILD)/rdc_chan/scan.odb
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/cts_tree.log flow/cts.tcl
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/cts.log flow/cts_repair.tcl
 
 $(FLOW_BUILD)/rdc_chan/grt.sum: flow_force
-	$(call flow_stamp,flow/global_route.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl flow/rdc_chan/route.tcl $(rdc_chan.func_sdc) $(FLOW_COMMON))
+	$(call flow_stamp,flow/global_route.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl flow/rdc_chan/route.tcl $(rdc_chan.func_sdc) $(rdc_chan.sdc_sources) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/grt.odb: $(FLOW_BUILD)/rdc_chan/grt.sum $(FLOW_BUILD)/rdc_chan/cts.odb
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/grt.log flow/global_route.tcl

@@ -16,7 +16,7 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.sum $(TOP_DIR)/place.odb
 scan-rdc_top: $(TOP_DIR)/scan.odb
 
 $(TOP_DIR)/cts.sum: flow_force
-	$(call flow_stamp,flow/top_cts.tcl flow/top_balance.tcl flow/top_branches.tcl flow/top_cts_repair.tcl flow/top_scan_reorder.tcl flow/top_scan_common.tcl flow/scan_common.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl $(TOP_SDC) $(FLOW_COMMON))
+	$(call flow_stamp,flow/top_cts.tcl flow/top_balance.tcl flow/top_branches.tcl flow/top_cts_repair.tcl flow/top_scan_reorder.tcl flow/top_scan_common.tcl flow/scan_common.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl $(TOP_SDC) $(rdc_top.sdc_sources) $(FLOW_COMMON))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sum $(TOP_DIR)/scan.odb
 	$(TOP_RUN) $(OPENROAD) -log $(@D)/cts_build.log flow/top_cts.tcl
@@ -26,7 +26,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sum $(TOP_DIR)/scan.odb
 	$(TOP_RUN) $(OPENROAD) -log $(@D)/cts.log flow/top_cts_repair.tcl
 
 $(TOP_DIR)/grt.sum: flow_force
-	$(call flow_stamp,flow/top_global_route.tcl flow/top_branches.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl flow/rdc_top/route.tcl $(TOP_SDC) $(FLOW_COMMON))
+	$(call flow_stamp,flow/top_global_route.tcl flow/top_branches.tcl flow/top_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_top/cts.tcl flow/rdc_top/route.tcl $(TOP_SDC) $(rdc_top.sdc_sources) $(FLOW_COMMON))
 
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.sum $(TOP_DIR)/cts.odb
 	$(TOP_RUN) $(OPENROAD) -log $(@D)/grt.log flow/top_global_route.tcl
