@@ -170,9 +170,21 @@ foreach root [concat $gates [list $free] $sram_roots] {
 }
 
 # Each channel clock's scan mux drove its partition's clk_ch pin with a 244 ps slew, so a
-# buffer beside the mux drives the pin.
+# buffer drives the pin. Both go on the line from the clk_chN port up to the partition's clk_ch
+# pin, in the strip under the partition: left to global placement, channel 0's mux sat far off
+# that line and its wire took repair buffers (T02: about 183 ps from the port to the pin against
+# about 75 ps for the other channels).
+proc partition_clock_pin {channel} {
+  global block
+  set partition [$block findInst u_chan$channel]
+  set box [[lindex [[[$partition getMaster] findMTerm clk_ch] getMPins] 0] getBBox]
+  set location [$partition getBBox]
+  return [list [expr {[$location xMin] + ([$box xMin] + [$box xMax]) / 2}] [$location yMin]]
+}
 foreach channel {0 1 2 3} {
   set mux [$block findInst "u_clocks.g_ch_mux\\\[$channel\\\].u_mux.u_mux"]
+  lassign [partition_clock_pin $channel] pin_x pin_y
+  place_trunk_cell $mux $pin_x [expr {$pin_y - 4 * $row_height}]
   set net [[$mux findITerm Y] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_free_cell] clk_ch${channel}_root]
   set pin_net [odb::dbNet_create $block clk_ch${channel}_root]
@@ -185,8 +197,8 @@ foreach channel {0 1 2 3} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $pin_net
-  lassign [$mux getLocation] x y
-  place_cell $buffer $x [expr {$y + $row_height}]
+  place_trunk_cell $buffer $pin_x [expr {$pin_y - 2 * $row_height}]
+  puts "clk_ch$channel: mux and root buffer under the partition pin at ([expr {$pin_x / double($microns)}], [expr {$pin_y / double($microns)}]) um"
 }
 
 # branch nets below the trunk, gated ones included, and the hclk and channel clock roots
