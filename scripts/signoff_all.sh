@@ -35,7 +35,6 @@ partition_lane() {
   # each own check fails on its damaged input
   step clock_tree_damaged make check-clock-tree-damaged
   step vt_share_damaged make check-vt-share-damaged
-  step layout_damaged make check-layout-damaged
   step scan_damaged_rdc_chan make sim-scan-rdc_chan-damaged
   step reset_x_damaged make sim-reset-x-damaged
 }
@@ -49,6 +48,8 @@ wait $partition_pid
 step clock_tree_rdc_top make check-clock-tree-rdc_top
 step vt_share_rdc_top make check-vt-share-rdc_top
 step layout_rdc_top make check-layout-rdc_top
+# the damaged copy is the top's layout with a partition moved
+step layout_damaged make check-layout-damaged
 step scan_rdc_top make sim-scan-rdc_top
 
 # flat timing over both sign-off netlists and their extraction
