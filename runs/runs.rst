@@ -153,6 +153,30 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - not run
      - 54% at the floorplan, 55% after global route
      - die 618.35 x 271.08 um, core 614.0 x 266.8 um; hold repair at global route switched off
+   * - T02
+     - rdc_top
+     - T01 with partition-referenced channel ports, port buffers and ``scan_mode`` buffered;
+       cut in detailed routing by the end of the session
+     - -116.5 after global route (the flow's two-corner session), ``scan_out[4]``
+     - -333.6 (20 endpoints)
+     - -48.2 (same session, no hold repair)
+     - none (11.7%)
+     - 15,630 router violations after its first iteration
+     - 55%
+     - clk_ch0's mux off its line to the partition pin (:doc:`t02_top_rerun`)
+   * - A01
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, full sign-off of each, own
+       checks, flat timing
+     - rdc_chan -75.6 (4 endpoints); rdc_top -6.9 (2 endpoints), -28.4 flat
+     - rdc_chan -139.3; rdc_top -7.1
+     - rdc_chan FF -64.7 (396); rdc_top SS -31.3 (17), FF -49.2 (144)
+     - none (top 11.7%)
+     - 0 router violations at both levels; rdc_chan deck 0; rdc_top see the record
+     - rdc_chan 57.5%, rdc_top 54.96%
+     - rdc_chan SIGNOFF OPEN (23 pass); rdc_top SIGNOFF FAIL, then structure, crossings, lvs and
+       power pass on reruns with the configuration corrected; 15 of 20 steps pass
+       (:doc:`a01_end_to_end`)
    * - E01
      - both
      - early sign-off on the placed partition and the top's netlist
@@ -196,5 +220,7 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - 24 of 30 caught at first, 26 of 30 and 17 of 20 after two sharper tests, 27 of 30 and
        18 of 20 once the protocol-model cases were in the bench (:doc:`m01_mutants`)
 
-Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03) and
-``img/rdc_chan_final.png`` (F02), drawn by ``flow/image.py`` from the placed and final DEFs.
+Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
+``img/rdc_top_t00.png`` (T00), and ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
+drawn by ``flow/image.py`` from the placed and final DEFs. The A01 pictures leave fillers, decaps
+and taps out; the earlier ones show them.

@@ -63,8 +63,18 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rdc_chan"
 lef = "build/rdc_chan/views/rdc_chan.lef"
-gds = "build/rdc_chan/views/rdc_chan.gds"
+gds = "build/rdc_chan/final.gds"
 lib = { slow = "build/rdc_chan/views/rdc_chan_ss.lib", typical = "build/rdc_chan/views/rdc_chan_tt.lib", fast = "build/rdc_chan/views/rdc_chan_ff.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "Configuration registers (interface specification): every access completes with an OKAY response, and above bit 15 only the ID register holds data, whose value 0x52444301 has these bits at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "Configuration registers (interface specification): ahb_hsize is not decoded and every access takes the whole word, a transfer is taken on ahb_htrans[1], and no writable field is wider than bits 7:0"
 
 [[crossing]]
 scheme = "other"
@@ -80,9 +90,9 @@ reason = "raw reset pins, each synchronized in every domain of the top that it c
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_ch0_n", "rst_ch1_n", "rst_ch2_n", "rst_ch3_n", "hresetn"]
+from = ["rst_ch0_n", "rst_ch1_n", "rst_ch2_n", "rst_ch3_n"]
 modes = ["shift"]
-reason = "in shift the reset synchronizer flops are links of a chain and take scan_in"
+reason = "in shift the reset synchronizer flops are links of a chain and take scan_in; every clock comes from scan_clk, so only the channel resets, which the shift SDC times against clk_core and their channel clock, cross"
 
 [[crossing]]
 scheme = "synchroniser"

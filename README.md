@@ -7,19 +7,26 @@ port, one line in and one line out per cycle of its 1.0 GHz core clock. It is im
 as the top `rdc_top` (splitter, slot table, crossbar, picker, tag memory, register block, clock
 gates) with four copies of the hardened channel partition `rdc_chan`.
 
-![rdc_chan after detailed routing](runs/img/rdc_chan_final.png)
+![rdc_top after detailed routing](runs/img/rdc_top_a01.png)
 
-The picture is the routed partition of run F02 (see `runs/runs.rst`), drawn by `flow/image.py`
-from its final DEF. `runs/img/rdc_top_t00.png` is the routed top of run T00, in which the filler
-cells hide the wiring.
+The picture is the routed top of run A01 (see `runs/runs.rst`), drawn by `flow/image.py` from its
+final DEF without fillers, decaps and taps: the four partitions along the south edge, the eight
+bank SRAMs over the crossbar band, and the tag memory with the clk_core trunk in the north
+centre. `runs/img/rdc_chan_final.png` is the routed partition of the same run.
 
-**Status: not signed off.** The partition is routed at full size, streamed to GDS and run through
-the full sign-off command in both modes at SS, TT and FF (run F02): 23 checks pass, and slack,
-clocks and electrical fail. The top was routed and streamed once (T00) on the partition views
-from before F02, and part of the sign-off command was run on it. Its rerun on the current views
-(T01) reached detailed routing. The top's current routed database and GDS, its full sign-off run,
-flat timing over both sign-off netlists and `make signoff` end to end are not done yet. What
-fails or was not run is listed with its figure in `signoff/pending`. The RTL is frozen.
+**Status: not signed off.** Run A01 is `make signoff` from a clean checkout. It builds both levels
+to GDS at full size, runs the full sign-off command on each level in both modes at SS, TT and FF,
+and then runs every own check and flat timing. It ends with 15 of its 20 steps passed.
+- Partition: SIGNOFF OPEN, 23 checks pass; slack, clocks and electrical are open.
+- Top: SIGNOFF FAIL in the full run. Part of that came from its configuration: a wrong path to
+  the partition's GDS, and register-map constants not yet listed. Both were corrected after the
+  run, and the checks concerned were run again on A01's layout: structure, crossings, drc, lvs
+  and power now pass.
+- Open at the top: setup (-6.9 ps), hold (-49.2 ps at FF), data and clock slew, static IR drop
+  (8.1%), the rtl check's register pairing, and the levels check, which waits on the
+  partition.
+Every miss is listed with its figure in `signoff/pending`, and the run record
+`runs/a01_end_to_end.rst` gives the diagnosis. The RTL is frozen.
 
 ## RTL freeze
 
@@ -32,28 +39,28 @@ given in its commit message and in a run record under `runs/`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -75.6 ps on 4 endpoints (TT +68.3, FF +100.3 met); rdc_top T00 clk_core -11.4 ps, channel ports -454.9 ps from the clock edge | F02, T00 |
-| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan -34.0 ps SS, -64.7 ps FF (396 endpoints); rdc_top T00 -317.1 ps at SS on channel and scan ports | F02, T00 |
-| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 253 to 306 ps, 53 ps at SS; top T00 569 to 701 ps at SS after global route (over), partition sinks counted at their own insertion | F02, T00 |
-| clk_chN insertion and skew | 350 ps, 80 ps | rdc_chan alone 296 to 505 ps, 209 ps at SS (over) | F02 |
-| clock slew | 60 ps (sign-off) | rdc_chan 69.7 ps at TT on 3 pins (over); rdc_top T00 129.9 ps on 14 pins (over) | F02, T00 |
-| data slew | Liberty's 320 ps | rdc_chan 46 pins over at SS, worst 573 ps; rdc_top T00 108 pins, worst 2.87 ns on the unbuffered scan_clk net | F02, T00 |
+| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -75.6 ps on 4 endpoints (TT and FF met); rdc_top -6.9 ps on 2 endpoints (partition 0's issue_ready into a clock-gate enable), -28.4 ps flat | A01 |
+| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan -34.0 ps SS, -64.7 ps FF (396 endpoints); rdc_top -31.3 ps SS, -49.2 ps FF (144 endpoints, scan links into crossbar flops), shift output hold -7.3 ps at FF | A01 |
+| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 253 to 306 ps, 53 ps at SS; over the top with its partitions 528 to 656 ps, skew 127 ps at SS (over) | A01 |
+| clk_chN insertion and skew | 350 ps, 80 ps | 376 to 586 ps, skew 209 ps at SS at the top (over); the partition's own tree takes 296 to 505 ps | A01 |
+| clock slew | 60 ps (sign-off) | rdc_chan 69.7 ps at TT on 3 pins (over); rdc_top 107.1 ps at TT on 10 crossbar flops (over) | A01 |
+| data slew | Liberty's 320 ps | rdc_chan 46 pins over at SS, worst 573 ps; rdc_top 329 pins over at SS, worst 1.445 ns on one tie-low net | A01 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
-| SLVT share of cells | <= 32% | rdc_chan 1.8%, rdc_top 0% after placement | F02, P04 |
-| utilization, partition (cells and taps over the core) | 58% | 57.5% | F02 |
-| utilization, top (cells, SRAMs, partitions over the core) | 54% | 54.06% at placement (over), 55.0% after global route | T00 |
-| channel between partitions | <= 12 um | 10.0 um | T00 |
-| routing layers | M5 partition, M7 top | partition M2 to M5, 0 router violations; top M2 to M7, 0 router violations on the earlier views | F02, T00 |
-| DRC and LVS | no marker beyond a stock block's | rdc_chan 0 and pass; rdc_top not run | F02, T00 |
-| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top not run | F02, T00 |
-| power over the workload | recorded | rdc_chan 13.07 mW; rdc_top not run | F02, T00 |
-| sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | B01 |
-| read throughput at 110 ns, `read_gbps_110` | recorded | 50.14 GB/s | B01 |
-| coverage of lines and branches | >= 90% | 100% and 100% (617 lines, 229 branches) | F02 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | F02 |
+| SLVT share of cells | <= 32% | rdc_chan 1.8%, rdc_top 0% | A01 |
+| utilization, partition (cells and taps over the core) | 58% | 57.5% | A01 |
+| utilization, top (cells, SRAMs, partitions over the core) | 54% | 54.96% of 163,800 um2 (over) | A01 |
+| channel between partitions | <= 12 um | 10.0 um | A01 |
+| routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | A01 |
+| DRC and LVS | no marker beyond a stock block's | rdc_chan 0 and pass; rdc_top LVS passes (traced to the cells' pins); DRC has no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples | A01 |
+| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 8.14% VDD, 6.73% VSS (over) | F02, A01 |
+| power over the workload | recorded | rdc_chan 13.07 mW; rdc_top 136.17 mW with its four partitions at 13.07 mW each | A01 |
+| sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | A01 |
+| read throughput at 110 ns, `read_gbps_110` | recorded | 50.14 GB/s | A01 |
+| coverage of lines and branches | >= 90% | 100% and 100% | A01 |
+| mutants caught | 26 of 30, 14 of 20 | 90% of the drawn mutants and 90% of the control mutants (rdc_top run) | A01 |
 | cells per partition | estimate 23,000 | 33,636 synthesized, 46,311 routed at OUTSTANDING 48 | F02 |
-| cells at the top's own level | estimate 20,000 | 23,069 synthesized | S01 |
-| die outline of the top | 2.3:1 | 618.35 x 271.08 um (2.28:1), from this pass's areas | T01 |
+| cells at the top's own level | estimate 20,000 | 23,614 synthesized, 41,246 placed | A01 |
+| die outline of the top | 2.3:1 | 618.35 x 271.08 um (2.28:1), core 614.0 x 266.8 um | A01 |
 
 The partition's misses all come from the fragment store's entry clock gates, each of which
 drives one unbuffered branch net across the partition (record F01 and F02 in `runs/`).
