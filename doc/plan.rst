@@ -580,7 +580,7 @@ The partition is about 40% larger than estimated, mainly because the 256-bit
 read of the fragment store by tag takes about 10,000 cells.
 ``OUTSTANDING`` stays 48, the allowed value nearest the 23,000 cells planned.
 
-.. list-table:: Synthesized sizes (run S01) and routed outlines (runs F02 and T01)
+.. list-table:: Synthesized sizes (run S01) and routed outlines (runs F02 and A01)
    :header-rows: 1
    :widths: 22 78
 
@@ -600,6 +600,8 @@ read of the fragment store by tag takes about 10,000 cells.
        54% of the core at the floorplan counting cells, SRAMs and
        partitions (83,851 um2 of SRAMs and partitions); 10 um between
        partitions, a crossbar band of 24 um and pair channels of 24 um.
+       After routing (run A01) 54.96%: 6,177 um2 of standard cells and taps
+       with the 83,851 um2 of macros, over 163,800 um2 of core.
 
 The top's utilization counts standard cells, SRAMs and partitions over the
 core area (4,000 + 12,730 + 4 x 11,600 = 63,130 um2 over 117,520 um2).

@@ -128,6 +128,12 @@ own:
 - ``equiv``, ``gatesim``, ``macros``, ``routing``, ``parasitics`` and ``record`` failed only
   because the pending rows from T00 had nothing left to fail. Those rows are removed.
 
+Then the full command ran again on A01's layout with the corrected configuration (run A02,
+``signoff run signoff/rdc_top.toml --record``, 46 minutes): SIGNOFF OPEN, 23 checks pass, and
+rtl, ir, slack, clocks, electrical and levels are open, each on a row of ``signoff/pending``.
+drc passed there on its own sample of 348 windows. Its figures are in ``runs/signoff.csv``
+(power 136.17 mW).
+
 What stays open on the top, each in ``signoff/pending`` with its figure:
 
 .. code-block:: text

@@ -177,6 +177,17 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - rdc_chan SIGNOFF OPEN (23 pass); rdc_top SIGNOFF FAIL, then structure, crossings, lvs and
        power pass on reruns with the configuration corrected; 15 of 20 steps pass
        (:doc:`a01_end_to_end`)
+   * - A02
+     - rdc_top
+     - full ``signoff run`` on A01's layout with the corrected configuration
+     - -6.9 (2 endpoints)
+     - -7.1
+     - SS -31.3 (17), FF -49.2 (144)
+     -
+     - deck: no marker beyond a stock block's rules on 348 sampled windows
+     - 54.96%
+     - SIGNOFF OPEN, 23 checks pass; rtl, ir, slack, clocks, electrical and levels open
+       (:doc:`a01_end_to_end`)
    * - E01
      - both
      - early sign-off on the placed partition and the top's netlist

@@ -34,6 +34,7 @@ rdc_top,exceptions,26
 rdc_top,hold_slack_ns,-0.049162
 rdc_top,max_delays_ns,0.9
 rdc_top,period_ns,1
+rdc_top,power_mw,136.169
 rdc_top,setup_slack_ns,-0.006906
 rdc_top,synth_cells,23614
 rdc_top,timed_endpoints,36148

@@ -17,14 +17,15 @@ centre. `runs/img/rdc_chan_final.png` is the routed partition of the same run.
 **Status: not signed off.** Run A01 is `make signoff` from a clean checkout. It builds both levels
 to GDS at full size, runs the full sign-off command on each level in both modes at SS, TT and FF,
 and then runs every own check and flat timing. It ends with 15 of its 20 steps passed.
+
 - Partition: SIGNOFF OPEN, 23 checks pass; slack, clocks and electrical are open.
-- Top: SIGNOFF FAIL in the full run. Part of that came from its configuration: a wrong path to
-  the partition's GDS, and register-map constants not yet listed. Both were corrected after the
-  run, and the checks concerned were run again on A01's layout: structure, crossings, drc, lvs
-  and power now pass.
+- Top: SIGNOFF FAIL in A01's own run. Part of that came from its configuration: a wrong path to
+  the partition's GDS, and register-map constants not yet listed. Both were corrected. The full
+  command then ran again on A01's layout (run A02) and gave SIGNOFF OPEN, with 23 checks passing.
 - Open at the top: setup (-6.9 ps), hold (-49.2 ps at FF), data and clock slew, static IR drop
   (8.1%), the rtl check's register pairing, and the levels check, which waits on the
   partition.
+
 Every miss is listed with its figure in `signoff/pending`, and the run record
 `runs/a01_end_to_end.rst` gives the diagnosis. The RTL is frozen.
 
@@ -51,7 +52,7 @@ given in its commit message and in a run record under `runs/`.
 | utilization, top (cells, SRAMs, partitions over the core) | 54% | 54.96% of 163,800 um2 (over) | A01 |
 | channel between partitions | <= 12 um | 10.0 um | A01 |
 | routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | A01 |
-| DRC and LVS | no marker beyond a stock block's | rdc_chan 0 and pass; rdc_top LVS passes (traced to the cells' pins); DRC has no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples | A01 |
+| DRC and LVS | no marker beyond a stock block's | rdc_chan 0 and pass; rdc_top LVS passes (traced to the cells' pins); DRC has no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples | A01, A02 |
 | static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 8.14% VDD, 6.73% VSS (over) | F02, A01 |
 | power over the workload | recorded | rdc_chan 13.07 mW; rdc_top 136.17 mW with its four partitions at 13.07 mW each | A01 |
 | sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | A01 |
