@@ -29,3 +29,8 @@ name = ["scan_clk", "clk_core", "clk_ch"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.100]
+
+# outline at the specification's 58% utilization of the routed partition, with room for closure
+[[goal]]
+figure = "die_area_um2"
+max = 18100.0

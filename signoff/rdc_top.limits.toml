@@ -81,3 +81,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_read_gbps"
 min = 60.0
+
+# outline at the specification's 54% utilization of the routed top with its partitions, with room
+# for closure
+[[goal]]
+figure = "die_area_um2"
+max = 173500.0
