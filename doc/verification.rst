@@ -45,6 +45,12 @@ The AHB master uses back-to-back transfers with random idle cycles.
 Clocks run at their specified periods with random phases, and a watchdog
 ends every run.
 
+The testbench makes its stimulus from the run's seed and its expected values
+from the reference model, and the scan check writes its pattern into the
+build folder when it runs, so the repository holds no test input files.
+Test inputs that the project writes itself belong in ``tests/cases/``, and
+files taken from elsewhere in ``tests/fixtures/``.
+
 Scoreboard rules
 ----------------
 
@@ -68,8 +74,11 @@ Scoreboard rules
   reset, and never a command with a tag that is still outstanding.
 * ``req_ready`` and ``rsp_valid`` are low from 8 cycles after ``rst_core_n``
   falls until it rises.
-* Whenever its condition holds, the latency bound of the Interface chapter,
-  section Host response port, is asserted.
+* In test=wake a single line after idle leaves within 22 cycles of its last
+  beat.
+  This is the latency bound of the Interface chapter, section Host response
+  port, seen from the ports, with 14 cycles for the partition's return path.
+  The bound itself is checked by the latency monitor below.
 * A line returned good comes back within 1,142 cycles of its last beat,
   or of the last cycle with ``rsp_ready`` low if that is later.
   The picker serves finished slots round-robin, so a finished line waits at
@@ -256,6 +265,143 @@ The slot numbers are not visible at the ports.
 The last two cases therefore rest on lines of one pool taking neighbouring
 free slots, which the Design plan's first-free allocation gives when the
 slots above are free, and on several trials with different histories.
+
+Monitors inside the design
+--------------------------
+
+``tb/rdc_monitors.sv`` binds two monitors into ``rdc_top``.
+They read internal nets, which the sign-off bench must not, so they are
+compiled with the bench's sources for a simulation of their own, which takes
+the same twelve plusargs.
+Their checks go through the bench's error count, so a run with a monitor
+error ends in ``BENCH FAIL``.
+
+The latency monitor checks the bound of the Interface chapter, section Host
+response port, on the signals that it names.
+Cycle 0 is the first cycle in which ``fill_valid`` of a line's last fragment
+is high at the top.
+The monitor follows the line by its slot through the picker's read to the
+response port.
+It judges a line that had no other finished line ahead of it, was overtaken
+by none, and saw ``rsp_ready`` high throughout, and fails the run when such
+a line is transferred after cycle 8.
+``+latency_bound=N`` sets another limit.
+
+The tag monitor follows each tag of a partition from beat 1 through the
+completion queue, the core side's read, the return pointer and the release
+to its next command.
+Over the workload's measurement window it gives the time of each step and
+the mean number of tags on the channel, returning and free.
+
+Latency bound
+-------------
+
+Every line that the latency monitor judged over the twelve runs left at
+cycle 7 (run B01).
+Cycle 7 is the fixed path through the slot table's update, both picker
+stages, the read register, the bank and tag memory read, the response queue
+and the response register.
+A picker read that finds a bank write of another line waiting from the
+cycle before gives way for one cycle, which would give cycle 8, the bound.
+No judged line met such a write.
+
+.. list-table:: Latency from the last fragment to the transfer (B01)
+   :header-rows: 1
+
+   * - measured by
+     - lines
+     - maximum
+     - limit
+   * - latency monitor, from ``fill_valid`` at the top
+     - 249 over the twelve runs (none in test=interleave)
+     - 7 cycles, every judged line
+     - 8 cycles
+   * - bench, test=wake, from the last beat at the channel pins
+     - 6 single lines after 150 ns of idle
+     - 18.8 cycles
+     - 22 cycles
+
+With ``+latency_bound=6`` the test=wake run fails on every judged line, the
+first a single line after idle (slot 20, last fragment at 1,426 ns).
+
+Throughput at 110 ns
+--------------------
+
+test=workload_110 gives ``read_gbps_110`` 50.14 GB/s, 12.51 GB/s a channel
+(run B01).
+The sizing estimate that 48 tags carry about 14 GB/s a channel at 110 ns
+holds a tag for the loaded latency alone (48 x 32 bytes in 110 ns is
+13.96 GB/s).
+In the run, every tag of a channel is used once in 122.8 ns on average, of
+which 109.7 ns are the loaded latency that the channel model sets.
+
+.. list-table:: Use of one tag at 110 ns, mean over the four channels (B01)
+   :header-rows: 1
+
+   * - part
+     - channel cycles
+     - ns
+   * - command to beat 1 as the channel model sets it
+     - 117.0
+     - 109.7
+   * - beat 1 behind the beats of earlier commands, one beat a cycle
+     - 1.3
+     - 1.3
+   * - beat 1 to the next command with the tag, least
+     - 11.0
+     - 10.3
+   * - beat 1 to the next command, mean above the least
+     - 0.9
+     - 0.8
+   * - rest, mostly tags left free while no request waits (6.7% to 12.4% of
+       cycles)
+     - 0.8
+     - 0.7
+   * - one use of a tag
+     - 131.0
+     - 122.8
+
+The return loop costs 11.9 cycles of every use, 87% of the time above 110 ns.
+Its steps, from the tag monitor, are:
+
+.. list-table:: Return loop of a tag, channel 0 (B01)
+   :header-rows: 1
+
+   * - step
+     - mean (ns)
+     - least (ns)
+   * - beat 1 at the pins to the completion queue (read port register, completion register)
+     - 1.88
+     - 1.88
+   * - completion queue to the core side's read (write pointer synchronizer)
+     - 2.39
+     - 1.97
+   * - core side's read to the return pointer (stage a)
+     - 1.00
+     - 1.00
+   * - return pointer to the release (return pointer synchronizer)
+     - 2.37
+     - 1.91
+   * - release to the command register (free vector, next tag register)
+     - 2.29
+     - 1.88
+   * - command register to the pins
+     - 0.94
+     - 0.94
+   * - beat 1 to the next command with the tag
+     - 10.86
+     - 10.32
+
+The two pointer synchronizers take 4.8 ns of the loop, and the crossings
+need them.
+A loop of the synchronizers alone would still leave the channel at about
+13.2 GB/s.
+The rate of 14 GB/s at this tag lifetime needs ``OUTSTANDING`` of at least
+54 (54 x 32 bytes in 122.8 ns is 14.07 GB/s), inside the allowed 48 to 96.
+At the planned 64 the same loop gives about 16.7 GB/s, below the channel's
+17.06 GB/s, because the loop takes 11.2 ns on average against the 10 ns
+that the Design plan allows for 64 tags.
+The RTL is frozen with ``OUTSTANDING`` at 48, so the rate stays as measured.
 
 Sign-off of the testbench
 -------------------------

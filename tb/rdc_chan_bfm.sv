@@ -20,6 +20,7 @@ module rdc_chan_bfm #(
 
   command_record open_tags [128];
   command_record last_user [128];
+  longint        beat1_cycle [128];
   beat_job       jobs[$];
   beat_job       trail_jobs[$];
   beat_job       burst[$];
@@ -35,6 +36,9 @@ module rdc_chan_bfm #(
   channel_setup  setup;
 
   initial begin
+    foreach (beat1_cycle[t]) begin
+      beat1_cycle[t] = -1;
+    end
     cmd_credit = 1'b0;
     rd_valid = 1'b0;
     rd_tag = '0;
@@ -61,6 +65,7 @@ module rdc_chan_bfm #(
         open_tags[t] = null;
       end
       last_user[t] = null;
+      beat1_cycle[t] = -1;
     end
     jobs.delete();
     trail_jobs.delete();
@@ -308,6 +313,17 @@ module rdc_chan_bfm #(
     return job;
   endfunction
 
+  function automatic void count_reuse(int cycles);
+    if (setup.reuse_count == 0 || cycles < setup.reuse_min) begin
+      setup.reuse_min = cycles;
+    end
+    if (setup.reuse_count == 0 || cycles > setup.reuse_max) begin
+      setup.reuse_max = cycles;
+    end
+    setup.reuse_count++;
+    setup.reuse_sum += longint'(cycles);
+  endfunction
+
   function automatic void take_command();
     command_record command;
     int tag;
@@ -342,6 +358,10 @@ module rdc_chan_bfm #(
     command.recv_time = $realtime;
     command.timeout_value = model.timeout_reg;
     model.command_received(command);
+    if (beat1_cycle[tag] >= 0 && setup.measure) begin
+      count_reuse(int'(setup.cycle - beat1_cycle[tag]));
+    end
+    beat1_cycle[tag] = -1;
     if (last_user[tag] != null) begin
       last_user[tag].successor = command;
     end
@@ -412,6 +432,11 @@ module rdc_chan_bfm #(
       command.error = 1'b1;
     end
     if (job.beat == 1) begin
+      beat1_cycle[command.tag] = setup.cycle;
+      if (setup.measure) begin
+        setup.answer_count++;
+        setup.answer_sum += setup.cycle - command.recv_cycle;
+      end
       open_tags[command.tag] = null;
       setup.open_count--;
       if (command.error) begin
@@ -477,6 +502,10 @@ module rdc_chan_bfm #(
         take_command();
         send_beat();
         send_credit();
+        if (setup.measure) begin
+          setup.measured_cycles++;
+          setup.open_sum += longint'(setup.open_count);
+        end
         setup.pending_jobs = jobs.size() + burst.size() + group.size() + trail_jobs.size();
       end
     end

@@ -307,6 +307,17 @@ package rdc_ref_pkg;
     int commands = 0;
     int open_count = 0;
     int max_open = 0;
+    // tag use at the pins while measure is set: command to beat 1, beat 1 to
+    // the next command with the same tag, and the commands open in each cycle
+    bit measure = 0;
+    int answer_count = 0;
+    longint answer_sum = 0;
+    int reuse_count = 0;
+    longint reuse_sum = 0;
+    int reuse_min = 0;
+    int reuse_max = 0;
+    longint measured_cycles = 0;
+    longint open_sum = 0;
     int pending_jobs = 0;
     int error_fragments = 0;
     int unexpected_sent = 0;

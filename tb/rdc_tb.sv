@@ -660,6 +660,7 @@ module rdc_tb;
     real t2;
     int n1;
     int n2;
+    int commands [4];
     real rate;
     set_latency(latency_cycles(latency_ns), latency_cycles(latency_ns), 1, 0);
     set_errors(0);
@@ -669,15 +670,38 @@ module rdc_tb;
     #600.0;
     t1 = $realtime;
     n1 = model.lines_returned;
+    for (int k = 0; k < 4; k++) begin
+      channels[k].measure = 1'b1;
+      commands[k] = channels[k].commands;
+    end
     #2000.0;
     t2 = $realtime;
     n2 = model.lines_returned;
+    for (int k = 0; k < 4; k++) begin
+      channels[k].measure = 1'b0;
+      commands[k] = channels[k].commands - commands[k];
+    end
     rate = real'(n2 - n1) * 64.0 / (t2 - t1);
     $display("FIGURE %s %0.2f", figure, rate);
     $display("FIGURE %s_window_start_ns %0.1f", figure, t1);
     $display("FIGURE %s_window_end_ns %0.1f", figure, t2);
     for (int k = 0; k < 4; k++) begin
       $display("channel %0d: %0d commands, at most %0d outstanding", k, channels[k].commands, channels[k].max_open);
+    end
+
+    // tag use over the window, in channel cycles at the pins
+    for (int k = 0; k < 4; k++) begin
+      if (channels[k].reuse_count == 0 || channels[k].answer_count == 0 || channels[k].measured_cycles == 0) begin
+        fail($sformatf("workload: no tag reuse measured on channel %0d", k));
+        continue;
+      end
+      $display("channel %0d: %0.2f GB/s, %0.2f commands open on average, beat 1 %0.2f cycles after its command on average",
+               k, real'(commands[k]) * 32.0 / (t2 - t1),
+               real'(channels[k].open_sum) / real'(channels[k].measured_cycles),
+               real'(channels[k].answer_sum) / real'(channels[k].answer_count));
+      $display("channel %0d: tag reuse %0d/%0.2f/%0d cycles (min/mean/max) from beat 1 to the next command with the tag, over %0d reuses",
+               k, channels[k].reuse_min, real'(channels[k].reuse_sum) / real'(channels[k].reuse_count),
+               channels[k].reuse_max, channels[k].reuse_count);
     end
     drain("workload");
     quiet_counters("workload");
