@@ -8,3 +8,4 @@
 -include scripts/layout_checks.mk
 -include scripts/sim_checks.mk
 -include scripts/flat_timing.mk
+-include scripts/handoff.mk

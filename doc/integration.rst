@@ -87,6 +87,129 @@ checkout.
      - not yet measured
      - not yet measured
 
+Hand-off package
+----------------
+
+The package holds both levels as they were signed off.
+``make handoff HANDOFF_RUN=NAME`` builds it in ``build/handoff`` from each
+level's final database and from the parasitics that the level's sign-off run
+extracted, so it must follow ``make signoff``.
+It rebuilds neither, and it stops when a level's sign-off run read a database
+other than the final one.
+Each call starts the package afresh and takes about 8 minutes on three
+single-threaded sessions.
+
+.. list-table:: Files of each level (``L`` is ``rdc_top`` or ``rdc_chan``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``L.gds``
+     - Final layout.
+       The top's contains the four partitions.
+   * - ``L.def``
+     - Final placement and routing.
+   * - ``L.v``
+     - Netlist for timing and simulation, without fillers, decaps and taps.
+   * - ``L.phys.v``
+     - Netlist with every cell, physical-only ones included, and the
+       ``VDD`` and ``VSS`` connections.
+   * - ``L_ss.spef``, ``L_tt.spef``, ``L_ff.spef``
+     - Parasitics of the sign-off run, one file per corner.
+       The kit has one set of extraction rules, so the three differ only in
+       their first line.
+   * - ``L.lef``
+     - Abstract.
+       The partition's is the one that the top was built with.
+   * - ``L_ss.lib``, ``L_tt.lib``, ``L_ff.lib``
+     - Timing views, each written with its corner alone and without driving
+       cells.
+       The top's are written from the package's own ``func`` constraints.
+   * - ``L.func.sdc``, ``L.shift.sdc``
+     - Constraints of each mode.
+   * - ``rdc_top.budgets.sdc``
+     - Port budgets of the top for timing it as its views.
+   * - ``manifest.txt``
+     - The commit, the run, and every file with its size, SHA-256 and
+       generator.
+
+Every text file names its generator and the run and commit in its first
+line.
+The manifest also says whether the work tree had modified tracked files.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is the project's constraints of that mode as the timer holds them
+on the routed database at each corner, written out by ``write_sdc``.
+It sources nothing and names no path outside the design.
+Times are in ps and capacitances in fF, and every clock with a source is
+propagated.
+A few values depend on the corner, and the file takes them from the Tcl
+variable ``rdc_corner`` (``ss``, ``tt`` or ``ff``), which must be set before
+the file is read:
+
+* the latency of the controller's clock ``clk_host`` (595, 427 and 333 ps),
+* the latency of each channel's port clock ``clk_chN_phy``, the mean arrival
+  of ``clk_chN`` at partition N's registers,
+* the register whose clock arrival each port delay counts from
+  (``-reference_pin``), the one nearest the mean arrival of its clock.
+
+Recovery, removal and clock-gating checks are settings of the timer, not
+constraints, and must be enabled where sign-off is repeated.
+The kit's clock-gate cells carry a condition on their clock arc under which
+OpenSTA passes no edge through a gate whose enable is held at 1.
+In ``shift`` every gated register would then go untimed, so the package's
+sessions, like sign-off, read the sequential libraries without that condition.
+
+``rdc_top.budgets.sdc`` restates the top's ``func`` port budgets at its pins.
+Each budget that counts from the top's own registers counts there from a
+virtual clock (``clk_core_registers``, ``hclk_registers``) with the early and
+late arrival of the reference register as its latency.
+Lines that name inner pins or cells of the top, and the derates, are left
+out, since the views already hold the insertion and on-chip variation.
+
+Reading back
+~~~~~~~~~~~~
+
+``make handoff`` reads the package back in two ways, each in fresh sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reading
+     - passes when
+   * - netlist
+     - For each level, mode and corner, OpenSTA reads the cell libraries,
+       ``L.v``, the mode's SDC and the corner's SPEF without a warning, and
+       every loaded net is annotated.
+       Worst setup and hold slack equal the sign-off run's within 0.5 ps.
+       The table is ``build/handoff_work/readback.rpt``.
+   * - owner's
+     - The files match the manifest.
+       At each corner OpenROAD links a netlist that places ``rdc_top`` alone,
+       port for port, against the top's LEF and Liberty views without a
+       warning, every pin of the abstract has a port in the view, and
+       ``rdc_top.budgets.sdc`` is read.
+       Every port that the netlist reading times is timed through the views
+       and meets its budget.
+
+The owner's reading also reports the largest difference between a port's
+slack through the views and in the netlist.
+The views model a port by one arc per clock, so they can differ by some tens
+of ps at a port.
+At ``ahb_hrdata`` they give far more hold slack than the netlist, because
+the netlist also times those outputs from the registers of other clocks.
+Hold at those outputs is therefore taken from the netlist reading.
+
+``make handoff-damaged`` copies the package three times and damages each
+copy: a file changed after the manifest was written, a top view at SS whose
+setup constraints are 300 ps larger, and a top abstract without
+``req_valid``.
+The owner's reading must fail on each, with its own message.
+
 Outline and pins
 ----------------
 
