@@ -3,8 +3,11 @@ source flow/timing_report.tcl
 
 read_repair_libraries
 read_db $out/scan.odb
-read_constraints
 source flow/$level/cts.tcl
+if {[info exists gate_split_region]} {
+  source flow/gate_split.tcl
+}
+read_constraints
 set_wire_rc -clock -layer $cts_wire_layer
 
 # The stitched chain ends run long to their port buffers, and scan_en reaches every flop.

@@ -3,6 +3,12 @@ set cts_wire_layer M5
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 
+# The store's entry gates each clock one bit of every read mux, so their registers span the
+# partition. Each gate is copied into every 36 x 30 um region that holds its registers.
+set gate_split_region {36 30}
+set gate_split_min_sinks 6
+set gate_split_master ICGx3_ASAP7_75t_R
+
 # Unbuffered branch nets of up to 200 um across the fill path's gated registers took 170 ps of
 # wire delay at global route, so branches are buffered every 60 um. Global route drops the tree's
 # non-default rules (GRT-0183), so the tree is built without them too.
