@@ -25,6 +25,14 @@ dict for {name value} $params {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $synth_top
 
+# Memories that synth would widen first (the 4-bit x 3-stage channel reset synchronizer) are
+# mapped to registers word by word, so that each flop keeps its array element's name.
+if {[info exists map_memories_early] && $map_memories_early} {
+  yosys proc
+  memory_collect
+  memory_map
+}
+
 # adders go to ABC as plain logic, as a Kogge-Stone carry tree
 synth -flatten -top $synth_top -noabc -extra-map +/choices/kogge-stone.v
 

@@ -1,6 +1,7 @@
 set synth_top rdc_top
 set synth_blackboxes {rdc_chan}
 set synth_params {}
+set map_memories_early 1
 
 # ABC's target leaves the core period's clock to output, setup, uncertainty and wires
 set abc_delay_ps 760
