@@ -144,6 +144,11 @@ proc buffer_branch {root output} {
   if {![llength $points]} {
     set points [list [list $trunk_x $root_y]]
   }
+  # A partition's pin gets the last repeater beside it, since up to half a spacing of wire after
+  # the last one gave the pin 44 to 116 ps of slew, which its timing view cannot model.
+  if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] getName] eq "rdc_chan"} {
+    lappend points [list $target_x $target_y]
+  }
   set name [string trimright [regsub -all {[^a-z0-9]+} [$net getName] _] _]
   foreach iterm $sinks {
     $iterm disconnect

@@ -161,7 +161,13 @@ foreach inst [$block getInsts] {
     break
   }
 }
-global_connect
 puts "scan stitch: $all_flops flops in [llength $ordered] chains, $removed ties removed"
+
+# One tie cell drove every constant load across the die (1.4 ns of slew), so each load that is
+# left once the chains are stitched gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1 $tie_lo_cell/L
+repair_tie_fanout -separation 1 $tie_hi_cell/H
+detailed_placement
+global_connect
 
 stage_done scan

@@ -47,7 +47,8 @@ set partitions [lsort -command {apply {{a b} {expr {[channel_of $a] - [channel_o
 
 # outline
 # Utilization counts standard cells, SRAMs and partitions over the core, at 54% and 2.3:1.
-# Standard cells carry 15% for the tree, port buffers and repair over the scan netlist.
+# The first routed top held 52% more standard cell area than its scan netlist (port buffers, the
+# tree, hold and slew repair), so cells carry 60% here.
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [micron [$partition_master getWidth]]
 set partition_height [micron [$partition_master getHeight]]
@@ -64,7 +65,7 @@ foreach inst [$block getInsts] {
 }
 set utilization 0.54
 set aspect 2.3
-set core_area [expr {(1.15 * $cell_area + $macro_area) / $utilization}]
+set core_area [expr {(1.6 * $cell_area + $macro_area) / $utilization}]
 set core_width [snap [expr {sqrt($core_area * $aspect)}] $site_width]
 set core_height [snap [expr {$core_width / $aspect}] [expr {2 * $row_height}]]
 set core_margin 2.16

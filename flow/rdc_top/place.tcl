@@ -51,6 +51,10 @@ if {[standard_cells_placed]} {
     set iterms [$net getITerms]
     set inst [[lindex $iterms 0] getInst]
     if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+      # buffer_ports leaves a buffer by its loads, up to 170 um from the pin
+      set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+      lassign [port_buffer_location $bterm] x y
+      $inst setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
       $inst setDoNotTouch 1
       incr port_buffers
     } else {
