@@ -21,12 +21,23 @@ proc partition_insertion {corner {clock clk_core}} {
     error "no $clock pin in the $corner view"
   }
   set text [string range $text $start end]
+  # The view tabulates the insertion over the pin's slew, read here at the 15 ps that the
+  # repeater beside each partition pin gives.
+  set slew 15.0
   foreach side {min max} {
     set pattern "timing_type : ${side}_clock_tree_path;"
-    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}
-    if {![regexp $pattern $text -> time($side)]} {
+    append pattern {\s*cell_rise\(clock_transition\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)}
+    if {![regexp $pattern $text -> index values]} {
       error "no $clock $side clock tree path in the $corner view"
     }
+    set index [split [string map {" " ""} $index] ,]
+    set values [split [string map {" " ""} $values] ,]
+    set i [expr {[lindex $index 1] < $slew ? 1 : 0}]
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    set time($side) [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
   }
   return [expr {($time(min) + $time(max)) / 2}]
 }
