@@ -2,6 +2,7 @@
 .DEFAULT_GOAL := all
 
 -include flow/flow.mk
+-include flow/eco.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/top.mk

@@ -6,7 +6,8 @@ set route_adjustment 0.25
 set route_iterations 30
 set route_end_iteration 64
 
-# On the views of the routed partition, hold repair at global route had not left its first
-# iteration after 40 minutes (730 endpoints, worst -212 ps at SS), so hold is left to an ECO on
-# the routed database.
-set route_hold_repair 0
+# Hold repair at global route had not left its first iteration after 40 minutes on the partition
+# views of T01 (730 endpoints, worst -212 ps at SS). With the regional tree balanced to the current
+# views T04 left 65 endpoints at SS (worst -81 ps), so it runs again here, ahead of detailed
+# routing.
+set route_hold_repair 1

@@ -1,0 +1,22 @@
+# post-route ECO: hold, slew, load and setup repaired on the routed database, then routed again
+rdc_chan.eco_sources :=
+rdc_top.eco_sources := flow/top_common.tcl
+# the stage ends in a full detailed route, so each level takes its routing stage's threads
+rdc_chan.eco_threads = $(DRT_THREADS)
+rdc_top.eco_threads = $(FLOW_THREADS)
+
+define flow_eco
+
+$(FLOW_BUILD)/$(1)/eco.sum: flow_force
+	$$(call flow_stamp,flow/eco.tcl flow/common.tcl $$($(1).eco_sources) flow/$(1)/cts.tcl flow/$(1)/route.tcl $$($(1).func_sdc) $$($(1).sdc_sources) $(FLOW_COMMON))
+
+$(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.sum $(FLOW_BUILD)/$(1)/route.odb $$($(1).views)
+	LEVEL=$(1) LEVEL_DIR=$$(@D) SDC_FILE=$$($(1).func_sdc) FLOW_THREADS=$$($(1).eco_threads) \
+	  openroad -no_init -no_splash -threads $$($(1).eco_threads) -exit -log $$(@D)/eco.log flow/eco.tcl
+
+.PHONY: eco-$(1)
+eco-$(1): $(FLOW_BUILD)/$(1)/eco.odb
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_eco,$(level))))
