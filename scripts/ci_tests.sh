@@ -24,6 +24,8 @@ bench_lane() {
   step lock signoff lock
   step bench_top signoff run signoff/rdc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
   step bench_chan signoff run signoff/rdc_chan.toml --only lock,design,bench,coverage --out build/ci/signoff_chan
+  step latency_bound make sim-monitors
+  step latency_bound_damaged make sim-monitors-damaged
 }
 
 # the flow through global placement of the partition, the top's netlist, constraints and floorplan

@@ -87,3 +87,30 @@ sim-scan-rdc_chan-damaged: $(SIM_CELLS)
 sim-scan-rdc_top-damaged: $(SIM_CELLS)
 	SCAN_SIM=$(SCAN_SIM) SCAN_REPORT=$(SCAN_REPORT) SCAN_BLOCK_REPORT=$(SCAN_BLOCK_REPORT) \
 	  bash scripts/scan_shift.sh rdc_top $(NETLIST) $(BLOCK_NETLIST) $(SIM_DIR)/rdc_top/scan_damaged damaged
+
+# latency bound of the fill path, watched inside the top by tb/rdc_monitors.sv over every bench run
+MONITOR_DIR := $(SIM_DIR)/monitors
+MONITOR_FILES = $(call sim_design_files,rdc_top) $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" designs/rdc_top.json)
+MONITOR_RUNS = $(shell python3 -c "import json; [print(' '.join(p) if isinstance(p, list) else p) for p in json.load(open('designs/rdc_top.json'))['bench']['plusargs']]" | tr ' ' ',')
+
+.PHONY: sim-monitors sim-monitors-damaged
+
+$(MONITOR_DIR)/bench: $(SIM_CELLS) tb/rdc_monitors.sv $(MONITOR_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  --timescale 1ns/1ps --top-module rdc_tb -Mdir $(@D) -o bench $(SIM_CELLS) $(SIM_MACROS) $(MONITOR_FILES) \
+	  tb/rdc_monitors.sv > $(@D)/build.log 2>&1
+
+sim-monitors: $(MONITOR_DIR)/bench
+	@for run in $(MONITOR_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  $(MONITOR_DIR)/bench $$args +period_ns=1 > $(MONITOR_DIR)/$$run.log 2>&1; \
+	  grep -q '^BENCH PASS' $(MONITOR_DIR)/$$run.log || { echo "$$run failed"; exit 1; }; \
+	  grep '^latency bound: [0-9n]' $(MONITOR_DIR)/$$run.log | sed "s/^/$$run: /"; \
+	done
+
+# a bound of 6 cycles must fail, since every line leaves in its seventh
+sim-monitors-damaged: $(MONITOR_DIR)/bench
+	$(MONITOR_DIR)/bench +test=wake +latency_bound=6 +period_ns=1 > $(MONITOR_DIR)/damaged.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(MONITOR_DIR)/damaged.log
+	grep -q 'transferred 7 cycles after fill_valid' $(MONITOR_DIR)/damaged.log
