@@ -210,3 +210,72 @@ until it exists.
        controller clock with 595 ps of latency at the slow corner, for setup
        and hold.
      - timing runs of the ``func`` mode, planned
+
+Review of the first full pass
+-----------------------------
+
+Three questions were raised on the layouts of A01.
+Each answer names the run that measured it.
+
+Placement density of the partition
+  The partition is placed at a target density of 0.66 over a core that its cells fill to 53 to
+  58%, so the placer leaves the rest of the core as free space where its pull is weakest.
+  In A01 and K01 that free space is the south fifth of the core (3% cell density there, 51 to
+  62% in the other fifths).
+  Run D01 placed the same netlist at a density of 0.56, which spreads the cells evenly (24% in
+  the south fifth, 50 to 54% elsewhere).
+  Total wire length (half-perimeter) grew by 9.4%, from 163,600 to 179,000 um, and the mean
+  span of a store entry gate's registers grew by 4%, from 160.7 to 167.0 um.
+  An even spread therefore lengthens the store's nets and does not ease its tree.
+  The entry gates' registers span the partition because every bit of an entry sits by the read
+  mux of that bit, and K01 cures the tree by copying each gate into every 36 x 30 um region that
+  holds its registers (see the record of K01).
+  The density stays at 0.66.
+
+The top's own logic in the north band
+  The host pins span x = 230 to 396 um on the north edge.
+  In T04 the north band, above the banks, holds 1,650 um2 of cells, 1,073 um2 of them the
+  picker and response register.
+  They sit under the host pins, at up to 26% density in the 50 um column at x = 300 to 350 um,
+  and the band is empty west of x = 200 um and east of x = 400 um.
+  The splitter, picker and response logic already lie along the host pins, and spreading them
+  wider would lengthen the host port paths and the response register's 280-bit load.
+  The band is sparse, so its cells are not the cause of the IR hot spot at the tag memory.
+  The drop map of A02 traced that hot spot to the supply: one source point a bump on a thin M9
+  strap, the tag memory's supply pins reaching M6 through six small via arrays, and the top rows
+  under the clk_core root and its gates without M6 or M7.
+  T05's grid addresses all three (see the record of T05).
+  The enable paths into the regional gates start at the partitions' ``issue_ready`` outputs and
+  the slot logic, not in the north band.
+
+Hold buffers at the top
+  A01's routed top holds 10,311 hold buffers, counted from the instance names that repair gives
+  them, so buffers of a chain count one each.
+  By the register or port that starts their chain they are:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - start of the chain
+       - buffers
+     * - crossbar write-data and address registers (``u_xbar``)
+       - 5,692
+     * - combinational logic, mostly SRAM address and write-enable decode
+       - 3,776
+     * - host request ports (``req_addr``, ``req_tag``, ``req_opcode``, ``req_lines``)
+       - 419
+     * - register map, picker, splitter, slots and clock control registers
+       - 407
+     * - partition outputs
+       - 5
+     * - scan input ports
+       - 11
+     * - ``rsp_ready``
+       - 1
+
+  By what they drive, 3,770 end directly on SRAM input pins, whose model asks about 50 ps of
+  hold at every corner, and only 428 feed a scan link (a scan input pin).
+  Most of them therefore serve the banks' and the tag memory's hold times and not the scan
+  chains, and reordering the chains changes little.
+  T04, with the chains ordered by clock leaf as in A01, again took 5,805 hold buffers after the
+  tree.

@@ -363,6 +363,28 @@ sits ahead of the register.
      - not specified
      - 100 / 8 ps
 
+Each limit is split between the top and the partition's own tree, which
+starts at the partition's clock pin.
+
+.. list-table:: Budget split at SS
+   :header-rows: 1
+
+   * - clock
+     - top, port to the partition's pin
+     - partition, pin to its registers
+     - top's own sinks
+   * - ``clk_core``
+     - at most 305 ps
+     - at most 290 ps, skew at most 70 ps
+     - 495 to 595 ps, like the partitions' registers
+   * - ``clk_chN``
+     - at most 60 ps (port buffer, scan mux, pin buffer)
+     - at most 290 ps, skew at most 80 ps
+     - none
+
+The partition's measured trees are in run K01 and the top's in run T05
+(``runs/runs.rst``).
+
 ``clk_chN`` enters on the south edge under partition N and passes its scan
 mux in the top's south strip.
 ``hclk`` enters on the west edge beside the register block.

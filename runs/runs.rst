@@ -188,6 +188,79 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - 54.96%
      - SIGNOFF OPEN, 23 checks pass; rtl, ir, slack, clocks, electrical and levels open
        (:doc:`a01_end_to_end`)
+   * - K01
+     - rdc_chan
+     - A01's scan netlist with a copy of each store gate in every 36 x 30 um region; GDS and full
+       sign-off
+     - -23.3 (13 endpoints)
+     - -138.7
+     - FF -8.0 (14)
+     - none
+     - 0 router violations; deck 0
+     - 58.14%
+     - clk_ch 269.6 to 342.8 ps, skew 73.3 ps; clock slew met (:doc:`k01_partition_gates`)
+   * - K02
+     - rdc_chan
+     - K01 with gates of up to 24 registers driving them directly; stopped at global route
+     - -105.0 before repair (flow's two-corner session)
+     -
+     - -149.2 on 13,337 endpoints before repair
+     - none
+     -
+     -
+     - direct drive not kept (:doc:`k01_partition_gates`)
+   * - K03
+     - rdc_chan
+     - K01 with chains ordered by clock arrival; stopped at global route
+     - -154.0 before repair (same session)
+     -
+     - -185.5 before repair
+     - none
+     -
+     - 58%
+     - ordering not kept (:doc:`k01_partition_gates`)
+   * - D01
+     - rdc_chan
+     - global placement at a density of 0.56
+     -
+     -
+     -
+     -
+     -
+     -
+     - wire length +9.4%, store gate spans +4%; density stays 0.66 (design review)
+   * - K01E
+     - rdc_chan
+     - post-route ECO stage on K01, full sign-off
+     - -22.8 (10 endpoints)
+     - -126.2
+     - FF -2.4 (1)
+     - none
+     - 0 router violations; deck 0
+     - 58.61%
+     - SIGNOFF OPEN: every check but slack passes (record aside); IR 0.31%, 16.29 mW
+       (:doc:`k01_partition_gates`)
+   * - T04
+     - rdc_top
+     - the top's fixes on A01's partition views, to global route
+     - -80.5 before repair (flow's two-corner session)
+     -
+     - -83.2 (no hold repair)
+     - none (11.5%)
+     -
+     - 54%
+     - outline, port buffers and tie cells checked; chain ordering by arrival not kept
+       (:doc:`t05_top_closure`)
+   * - T05
+     - rdc_top
+     - synthesis to GDS on K01's views, hold repair at global route; full sign-off with K01E
+     - -8.2 (2 endpoints); output ``scan_out[5]`` -3.8
+     - -10.9
+     - TT -0.7 (1), FF -12.8 (21)
+     - none (11.5%)
+     - 0 router violations
+     - 53.87%
+     - see :doc:`t05_top_closure`
    * - E01
      - both
      - early sign-off on the placed partition and the top's netlist

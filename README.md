@@ -7,27 +7,30 @@ port, one line in and one line out per cycle of its 1.0 GHz core clock. It is im
 as the top `rdc_top` (splitter, slot table, crossbar, picker, tag memory, register block, clock
 gates) with four copies of the hardened channel partition `rdc_chan`.
 
-![rdc_top after detailed routing](runs/img/rdc_top_a01.png)
+![rdc_top after detailed routing](runs/img/rdc_top_t05.png)
 
-The picture is the routed top of run A01 (see `runs/runs.rst`), drawn by `flow/image.py` from its
+The picture is the routed top of run T05 (see `runs/runs.rst`), drawn by `flow/image.py` from its
 final DEF without fillers, decaps and taps: the four partitions along the south edge, the eight
 bank SRAMs over the crossbar band, and the tag memory with the clk_core trunk in the north
-centre. `runs/img/rdc_chan_final.png` is the routed partition of the same run.
+centre. `runs/img/rdc_chan_k01e.png` is the routed partition of run K01E.
 
-**Status: not signed off.** Run A01 is `make signoff` from a clean checkout. It builds both levels
-to GDS at full size, runs the full sign-off command on each level in both modes at SS, TT and FF,
-and then runs every own check and flat timing. It ends with 15 of its 20 steps passed.
+**Status: not signed off.** The closure runs of this pass rebuilt the partition's clock tree
+(K01), added a post-route ECO stage (K01E), and rebuilt the top from synthesis on the new
+partition (T05). Both levels are routed with 0 router violations.
 
-- Partition: SIGNOFF OPEN, 23 checks pass; slack, clocks and electrical are open.
-- Top: SIGNOFF FAIL in A01's own run. Part of that came from its configuration: a wrong path to
-  the partition's GDS, and register-map constants not yet listed. Both were corrected. The full
-  command then ran again on A01's layout (run A02) and gave SIGNOFF OPEN, with 23 checks passing.
-- Open at the top: setup (-6.9 ps), hold (-49.2 ps at FF), data and clock slew, static IR drop
-  (8.1%), the rtl check's register pairing, and the levels check, which waits on the
-  partition.
+- Partition (K01E): SIGNOFF OPEN. 26 checks pass, among them drc, lvs, ir (0.31%), clocks,
+  electrical and rtl; only slack is open, with setup -22.8 ps at SS on 10 store gate enables and
+  hold -2.4 ps at FF on one scan link.
+- Top (T05): the full sign-off run was ended by the machine's out-of-memory killer after its
+  first 18 checks, so the other checks ran again on their own (see `runs/t05_top_closure.rst`).
+  The rtl check's register pairing, the IR drop and utilization are closed. Open: setup
+  (-8.2 ps on 2 gate enables, -3.8 ps on one scan output), hold at FF (-12.8 ps on 21 SRAM
+  write-data inputs), data slew on 121 pins, and the clock insertion targets over the hierarchy.
+- `make signoff` has not run end to end on this pass's commits; the figures come from the
+  stage runs named in the table.
 
-Every miss is listed with its figure in `signoff/pending`, and the run record
-`runs/a01_end_to_end.rst` gives the diagnosis. The RTL is frozen.
+Every miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give
+the diagnosis. The RTL is frozen.
 
 ## RTL freeze
 
@@ -40,17 +43,17 @@ given in its commit message and in a run record under `runs/`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -75.6 ps on 4 endpoints (TT and FF met); rdc_top -6.9 ps on 2 endpoints (partition 0's issue_ready into a clock-gate enable), -28.4 ps flat | A01 |
-| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan -34.0 ps SS, -64.7 ps FF (396 endpoints); rdc_top -31.3 ps SS, -49.2 ps FF (144 endpoints, scan links into crossbar flops), shift output hold -7.3 ps at FF | A01 |
-| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 253 to 306 ps, 53 ps at SS; over the top with its partitions 528 to 656 ps, skew 127 ps at SS (over) | A01 |
-| clk_chN insertion and skew | 350 ps, 80 ps | 376 to 586 ps, skew 209 ps at SS at the top (over); the partition's own tree takes 296 to 505 ps | A01 |
-| clock slew | 60 ps (sign-off) | rdc_chan 69.7 ps at TT on 3 pins (over); rdc_top 107.1 ps at TT on 10 crossbar flops (over) | A01 |
-| data slew | Liberty's 320 ps | rdc_chan 46 pins over at SS, worst 573 ps; rdc_top 329 pins over at SS, worst 1.445 ns on one tie-low net | A01 |
+| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -22.8 ps on 10 store gate enables (TT and FF met); rdc_top -8.2 ps on 2 endpoints (partition 0's issue_ready into a clock-gate enable) and -3.8 ps on output scan_out[5] | K01E, T05 |
+| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan -2.4 ps at FF on one scan link (SS and TT met); rdc_top -12.8 ps at FF on 21 SRAM write-data inputs, -0.7 ps at TT on one scan link, SS met; shift output hold met | K01E, T05 |
+| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 223.4 to 288.9 ps, 65.5 ps at SS; over the top see `runs/t05_top_closure.rst` | K01E, T05 |
+| clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 269.8 to 344.4 ps, skew 74.6 ps at SS; with the top's port buffer, scan mux and pin buffer over 350 ps (see the record) | K01E, T05 |
+| clock slew | 60 ps (sign-off) | rdc_chan 34.2 ps at worst | K01E |
+| data slew | Liberty's 320 ps | rdc_chan met; rdc_top 121 pins over at SS, worst 541 ps (A01: 329 pins, worst 1.445 ns) | K01E, T05 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
-| SLVT share of cells | <= 32% | rdc_chan 1.8%, rdc_top 0% | A01 |
-| utilization, partition (cells and taps over the core) | 58% | 57.5% | A01 |
-| utilization, top (cells, SRAMs, partitions over the core) | 54% | 54.96% of 163,800 um2 (over) | A01 |
-| channel between partitions | <= 12 um | 10.0 um | A01 |
+| SLVT share of cells | <= 32% | rdc_chan 1.1%, rdc_top 0.5% | K01E, T05 |
+| utilization, partition (cells and taps over the core) | 58% | 58.61% (over) | K01E |
+| utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.87% of 167,524 um2 | T05 |
+| channel between partitions | <= 12 um | 10.0 um | T05 |
 | routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | A01 |
 | DRC and LVS | no marker beyond a stock block's | rdc_chan 0 and pass; rdc_top LVS passes (traced to the cells' pins); DRC has no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples | A01, A02 |
 | static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 8.14% VDD, 6.73% VSS (over) | F02, A01 |
@@ -61,10 +64,11 @@ given in its commit message and in a run record under `runs/`.
 | mutants caught | 26 of 30, 14 of 20 | 90% of the drawn mutants and 90% of the control mutants (rdc_top run) | A01 |
 | cells per partition | estimate 23,000 | 33,636 synthesized, 46,311 routed at OUTSTANDING 48 | F02 |
 | cells at the top's own level | estimate 20,000 | 23,614 synthesized, 41,246 placed | A01 |
-| die outline of the top | 2.3:1 | 618.35 x 271.08 um (2.28:1), core 614.0 x 266.8 um | A01 |
+| die outline of the top | 2.3:1, at most 173,500 um2 | 624.78 x 274.32 um (2.28:1, 171,390 um2), core 620.5 x 270.0 um | T05 |
 
-The partition's misses all come from the fragment store's entry clock gates, each of which
-drives one unbuffered branch net across the partition (record F01 and F02 in `runs/`).
+Figures of A01 and earlier runs that this pass did not measure again stay as they were. The
+partition's tree and its remaining misses are in `runs/k01_partition_gates.rst`, the top's in
+`runs/t05_top_closure.rst`.
 
 ## Own checks
 
