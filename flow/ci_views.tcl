@@ -18,4 +18,4 @@ estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 # before the tree the clocks are ideal and the mean arrival is 0
 source flow/views_arrival.tcl
-write_register_arrival $views/${level}_${corner}_arrival.tcl $corner
+write_register_arrival $views/${level}_${corner}_arrival.tcl $corner [get_ports {clk_core clk_ch}] 15 {15}

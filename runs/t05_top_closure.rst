@@ -101,6 +101,9 @@ Results
    * - data slew at SS
      - 329 pins, worst 1.445 ns
      - 121 pins, worst 541
+   * - clock slew at TT
+     - 107.1 on 10 pins
+     - 145.7 on 13 crossbar write-data flop clock pins
    * - rtl check
      - 5 registers unmatched
      - pass

@@ -47,7 +47,7 @@ given in its commit message and in a run record under `runs/`.
 | hold at SS, TT and FF, func and shift | >= 0 | rdc_chan -2.4 ps at FF on one scan link (SS and TT met); rdc_top -12.8 ps at FF on 21 SRAM write-data inputs, -0.7 ps at TT on one scan link, SS met; shift output hold met | K01E, T05 |
 | clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 223.4 to 288.9 ps, 65.5 ps at SS; over the top see `runs/t05_top_closure.rst` | K01E, T05 |
 | clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 269.8 to 344.4 ps, skew 74.6 ps at SS; with the top's port buffer, scan mux and pin buffer over 350 ps (see the record) | K01E, T05 |
-| clock slew | 60 ps (sign-off) | rdc_chan 34.2 ps at worst | K01E |
+| clock slew | 60 ps (sign-off) | rdc_chan 34.2 ps at worst; rdc_top 145.7 ps at TT on 13 crossbar flop clock pins (over), and one port register 0.7 ps over the 50 ps port skew at FF | K01E, T05 |
 | data slew | Liberty's 320 ps | rdc_chan met; rdc_top 121 pins over at SS, worst 541 ps (A01: 329 pins, worst 1.445 ns) | K01E, T05 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
 | SLVT share of cells | <= 32% | rdc_chan 1.1%, rdc_top 0.5% | K01E, T05 |
