@@ -75,6 +75,8 @@ now reads the top's ECO database, which T05 did not have when it was signed off.
 The sign-off command ran on it with the GDS, LEF and views of K01E.
 The machine's out-of-memory killer ended that run after its first 18 checks, while the top's ECO
 stage ran beside it; the remaining checks then ran on their own (``--only``), and drc did not run.
+Of those, ir, lvs, routing, sdc, constrained, exceptions and mutants pass, clocks fails on clock
+slew and one port register's skew, and levels waits on the partition.
 
 Results
 -------
@@ -104,6 +106,9 @@ Results
    * - clock slew at TT
      - 107.1 on 10 pins
      - 145.7 on 13 crossbar write-data flop clock pins
+   * - static IR drop
+     - 8.14% VDD, 6.73% VSS
+     - 1.67% (11.67 mV)
    * - rtl check
      - 5 registers unmatched
      - pass

@@ -54,10 +54,10 @@ given in its commit message and in a run record under `runs/`.
 | utilization, partition (cells and taps over the core) | 58% | 58.61% (over) | K01E |
 | utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.87% of 167,524 um2 | T05 |
 | channel between partitions | <= 12 um | 10.0 um | T05 |
-| routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | A01 |
-| DRC and LVS | no marker beyond a stock block's | rdc_chan 0 and pass; rdc_top LVS passes (traced to the cells' pins); DRC has no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples | A01, A02 |
-| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 8.14% VDD, 6.73% VSS (over) | F02, A01 |
-| power over the workload | recorded | rdc_chan 13.07 mW; rdc_top 136.17 mW with its four partitions at 13.07 mW each | A01 |
+| routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | K01E, T05 |
+| DRC and LVS | no marker beyond a stock block's | rdc_chan drc and lvs pass; rdc_top lvs passes (traced to the cells' pins), drc not run on T05 (A02: no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples) | K01E, T05, A02 |
+| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.31% from its pins; rdc_top 1.67% (11.67 mV) from the bumps of its 40 um checkerboard (A01: 8.14%) | K01E, T05 |
+| power over the workload | recorded | rdc_chan 16.29 mW (A01: 13.07 mW; the gate copies add clock power); rdc_top 136.17 mW in A01, not recorded on T05 | K01E, A01 |
 | sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | A01 |
 | read throughput at 110 ns, `read_gbps_110` | recorded | 50.14 GB/s | A01 |
 | coverage of lines and branches | >= 90% | 100% and 100% | A01 |
