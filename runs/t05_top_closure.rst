@@ -138,3 +138,25 @@ south edge sets this figure, so the budget needs a shorter trunk, with the parti
 moved towards their partitions, or a faster partition tree.
 In clk_chN the top's port buffer, scan mux and pin buffer take 85 ps, against the 60 ps of the
 split, and the partition's own tree 269.8 to 344.4 ps against 290.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the sign-off netlists of T05 and K01E passes in shift at every corner and
+fails in func.
+The views and flat timing agree on the top's own paths, but not on one boundary path::
+
+   step   mode   corner check  clock      flat WNS  views WNS
+   flat   func   SS     setup  clk_core     -110.2       -8.2
+   flat   func   FF     hold   clk_core      -12.8      -12.8
+
+The -110.2 ps path runs from the ``scan_in[6]`` port into partition 1's first chain flop.
+The partition's chain reorder connects each chain head straight to the ``scan_in`` port's net,
+and the port buffer, left without a load, is removed, so an unbuffered net of up to 150 um with
+three hold buffers follows the pin (547 ps from the top's last buffer to the first hold buffer).
+The partition's view shows only the pin's load, so neither the top's repair nor the view sees it.
+The chain reorder must start each chain at its port buffer's output, as the top's reorder does.
+Flat timing also shows the partitions' own misses (clk_ch setup -22.9 ps, hold -2.4 ps at FF).
+
+The top's post-route ECO stage ran on T05's routed database after the sign-off run, and was
+still in detailed routing (3,138 violations after its third pass) when this record was written.

@@ -25,7 +25,9 @@ partition (T05). Both levels are routed with 0 router violations.
   first 18 checks, so the other checks ran again on their own (see `runs/t05_top_closure.rst`).
   The rtl check's register pairing, the IR drop and utilization are closed. Open: setup
   (-8.2 ps on 2 gate enables, -3.8 ps on one scan output), hold at FF (-12.8 ps on 21 SRAM
-  write-data inputs), data slew on 121 pins, and the clock insertion targets over the hierarchy.
+  write-data inputs), data and clock slew, the clock insertion targets over the hierarchy, and
+  flat timing, which finds a boundary path that the partition's view hides (-110.2 ps on a
+  scan input whose port buffer the partition's chain reorder drops).
 - `make signoff` has not run end to end on this pass's commits; the figures come from the
   stage runs named in the table.
 
@@ -97,11 +99,14 @@ The protocol models need rumur (`make model-tools` installs it).
 
 | command | does |
 |---|---|
-| `make test` | the landing checks, as CI runs them (bench, coverage, mutants, the four-state reset check, the partition through global placement, early sign-off of both levels, floorplan and scan check) |
+| `make test` | the landing checks, as CI runs them (bench, coverage, mutants, the latency bound, the four-state reset check, the partition through global placement, early sign-off of both levels, floorplan and scan check) |
 | `make signoff` | every level to GDS, `signoff run` on each, then every own check above; `SIGNOFF_RECORD=1` records the figures |
 | `make flow-rdc_chan`, `make flow-rdc_top` | synthesis through detailed placement of one level |
 | `make scan-LEVEL`, `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL` | scan stitch, clock tree, global and detailed route of one level, with corner reports |
-| `make final-rdc_chan`, `make final-rdc_top` | final database, GDS and picture (and the partition's views) |
+| `make eco-rdc_chan`, `make eco-rdc_top` | the post-route ECO stage: hold, slew, load and setup repaired on the routed database, then routed again |
+| `make final-rdc_chan`, `make final-rdc_top` | final database (from the ECO stage), GDS and picture (and the partition's views) |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off package of both levels under `build/handoff`, read back against sign-off; `make handoff-damaged` shows its check failing |
+| `make sim-monitors` | every bench run with the fill path's latency monitor (a line leaves at most 8 core cycles after its last fragment) |
 | `make check-gated-share` | share of clk_core flops behind a regional gate over both levels |
 | `make views-rdc_chan` | the partition's abstract LEF and one Liberty per corner, which the top reads |
 | `make check-floorplan`, `make check-floorplan-top` | the placed partition and the floorplanned top against the plan's floorplan and scan targets |
