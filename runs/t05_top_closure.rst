@@ -158,5 +158,22 @@ The partition's view shows only the pin's load, so neither the top's repair nor 
 The chain reorder must start each chain at its port buffer's output, as the top's reorder does.
 Flat timing also shows the partitions' own misses (clk_ch setup -22.9 ps, hold -2.4 ps at FF).
 
-The top's post-route ECO stage ran on T05's routed database after the sign-off run, and was
-still in detailed routing (3,138 violations after its third pass) when this record was written.
+ECO on T05
+----------
+
+The post-route ECO stage ran on T05's routed database after the sign-off runs (one session at
+four threads, 90 minutes, 0 router violations at the end).
+Its own report, from the same extraction as sign-off's (setup at TT and FF reads short in a
+session with several corners, since the virtual clocks then take the slow corner's latency)::
+
+   stage   corner   setup ps  failing    hold ps  failing  slew pins   cap pins
+   before  ss           -8.2        4        9.0        0        121          0
+   before  ff          -24.0      158      -12.8       21         83          0
+   after   ss          -40.4       52        1.7        0         31          0
+   after   ff          -87.0      206        4.2        0         99          0
+
+Hold is met at every corner and the slew pins at SS fall from 121 to 31, but setup at SS goes
+from -8.2 to -40.4 ps on 52 endpoints after the full reroute, which no repair follows.
+Its database was not signed off.
+The stage needs a setup repair on the rerouted database, or a reroute of the changed nets only,
+before the top's final database is taken from it.
