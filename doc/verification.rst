@@ -272,7 +272,7 @@ Monitors inside the design
 ``tb/rdc_monitors.sv`` binds two monitors into ``rdc_top``.
 They read internal nets, which the sign-off bench must not, so they are
 compiled with the bench's sources for a simulation of their own, which takes
-the same twelve plusargs.
+the same twelve plusargs (``make sim-monitors``, in the landing checks).
 Their checks go through the bench's error count, so a run with a monitor
 error ends in ``BENCH FAIL``.
 

@@ -33,7 +33,7 @@ if {$level eq "rdc_top"} {
   # In shift, the channel command outputs' hold counts from the mean arrival of scan_clk at the
   # partition's clock pin, 0.34 ns down the scan mux at FF, and the data from its earliest. They
   # keep about 20 ps less there than in func (A02 at FF: 13.0 ps in func, -7.3 ps in shift), so
-  # this session holds them to 25 ps more.
+  # the ECO holds them to 25 ps more.
   set early [partition_register_arrival clk_ch ff]
   foreach channel {0 1 2 3} {
     set_output_delay -clock clk_ch$channel -reference_pin [get_pins u_chan$channel/clk_ch] -add_delay \

@@ -134,8 +134,10 @@ that ``designs/rdc_top.json`` lists, in their order.
 Not checked
 -----------
 
-The monitors are not in CI or ``make signoff``, and they ran on the RTL only,
-with the bench's seeds.
+The monitors ran on the RTL only, with the bench's seeds.
+``make sim-monitors`` now runs them over every bench run in the landing checks, and
+``make sim-monitors-damaged`` shows the latency check failing at a bound of 6; neither is part
+of ``make signoff``.
 No judged line met a bank write of another line in its pair, the one case
 that adds a cycle.
 A larger ``OUTSTANDING`` was not simulated, because the RTL is frozen.
