@@ -16,9 +16,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 global_connect
 
-# pins by side; the placer refines their order once the cells have a place
+# pins by side; the placer refines their order once the cells have a place. A level with a pin
+# map keeps the pins that it lists, where the top was routed to them.
 source flow/$level/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+if {[info exists pin_map]} {
+  source $pin_map
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+}
 
 report_design_area
 stage_done floorplan

@@ -62,7 +62,7 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.sum $(FLOW_LIBS)
 	@cat $$(@D)/synth_stat.txt
 
 $(FLOW_BUILD)/$(1)/floorplan.sum: flow_force
-	$$(call flow_stamp,flow/floorplan.tcl flow/scan_swap.tcl flow/common.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(FLOW_COMMON))
+	$$(call flow_stamp,flow/floorplan.tcl flow/scan_swap.tcl flow/common.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/pin_map.tcl) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.sum $(FLOW_BUILD)/$(1)/synth.v $($(1).views)
 	LEVEL=$(1) LEVEL_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/floorplan.log flow/floorplan.tcl
@@ -74,7 +74,7 @@ $(FLOW_BUILD)/$(1)/pdn.odb: $(FLOW_BUILD)/$(1)/pdn.sum $(FLOW_BUILD)/$(1)/floorp
 	LEVEL=$(1) LEVEL_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/pdn.log flow/pdn.tcl
 
 $(FLOW_BUILD)/$(1)/gpl.sum: flow_force
-	$$(call flow_stamp,flow/global_place.tcl flow/common.tcl flow/$(1)/place.tcl flow/$(1)/pins.tcl $$($(1).func_sdc) $$($(1).sdc_sources) $(FLOW_COMMON))
+	$$(call flow_stamp,flow/global_place.tcl flow/common.tcl flow/$(1)/place.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/pin_map.tcl) $$($(1).func_sdc) $$($(1).sdc_sources) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/$(1)/gpl.odb: $(FLOW_BUILD)/$(1)/gpl.sum $(FLOW_BUILD)/$(1)/pdn.odb
 	LEVEL=$(1) LEVEL_DIR=$$(@D) SDC_FILE=$$($(1).func_sdc) $$(OPENROAD) -log $$(@D)/gpl.log flow/global_place.tcl
@@ -131,7 +131,7 @@ $(FLOW_BUILD)/rdc_chan/scan.odb: $(FLOW_BUILD)/rdc_chan/scan.sum $(FLOW_BUILD)/r
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) $(OPENROAD) -log $(@D)/scan.log flow/scan_stitch.tcl
 
 $(FLOW_BUILD)/rdc_chan/cts.sum: flow_force
-	$(call flow_stamp,flow/cts.tcl flow/gate_split.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl $(rdc_chan.func_sdc) $(rdc_chan.sdc_sources) $(FLOW_COMMON))
+	$(call flow_stamp,flow/cts.tcl flow/gate_split.tcl flow/early_launch.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl $(rdc_chan.func_sdc) $(rdc_chan.sdc_sources) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/cts.odb: $(FLOW_BUILD)/rdc_chan/cts.sum $(FLOW_BUILD)/rdc_chan/scan.odb
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/cts_tree.log flow/cts.tcl

@@ -51,13 +51,26 @@ proc remove_unloaded_buffers {} {
   return $removed
 }
 
+# the net that a scan input's port buffer drives: a chain starts there, so that the buffer
+# stays at its pin and the chain's first hop is not the port's own net
+proc chain_head {index} {
+  set net [[[ord::get_db_block] findBTerm scan_in\[$index\]] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  error "scan reorder: scan_in\[$index\] has no port buffer"
+}
+
 set report [open $out/scan_chains_cts.rpt w]
 report_chain_header $report
 set reordered 0
 for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
   # the chain as stitched, in units of a flop or a synchronizer's two stages
   set units {}
-  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set net [chain_head $index]
   set previous NULL
   while 1 {
     set loads [scan_loads $net]
@@ -92,7 +105,7 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
   }
 
   # restitch straight from each QN
-  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set net [chain_head $index]
   foreach inst $chain {
     set input [$inst findITerm SI]
     $input disconnect
