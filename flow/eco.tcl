@@ -12,7 +12,14 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out/route.odb
+# Stage eco repairs the routed database and routes every signal net again from its guides (full).
+# Stage eco2 repairs what that leaves, on the extracted wires of eco's database, and routes only
+# the nets that it changed (incremental). ECO_INPUT names another database for a trial.
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set eco_mode [dict get {eco full eco2 incremental} $eco_stage]
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : \
+  "$out/[dict get {eco route eco2 eco} $eco_stage].odb"}]
+read_db $eco_input
 set block [ord::get_db_block]
 set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
@@ -94,14 +101,46 @@ proc report_eco_timing {channel stage} {
   }
 }
 
-read_extraction eco_before
-set report [open $out/eco.rpt w]
+read_extraction ${eco_stage}_before
+set report [open $out/$eco_stage.rpt w]
 puts $report [format "%-7s %-6s %10s %8s %10s %8s %10s %10s" stage corner "setup ps" failing "hold ps" failing \
   "slew pins" "cap pins"]
 report_eco_timing $report before
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/eco_before_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $out/eco_before_paths.rpt
-report_check_types -max_slew -max_capacitance -violators > $out/eco_before_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/${eco_stage}_before_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $out/${eco_stage}_before_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $out/${eco_stage}_before_electrical.rpt
+
+# Nothing left to repair: the second stage passes its input on unchanged.
+proc eco_clean {} {
+  if {[setup_worst] < 0} {
+    return 0
+  }
+  foreach corner $::corners {
+    if {[violation_count max_slew $corner] || [violation_count max_capacitance $corner]} {
+      return 0
+    }
+    foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+      if {[$end slack] < 0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc setup_worst {} {
+  set worst 1e6
+  foreach end [find_timing_paths -path_delay max -scenes [lindex $::corners 0] -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+  }
+  return $worst
+}
+if {$eco_mode eq "incremental" && [eco_clean]} {
+  puts "$eco_stage: nothing to repair, the database passes on unchanged"
+  puts $report "$eco_stage: nothing to repair"
+  close $report
+  stage_done $eco_stage
+  exit
+}
 
 # Snapshot of placement and connectivity
 # Cells that keep their master and site are locked through legalisation.
@@ -183,9 +222,11 @@ puts "eco: $unshared functional loads taken off scan-link hold buffers"
 
 # Tie cells
 # One tie cell may drive loads across the die, so each load gets a tie cell of its own beside it.
-foreach {cell port} [list $tie_lo_cell L $tie_hi_cell H] {
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation 1 $library/$cell/$port
+if {$eco_mode eq "full"} {
+  foreach {cell port} [list $tie_lo_cell L $tie_hi_cell H] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+  }
 }
 
 # slew and load, with the chain links timed as in shift
@@ -300,17 +341,18 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $touched] nets changed"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/${eco_stage}_congestion.rpt
 
-# Every signal wire is removed and the router starts again from the guides. With the old wires
-# kept, and guides only on the changed nets, the router read over a million violations in its
-# first pass on the top and had not finished it after 25 minutes.
+# In the first stage every signal wire is removed and the router starts again from the guides.
+# With the old wires kept, and guides only on the changed nets, the router read over a million
+# violations in its first pass on the top and had not finished it after 25 minutes. The second
+# stage changes few nets, and removes only their wires.
 set rewired 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {$eco_mode eq "incremental" && ![dict exists $touched [$net getName]]} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rewired
 }
 puts "eco: $rewired wires removed"
 
@@ -325,16 +367,16 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log \
+detailed_route -output_drc $out/${eco_stage}_drc.rpt -output_maze $out/${eco_stage}_maze.log \
   -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file $out/eco_antennas.rpt
-stage_done eco
+check_antennas -report_file $out/${eco_stage}_antennas.rpt
+stage_done $eco_stage
 
 # The database is written ahead of extraction, which drops the router's patches.
-read_extraction eco
+read_extraction $eco_stage
 report_eco_timing $report after
 close $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/eco_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $out/eco_paths.rpt
-report_check_types -max_slew -max_capacitance -violators > $out/eco_electrical.rpt
-report_cell_mix $out/eco_cells.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/${eco_stage}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $out/${eco_stage}_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $out/${eco_stage}_electrical.rpt
+report_cell_mix $out/${eco_stage}_cells.rpt
