@@ -167,10 +167,10 @@ $(FLOW_BUILD)/rdc_chan/route.odb: $(FLOW_BUILD)/rdc_chan/route.sum $(FLOW_BUILD)
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) FLOW_THREADS=$(DRT_THREADS) openroad -no_init -no_splash -threads $(DRT_THREADS) -exit -log $(@D)/route.log flow/detail_route.tcl
 
 $(FLOW_BUILD)/rdc_chan/final.sum: flow_force
-	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),eco)
+	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),eco2)
 
-$(FLOW_BUILD)/rdc_chan/final.odb: $(FLOW_BUILD)/rdc_chan/final.sum $(FLOW_BUILD)/rdc_chan/eco.odb
-	LEVEL=rdc_chan LEVEL_DIR=$(@D) FINAL_SOURCE=eco $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+$(FLOW_BUILD)/rdc_chan/final.odb: $(FLOW_BUILD)/rdc_chan/final.sum $(FLOW_BUILD)/rdc_chan/eco2.odb
+	LEVEL=rdc_chan LEVEL_DIR=$(@D) FINAL_SOURCE=eco2 $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 
 $(FLOW_BUILD)/rdc_chan/final.gds: $(FLOW_BUILD)/rdc_chan/final.odb flow/gds.py
 	klayout -zz -rd design=rdc_chan -rd def_file=$(@D)/final.def -rd lefs="$(FLOW_LEFS)" \

@@ -55,10 +55,10 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum $(TOP_DIR)/grt.odb
 	$(TOP_RUN) $(OPENROAD) -log $(@D)/route.log flow/detail_route.tcl
 
 $(TOP_DIR)/final.sum: flow_force
-	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),eco)
+	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),eco2)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum $(TOP_DIR)/eco.odb
-	$(TOP_RUN) FINAL_SOURCE=eco $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum $(TOP_DIR)/eco2.odb
+	$(TOP_RUN) FINAL_SOURCE=eco2 $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 
 # supply nets of the routed top
 $(TOP_DIR)/final_grid.rpt: $(TOP_DIR)/final.odb flow/top_grid.tcl
