@@ -12,6 +12,9 @@
 #   early_launch_slack   enable paths below this setup slack (ps) are taken
 #   early_launch_levels  at most this many buffer levels climbed
 set block [ord::get_db_block]
+# The tree stage reads its constraints with ideal clocks; the gates' early clock shows only
+# once the tree's delays are propagated.
+set_propagated_clock [all_clocks]
 
 proc pin_arrival {pin} {
   return [get_property $pin arrival_max_rise]

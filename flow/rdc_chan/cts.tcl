@@ -14,7 +14,7 @@ set gate_split_master ICGx3_ASAP7_75t_R
 # non-default rules (GRT-0183), so the tree is built without them too.
 # Registers that launch clock-gate enables with less than this setup slack (ps) after the tree
 # are hung up to three buffer levels higher in it, no earlier than the clock's first register.
-set early_launch_slack 20
+set early_launch_slack 60
 set early_launch_levels 3
 
 set cts_options {-distance_between_buffers 60 -balance_levels -apply_ndr none}
