@@ -125,7 +125,7 @@ flow-libs: $(FLOW_LIBS)
 
 # rdc_chan after placement: scan chains, clock tree, global route
 $(FLOW_BUILD)/rdc_chan/scan.sum: flow_force
-	$(call flow_stamp,flow/scan_stitch.tcl flow/scan_common.tcl flow/common.tcl $(FLOW_COMMON))
+	$(call flow_stamp,flow/scan_stitch.tcl flow/scan_common.tcl flow/common.tcl flow/rdc_chan/place.tcl $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/scan.odb: $(FLOW_BUILD)/rdc_chan/scan.sum $(FLOW_BUILD)/rdc_chan/place.odb
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) $(OPENROAD) -log $(@D)/scan.log flow/scan_stitch.tcl

@@ -110,12 +110,23 @@ foreach clock $chain_clocks {
 }
 
 # stitch; every SI leaves its tie for the previous QN
+# The scan inputs have no load before this stage, so placement gave them no port buffer: each
+# gets one here beside its pin, and the chain starts at its output.
+source flow/$level/place.tcl
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 set report [open $out/scan_chains.rpt w]
 report_chain_header $report
 set index 0
 foreach entry $ordered {
   lassign $entry clock chain
-  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set bterm [$block findBTerm scan_in\[$index\]]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_${index}_buffer]
+  [$buffer findITerm A] connect [$bterm getNet]
+  set net [odb::dbNet_create $block scan_in_${index}_buffered]
+  [$buffer findITerm Y] connect $net
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [expr {[$pin_box xMin] - 2000}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   foreach inst $chain {
     set input [$inst findITerm SI]
     $input disconnect
