@@ -347,13 +347,23 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/${e
 # With the old wires kept, and guides only on the changed nets, the router read over a million
 # violations in its first pass on the top and had not finished it after 25 minutes. The second
 # stage changes few nets, and removes only their wires.
+# The router routes every net that has guides, over any wires that it already has, so in the
+# second stage the unchanged nets lose their guides and keep their wires.
 set rewired 0
+set unguided 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {$eco_mode eq "incremental" && ![dict exists $touched [$net getName]]} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rewired
+  if {[$net isSpecial]} continue
+  if {$eco_mode eq "incremental" && ![dict exists $touched [$net getName]]} {
+    $net clearGuides
+    incr unguided
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
 }
+puts "eco: guides cleared on $unguided unchanged nets"
 puts "eco: $rewired wires removed"
 
 # fill ahead of the router, as in the routing stage
