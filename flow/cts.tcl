@@ -24,8 +24,4 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -repair_clock_nets {*}$cts_options
 estimate_parasitics -placement
 detailed_placement
-if {[info exists early_launch_slack]} {
-  estimate_parasitics -placement
-  source flow/early_launch.tcl
-}
 stage_done cts_tree

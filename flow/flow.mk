@@ -131,7 +131,7 @@ $(FLOW_BUILD)/rdc_chan/scan.odb: $(FLOW_BUILD)/rdc_chan/scan.sum $(FLOW_BUILD)/r
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) $(OPENROAD) -log $(@D)/scan.log flow/scan_stitch.tcl
 
 $(FLOW_BUILD)/rdc_chan/cts.sum: flow_force
-	$(call flow_stamp,flow/cts.tcl flow/gate_split.tcl flow/early_launch.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl $(rdc_chan.func_sdc) $(rdc_chan.sdc_sources) $(FLOW_COMMON))
+	$(call flow_stamp,flow/cts.tcl flow/gate_split.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/timing_report.tcl flow/common.tcl flow/rdc_chan/cts.tcl $(rdc_chan.func_sdc) $(rdc_chan.sdc_sources) $(FLOW_COMMON))
 
 $(FLOW_BUILD)/rdc_chan/cts.odb: $(FLOW_BUILD)/rdc_chan/cts.sum $(FLOW_BUILD)/rdc_chan/scan.odb
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/cts_tree.log flow/cts.tcl

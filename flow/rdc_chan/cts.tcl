@@ -12,11 +12,6 @@ set gate_split_master ICGx3_ASAP7_75t_R
 # Unbuffered branch nets of up to 200 um across the fill path's gated registers took 170 ps of
 # wire delay at global route, so branches are buffered every 60 um. Global route drops the tree's
 # non-default rules (GRT-0183), so the tree is built without them too.
-# Registers that launch clock-gate enables with less than this setup slack (ps) after the tree
-# are hung up to three buffer levels higher in it, no earlier than the clock's first register.
-set early_launch_slack 60
-set early_launch_levels 3
-
 set cts_options {-distance_between_buffers 60 -balance_levels -apply_ndr none}
 
 set repair_slew_margin 10
