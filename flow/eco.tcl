@@ -220,6 +220,73 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $unshared functional loads taken off scan-link hold buffers"
 
+# Slow clock leaves
+# Sign-off holds every register clock pin to 60 ps of slew at the typical corner. A leaf net that
+# detailed routing took round the crowded crossbar band gave 146 ps there (T05). Such a net is split
+# in two along its longer side: its buffer moves to the centre of one half, and a copy of it, fed
+# from the same net, drives the other half from that half's centre. The slew is read at the worst
+# corner loaded (the slow one), where 75 ps stands for about 55 ps at the typical one.
+set eco_clock_slew_limit 75
+proc split_slow_clock_leaves {limit} {
+  global block
+  set slow [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property $pin slew_max] > $limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set slow [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  set split 0
+  foreach net [dict values $slow] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "eco: clock net [$net getName] has no buffer to copy; left"
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set name [$driver getName]_split
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] cell [list $driver $copy] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $cell setPlacementStatus PLACED
+    }
+    foreach sink [lrange $sinks $half end] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr split
+  }
+  return $split
+}
+puts "eco: [split_slow_clock_leaves $eco_clock_slew_limit] slow clock leaf nets split"
+
 # Tie cells
 # One tie cell may drive loads across the die, so each load gets a tie cell of its own beside it.
 if {$eco_mode eq "full"} {
