@@ -14,7 +14,7 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.sum $(FLOW_BUILD)/$(1)/route.
 	LEVEL=$(1) LEVEL_DIR=$$(@D) SDC_FILE=$$($(1).func_sdc) FLOW_THREADS=$$($(1).eco_threads) ECO_STAGE=eco \
 	  openroad -no_init -no_splash -threads $$($(1).eco_threads) -exit -log $$(@D)/eco.log flow/eco.tcl
 
-# the second round, on the first one's routed database; it routes only the nets it changes
+# the second round, on the first one's routed database, where that one left violations
 $(FLOW_BUILD)/$(1)/eco2.sum: flow_force
 	$$(call flow_stamp,flow/eco.tcl flow/common.tcl $$($(1).eco_sources) flow/$(1)/cts.tcl flow/$(1)/route.tcl $$($(1).func_sdc) $$($(1).sdc_sources) $(FLOW_COMMON))
 

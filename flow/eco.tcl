@@ -12,11 +12,15 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-# Stage eco repairs the routed database and routes every signal net again from its guides (full).
-# Stage eco2 repairs what that leaves, on the extracted wires of eco's database, and routes only
-# the nets that it changed (incremental). ECO_INPUT names another database for a trial.
+# Stage eco repairs the routed database and routes every signal net again from its guides. Stage
+# eco2 repairs what that leaves, on the extracted wires of eco's database, and routes again the
+# same way; with nothing to repair it passes the database on. ECO_INPUT names another database
+# for a trial. Routing only the changed nets did not serve: with the other nets' wires and guides
+# kept, the router routed every net again over its old wires (T05: 278k violations at 10% of
+# its first pass), and with their guides cleared it read a million violations a third of the way
+# through (K01E).
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
-set eco_mode [dict get {eco full eco2 incremental} $eco_stage]
+set eco_mode [dict get {eco first eco2 second} $eco_stage]
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : \
   "$out/[dict get {eco route eco2 eco} $eco_stage].odb"}]
 read_db $eco_input
@@ -134,7 +138,7 @@ proc setup_worst {} {
   }
   return $worst
 }
-if {$eco_mode eq "incremental" && [eco_clean]} {
+if {$eco_mode eq "second" && [eco_clean]} {
   puts "$eco_stage: nothing to repair, the database passes on unchanged"
   puts $report "$eco_stage: nothing to repair"
   close $report
@@ -289,7 +293,7 @@ puts "eco: [split_slow_clock_leaves $eco_clock_slew_limit] slow clock leaf nets 
 
 # Tie cells
 # One tie cell may drive loads across the die, so each load gets a tie cell of its own beside it.
-if {$eco_mode eq "full"} {
+if {$eco_mode eq "first"} {
   foreach {cell port} [list $tie_lo_cell L $tie_hi_cell H] {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 1 $library/$cell/$port
@@ -410,27 +414,16 @@ foreach net [$block getNets] {
 puts "eco: [dict size $touched] nets changed"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/${eco_stage}_congestion.rpt
 
-# In the first stage every signal wire is removed and the router starts again from the guides.
-# With the old wires kept, and guides only on the changed nets, the router read over a million
-# violations in its first pass on the top and had not finished it after 25 minutes. The second
-# stage changes few nets, and removes only their wires.
-# The router routes every net that has guides, over any wires that it already has, so in the
-# second stage the unchanged nets lose their guides and keep their wires.
+# Every signal wire is removed and the router starts again from the guides. With the old wires
+# kept, and guides only on the changed nets, the router read over a million violations in its
+# first pass on the top and had not finished it after 25 minutes.
 set rewired 0
-set unguided 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {$eco_mode eq "incremental" && ![dict exists $touched [$net getName]]} {
-    $net clearGuides
-    incr unguided
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
-puts "eco: guides cleared on $unguided unchanged nets"
 puts "eco: $rewired wires removed"
 
 # fill ahead of the router, as in the routing stage
