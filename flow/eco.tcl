@@ -55,7 +55,10 @@ source flow/$level/cts.tcl
 source flow/$level/route.tcl
 
 set eco_hold_margin 15
-set eco_setup_margin 5
+# a level's route settings may ask for more setup margin ahead of the reroute
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 5
+}
 set scan_controls {}
 foreach name {scan_en scan_mode} {
   if {[$block findBTerm $name] ne "NULL"} {

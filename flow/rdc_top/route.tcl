@@ -11,3 +11,8 @@ set route_end_iteration 64
 # views T04 left 65 endpoints at SS (worst -81 ps), so it runs again here, ahead of detailed
 # routing.
 set route_hold_repair 1
+
+# The post-route ECO routes every net again, and on T05 its setup at SS fell from met to -40.4 ps
+# on 52 endpoints: a 55-load enable net from rsp_ready took 237 ps of wire once rerouted. Its setup
+# repair keeps 20 ps in hand for the reroute.
+set eco_setup_margin 20
