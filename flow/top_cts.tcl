@@ -110,8 +110,7 @@ foreach gate $gates {
 # branch, a single sink that the tree builder leaves alone, runs this way to its pin, along the
 # crossbar band.
 proc buffer_branch {root output} {
-  global block microns row_height trunk_x branch_spacing branch_repeater_cell \
-    partition_branch_spacing partition_branch_repeater_cell
+  global block microns row_height trunk_x branch_spacing branch_repeater_cell
   set net [[$root findITerm $output] getNet]
   set sinks {}
   set sum_x 0
@@ -129,9 +128,7 @@ proc buffer_branch {root output} {
     incr target_y [expr {2 * $row_height}]
   }
   lassign [$root getLocation] root_x root_y
-  set partition [expr {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] getName] eq "rdc_chan"}]
-  set spacing [expr {round(($partition ? $partition_branch_spacing : $branch_spacing) * $microns)}]
-  set repeater_cell [expr {$partition ? $partition_branch_repeater_cell : $branch_repeater_cell}]
+  set spacing [expr {round($branch_spacing * $microns)}]
   if {abs($root_y - $target_y) + abs($trunk_x - $target_x) < $spacing} {
     return 0
   }
@@ -158,7 +155,7 @@ proc buffer_branch {root output} {
   }
   set index 0
   foreach point $points {
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_cell] ${name}_repeater_$index]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $branch_repeater_cell] ${name}_repeater_$index]
     [$repeater findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_$index]
     $net setSigType CLOCK

@@ -15,16 +15,9 @@ set trunk_free_cell BUFx12f_ASAP7_75t_L
 set trunk_cluster_pitch 1.35
 set trunk_cluster_columns 6
 
-# branches by repeaters down the spine and along the crossbar band
+# partition branches by repeaters down the spine and along the crossbar band
 set branch_repeater_cell BUFx12f_ASAP7_75t_L
 set branch_spacing 60
-# T05's outer partition branch took 293 ps in seven BUFx12f stages over 410 um, 40 ps a 60 um
-# stage, most of it the cell's own delay. A partition's branch takes a BUFx16f every 120 um: an
-# estimated 45 ps a stage, with about 40 ps of slew at the next input. The other branches keep
-# 60 um: at 120 the pair branches under 120 um got no repeater, and an ICGx1 drove 117 um (T06a:
-# 714 ps at one pair's SRAMs before balancing, against 592 in T05).
-set partition_branch_repeater_cell BUFx16f_ASAP7_75t_L
-set partition_branch_spacing 120
 
 # Branches, then the leaves of the register trees, are balanced by buffers ahead of their root to
 # the latest sink at the slow corner, capped 15 ps under the plan's 595 ps for the routes.
