@@ -1,9 +1,10 @@
 # post-route ECO: hold, slew, load and setup repaired on the routed database, then routed again
 rdc_chan.eco_sources :=
 rdc_top.eco_sources := flow/top_common.tcl
-# the stage ends in a full detailed route, so each level takes its routing stage's threads
+# The stage ends in a full detailed route and runs on the router's threads at both levels; at
+# the top's 4 a round took 90 minutes (T05).
 rdc_chan.eco_threads = $(DRT_THREADS)
-rdc_top.eco_threads = $(FLOW_THREADS)
+rdc_top.eco_threads = $(DRT_THREADS)
 
 define flow_eco
 
