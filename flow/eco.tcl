@@ -145,6 +145,7 @@ if {$eco_mode eq "second" && [eco_clean]} {
   puts "$eco_stage: nothing to repair, the database passes on unchanged"
   puts $report "$eco_stage: nothing to repair"
   close $report
+  file copy -force $out/${eco_stage}_before.spef $out/$eco_stage.spef
   stage_done $eco_stage
   exit
 }

@@ -5,6 +5,8 @@ global_connect
 check_placement
 
 write_db $out/final.odb
+# the extraction of the same database, for the partition's views
+file copy -force $out/$::env(FINAL_SOURCE).spef $out/final.spef
 write_def $out/final.def
 # fillers, decaps and taps carry no logic
 set removed {}

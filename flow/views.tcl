@@ -17,7 +17,7 @@ read_db $out/final.odb
 set ::partition_view 1
 set ::clock_tree_built 1
 read_constraints
-read_spef $out/route.spef
+read_spef $out/final.spef
 
 # models by clock pin slew
 # Without a driver the clock pins would see an ideal edge, while the top's clock nets reach them
@@ -44,7 +44,7 @@ set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
 set_load 0 [all_outputs]
-read_spef $out/route.spef
+read_spef $out/final.spef
 set spreads {}
 foreach slew $clock_slews {
   set_input_transition $slew $clock_ports
