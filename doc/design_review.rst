@@ -279,3 +279,28 @@ Hold buffers at the top
   chains, and reordering the chains changes little.
   T04, with the chains ordered by clock leaf as in A01, again took 5,805 hold buffers after the
   tree.
+
+Weaknesses found in the second closure pass
+-------------------------------------------
+
+These were found while reading the runs of K04 and T05E (run record *K04, T06 and T05E*);
+each is listed with what follows from it.
+
+- **The partition's views read the wrong parasitics.** The views that the top reads were written
+  with the extraction of the partition's detailed-route stage, not of the ECO database that
+  became final, so every net that the ECO added or changed was timed without its wire. K01E's
+  views, and T05's figures that rest on them, carry this error. The views now read the
+  extraction of the final database (``final.spef``); T05 has not been timed again on corrected
+  views of K01E.
+- **Port budgets count from another register in sign-off than in the flow.** A port budget
+  counts from the register nearest the clock's mean arrival. On K04E sign-off took
+  ``u_done.u_write_sync.stage[0][10]_reg`` (late arrival 287.2 ps at SS), the flow's ECO session
+  a register at 270.8 ps, so every clk_core input path reads 16.4 ps shorter in the flow. K04E's
+  94 setup misses are these paths. The flow has no step yet that takes sign-off's register.
+- **A partition rebuilt on a new core moves its supply pins.** With the outline and signal pins
+  held, K04's M5 straps, its supply pins, still moved 0.54 um with the core's edge, so a routed
+  top no longer reached them. ``scripts/move_partition_supply.tcl`` moved T05's vias for T05E;
+  the flow itself rebuilds the top's grid from the partition's abstract.
+- **The post-route ECO's full reroute moves setup by more than its margin.** On T05E the first
+  stage repaired setup to 20 ps ahead of routing every net again, and setup at SS was -32.4 ps
+  after it. Routing only the changed nets did not work with this router (see the run record).

@@ -303,6 +303,51 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      -
      - 24 of 30 caught at first, 26 of 30 and 17 of 20 after two sharper tests, 27 of 30 and
        18 of 20 once the protocol-model cases were in the bench (:doc:`m01_mutants`)
+   * - K04
+     - rdc_chan
+     - floorplan to detailed route (flow of f07294b, whose early-launch step moved no register):
+       core 0.54 um inside the unchanged die, pins from K01E's map, scan inputs buffered
+     - -23.9 (64 endpoints) before the ECO, flow's extraction
+     -
+     - FF -21.4 (201)
+     - none
+     - 0 router violations
+     - 10,169 um2 at global route
+     - store gate enables met (+16.5 ps); see :doc:`k04_partition_rebuild`
+   * - K04E
+     - rdc_chan
+     - both ECO stages on K04 (eco at 3bf2948, eco2 at 9ff8f59), full sign-off with ``--record``
+     - -17.1 (94 endpoints, clk_core input ports)
+     - -529.8
+     - met (FF +10.5)
+     - none
+     - 0 router violations; deck passes
+     - 58.71%
+     - SIGNOFF FAIL on slack only (26 checks pass; a stale pending row for hold counted as a
+       failure); IR 0.31%, clock slew 47.8 ps at TT, 16.84 mW; clk_ch 278.7 to 369.3 ps, skew
+       90.6 ps at SS (:doc:`k04_partition_rebuild`)
+   * - T06
+     - rdc_top
+     - tree on T05's placement with BUFx16f every 120 um on the partition branches, stopped after
+       the tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - outer partition's latest sink 587.2 ps against 596.7 before balancing; not kept
+   * - T05E
+     - rdc_top
+     - T05's routed top with its supply vias moved onto K04's straps, first ECO stage on views
+       written from K04's first ECO stage (the second was running when this pass closed)
+     - -32.4 (42 endpoints), flow's extraction
+     -
+     - FF -11.7 (4), TT -4.3 (3)
+     - none
+     - 0 router violations
+     -
+     - not signed off; see :doc:`k04_partition_rebuild`
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), and ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),

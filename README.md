@@ -12,24 +12,23 @@ gates) with four copies of the hardened channel partition `rdc_chan`.
 The picture is the routed top of run T05 (see `runs/runs.rst`), drawn by `flow/image.py` from its
 final DEF without fillers, decaps and taps: the four partitions along the south edge, the eight
 bank SRAMs over the crossbar band, and the tag memory with the clk_core trunk in the north
-centre. `runs/img/rdc_chan_k01e.png` is the routed partition of run K01E.
+centre. `runs/img/rdc_chan_k04e.png` is the routed partition of run K04E.
 
-**Status: not signed off.** The closure runs of this pass rebuilt the partition's clock tree
-(K01), added a post-route ECO stage (K01E), and rebuilt the top from synthesis on the new
-partition (T05). Both levels are routed with 0 router violations.
+**Status: not signed off.** The latest pass rebuilt the partition on a larger core with its pins
+held (K04, with its two ECO stages K04E) and carried T05's routed top over to it (T05E); see
+`runs/k04_partition_rebuild.rst`.
 
-- Partition (K01E): SIGNOFF OPEN. 26 checks pass, among them drc, lvs, ir (0.31%), clocks,
-  electrical and rtl; only slack is open, with setup -22.8 ps at SS on 10 store gate enables and
-  hold -2.4 ps at FF on one scan link.
-- Top (T05): the full sign-off run was ended by the machine's out-of-memory killer after its
-  first 18 checks, so the other checks ran again on their own (see `runs/t05_top_closure.rst`).
-  The rtl check's register pairing, the IR drop and utilization are closed. Open: setup
-  (-8.2 ps on 2 gate enables, -3.8 ps on one scan output), hold at FF (-12.8 ps on 21 SRAM
-  write-data inputs), data and clock slew, the clock insertion targets over the hierarchy, and
-  flat timing, which finds a boundary path that the partition's view hides (-110.2 ps on a
-  scan input whose port buffer the partition's chain reorder drops).
-- `make signoff` has not run end to end on this pass's commits; the figures come from the
-  stage runs named in the table.
+- Partition (K04E): SIGNOFF FAIL on slack alone; 26 checks pass, among them drc, lvs, ir
+  (0.31%), clocks, electrical and rtl. Hold now passes. Setup misses by 17.1 ps on 94 clk_core
+  input-port endpoints: sign-off counts their budgets from a register 16.4 ps later than the
+  flow's sessions do. The verdict is FAIL, not OPEN, because the pending row for hold that K01E
+  needed no longer matches a miss; it is removed on these commits.
+- Top: the latest routed top (T05) was built on K01E's partition, and its sign-off ran in parts
+  (see `runs/t05_top_closure.rst`); its misses are listed in `signoff/pending`. On K04E it has
+  had one ECO stage (T05E, setup -32.4 ps at SS by the flow's count) and no sign-off. A clean
+  `make signoff` builds the top anew on the current partition.
+- `make signoff` has not run end to end on these commits; the figures come from the stage runs
+  named in the table.
 
 Every miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give
 the diagnosis. The RTL is frozen.
@@ -45,32 +44,32 @@ given in its commit message and in a run record under `runs/`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -22.8 ps on 10 store gate enables (TT and FF met); rdc_top -8.2 ps on 2 endpoints (partition 0's issue_ready into a clock-gate enable) and -3.8 ps on output scan_out[5] | K01E, T05 |
-| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan -2.4 ps at FF on one scan link (SS and TT met); rdc_top -12.8 ps at FF on 21 SRAM write-data inputs, -0.7 ps at TT on one scan link, SS met; shift output hold met | K01E, T05 |
-| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 223.4 to 288.9 ps, 65.5 ps at SS; over the top see `runs/t05_top_closure.rst` | K01E, T05 |
-| clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 269.8 to 344.4 ps, skew 74.6 ps at SS; with the top's port buffer, scan mux and pin buffer over 350 ps (see the record) | K01E, T05 |
-| clock slew | 60 ps (sign-off) | rdc_chan 34.2 ps at worst; rdc_top 145.7 ps at TT on 13 crossbar flop clock pins (over), and one port register 0.7 ps over the 50 ps port skew at FF | K01E, T05 |
-| data slew | Liberty's 320 ps | rdc_chan met; rdc_top 121 pins over at SS, worst 541 ps (A01: 329 pins, worst 1.445 ns) | K01E, T05 |
+| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -17.1 ps on 94 clk_core input-port endpoints (TT and FF met); rdc_top -8.2 ps on 2 endpoints (partition 0's issue_ready into a clock-gate enable) and -3.8 ps on output scan_out[5] | K04E, T05 |
+| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan met (FF +10.5 ps); rdc_top -12.8 ps at FF on 21 SRAM write-data inputs, -0.7 ps at TT on one scan link, SS met; shift output hold met | K04E, T05 |
+| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 241.3 to 308.6 ps, 67.2 ps at SS; over the top (on K01E) see `runs/t05_top_closure.rst` | K04E, T05 |
+| clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 278.7 to 369.3 ps, skew 90.6 ps at SS (K01E: 269.8 to 344.4 ps, 74.6 ps); with the top's port buffer, scan mux and pin buffer over 350 ps (see the records) | K04E, T05 |
+| clock slew | 60 ps (sign-off) | rdc_chan 47.8 ps at TT; rdc_top 145.7 ps at TT on 13 crossbar flop clock pins (over), and one port register 0.7 ps over the 50 ps port skew at FF | K04E, T05 |
+| data slew | Liberty's 320 ps | rdc_chan met; rdc_top 121 pins over at SS, worst 541 ps (A01: 329 pins, worst 1.445 ns) | K04E, T05 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
-| SLVT share of cells | <= 32% | rdc_chan 1.1%, rdc_top 0.5% | K01E, T05 |
-| utilization, partition (cells and taps over the core) | 58% | 58.61% (over) | K01E |
+| SLVT share of cells | <= 32% | rdc_chan 1.3%, rdc_top 0.5% | K04E, T05 |
+| utilization, partition (cells and taps over the core) | 58% | 58.71% of 17,492 um2 (over; K01E 58.61% of 17,207 um2) | K04E |
 | utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.87% of 167,524 um2 | T05 |
 | channel between partitions | <= 12 um | 10.0 um | T05 |
-| routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | K01E, T05 |
-| DRC and LVS | no marker beyond a stock block's | rdc_chan drc and lvs pass; rdc_top lvs passes (traced to the cells' pins), drc not run on T05 (A02: no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples) | K01E, T05, A02 |
-| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.31% from its pins; rdc_top 1.67% (11.67 mV) from the bumps of its 40 um checkerboard (A01: 8.14%) | K01E, T05 |
-| power over the workload | recorded | rdc_chan 16.29 mW (A01: 13.07 mW; the gate copies add clock power); rdc_top 136.17 mW in A01, not recorded on T05 | K01E, A01 |
+| routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | K04E, T05 |
+| DRC and LVS | no marker beyond a stock block's | rdc_chan drc and lvs pass (K04E); rdc_top lvs passes (traced to the cells' pins), drc not run on T05 (A02: no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples) | K04E, T05, A02 |
+| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.31% from its pins; rdc_top 1.67% (11.67 mV) from the bumps of its 40 um checkerboard (A01: 8.14%) | K04E, T05 |
+| power over the workload | recorded | rdc_chan 16.84 mW (K01E 16.29 mW, A01 13.07 mW; the gate copies add clock power); rdc_top 136.17 mW in A01, not recorded on T05 | K04E, A01 |
 | sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | A01 |
 | read throughput at 110 ns, `read_gbps_110` | recorded | 50.14 GB/s | A01 |
 | coverage of lines and branches | >= 90% | 100% and 100% | A01 |
 | mutants caught | 26 of 30, 14 of 20 | 90% of the drawn mutants and 90% of the control mutants (rdc_top run) | A01 |
-| cells per partition | estimate 23,000 | 33,636 synthesized, 46,311 routed at OUTSTANDING 48 | F02 |
+| cells per partition | estimate 23,000 | 33,636 synthesized, 48,256 placed cells and taps in K04E at OUTSTANDING 48 | K04E |
 | cells at the top's own level | estimate 20,000 | 23,614 synthesized, 41,246 placed | A01 |
 | die outline of the top | 2.3:1, at most 173,500 um2 | 624.78 x 274.32 um (2.28:1, 171,390 um2), core 620.5 x 270.0 um | T05 |
 
 Figures of A01 and earlier runs that this pass did not measure again stay as they were. The
-partition's tree and its remaining misses are in `runs/k01_partition_gates.rst`, the top's in
-`runs/t05_top_closure.rst`.
+partition's tree is in `runs/k01_partition_gates.rst`, its rebuild and remaining misses in
+`runs/k04_partition_rebuild.rst`, the top's in `runs/t05_top_closure.rst`.
 
 ## Own checks
 
@@ -103,7 +102,7 @@ The protocol models need rumur (`make model-tools` installs it).
 | `make signoff` | every level to GDS, `signoff run` on each, then every own check above; `SIGNOFF_RECORD=1` records the figures |
 | `make flow-rdc_chan`, `make flow-rdc_top` | synthesis through detailed placement of one level |
 | `make scan-LEVEL`, `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL` | scan stitch, clock tree, global and detailed route of one level, with corner reports |
-| `make eco-rdc_chan`, `make eco-rdc_top` | the post-route ECO stage: hold, slew, load and setup repaired on the routed database, then routed again |
+| `make eco-rdc_chan`, `make eco-rdc_top` | the two post-route ECO stages: hold, slew, load, setup and slow clock leaves repaired on the routed database, then routed again; the second runs where the first left a violation |
 | `make final-rdc_chan`, `make final-rdc_top` | final database (from the ECO stage), GDS and picture (and the partition's views) |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off package of both levels under `build/handoff`, read back against sign-off; `make handoff-damaged` shows its check failing |
 | `make sim-monitors` | every bench run with the fill path's latency monitor (a line leaves at most 8 core cycles after its last fragment) |
