@@ -36,19 +36,26 @@ foreach net [$block getNets] {
   }
 }
 
-set ::clock_tree_built 1
-read_constraints
-if {$level eq "rdc_top"} {
-  count_channel_ports_from_partitions
+# The constraints are read once the wires are: a port budget counts from the register nearest
+# the clock's mean arrival, and read ahead of the parasitics the SDC picked another register than
+# sign-off does (K04E: 270.8 ps against sign-off's 287.2 ps late arrival, so every clk_core input
+# path read 16.4 ps short).
+proc read_eco_constraints {} {
+  global level
+  set ::clock_tree_built 1
+  read_constraints
+  if {$level eq "rdc_top"} {
+    count_channel_ports_from_partitions
 
-  # In shift, the channel command outputs' hold counts from the mean arrival of scan_clk at the
-  # partition's clock pin, 0.34 ns down the scan mux at FF, and the data from its earliest. They
-  # keep about 20 ps less there than in func (A02 at FF: 13.0 ps in func, -7.3 ps in shift), so
-  # the ECO holds them to 25 ps more.
-  set early [partition_register_arrival clk_ch ff]
-  foreach channel {0 1 2 3} {
-    set_output_delay -clock clk_ch$channel -reference_pin [get_pins u_chan$channel/clk_ch] -add_delay \
-      -min [expr {-$early - 25}] [get_ports [list ch${channel}_cmd_valid ch${channel}_cmd_data*]]
+    # In shift, the channel command outputs' hold counts from the mean arrival of scan_clk at the
+    # partition's clock pin, 0.34 ns down the scan mux at FF, and the data from its earliest. They
+    # keep about 20 ps less there than in func (A02 at FF: 13.0 ps in func, -7.3 ps in shift), so
+    # the ECO holds them to 25 ps more.
+    set early [partition_register_arrival clk_ch ff]
+    foreach channel {0 1 2 3} {
+      set_output_delay -clock clk_ch$channel -reference_pin [get_pins u_chan$channel/clk_ch] -add_delay \
+        -min [expr {-$early - 25}] [get_ports [list ch${channel}_cmd_valid ch${channel}_cmd_data*]]
+    }
   }
 }
 source flow/$level/cts.tcl
@@ -109,6 +116,7 @@ proc report_eco_timing {channel stage} {
 }
 
 read_extraction ${eco_stage}_before
+read_eco_constraints
 set report [open $out/$eco_stage.rpt w]
 puts $report [format "%-7s %-6s %10s %8s %10s %8s %10s %10s" stage corner "setup ps" failing "hold ps" failing \
   "slew pins" "cap pins"]
