@@ -213,9 +213,12 @@ The owner's reading must fail on each, with its own message.
 Outline and pins
 ----------------
 
-The die is 618.35 x 271.08 um (167,622 um2, 2.28:1), set from the areas of
-the first full pass at 54% utilization of its 614.0 x 266.8 um core.
-Each partition is 145.7 x 122.0 um.
+The die is 624.78 x 274.32 um (171,390 um2, 2.28:1), with a core of
+620.5 x 270.0 um (run T05); the first full pass had 618.35 x 271.08 um.
+Each partition is 145.7 x 122.0 um, with its pins on M5 (north and south
+edges) and M4 (east edge), placed from its pin map (``flow/rdc_chan/pin_map.tcl``).
+The top's own pins are on M4 (east and west edges) and M5 (north and south
+edges).
 
 .. list-table::
    :header-rows: 1
@@ -239,10 +242,22 @@ Every port has its buffer in the block, next to its pin.
 The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and
 5 fF on every output.
 
-The block's supply is reached on its M8 and M9 mesh.
-Its static IR drop is analysed with bump sites on a 40 um pitch and held
-to 3% per rail from the bumps to any cell, the block's whole share.
-The chip must feed the mesh at that pitch or denser.
+The block's supply is reached on its M8 and M9 mesh: straps 2 um wide on
+an 8 um pitch on both layers, VDD and VSS alternating.
+Its static IR drop is analysed with 16 um bump pads on a 40 um
+checkerboard of VDD and VSS sites (45 of each on the T05 die), each pad
+feeding the M9 straps of its rail beneath it (``scripts/bump_sources.tcl``).
+On T05 the drop was 1.67% (11.67 mV) from the bumps to any cell, against the
+specification's 2.5% for the top; inside a partition it was 0.31% from its
+M5 supply pins (K04E), against 0.5%.
+The chip must feed the mesh at that pitch or denser, with pads of at least
+that size.
+
+Power over the bench's workload was 136.17 mW for the whole block (A01) and
+16.84 mW for one partition (K04E), both at the typical corner, the only
+corner that the sign-off command's power check reads; no figure at SS or FF
+has been measured. The configuration registers and their map are in the
+interface specification, section *Configuration registers (AHB-Lite)*.
 
 Clocks
 ------
