@@ -236,46 +236,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $unshared functional loads taken off scan-link hold buffers"
 
-# Spare hold buffers
-# A hold buffer on a path that misses setup at SS goes when every hold path through it keeps
-# eco_spare_hold of slack at every corner, more than the buffer's own delay at FF. The clk_core
-# input ports of K04E carried two each (66 ps at SS), put there while the port budgets counted
-# from a register 16.4 ps earlier than sign-off's, which took that much hold slack away.
-set eco_spare_hold 40
-proc drop_spare_hold_buffers {spare} {
-  set candidates {}
-  foreach end [find_timing_paths -path_delay max -scenes [lindex $::corners 0] -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[hold_buffer $inst] && [$inst getName] ni $candidates} {
-        lappend candidates [$inst getName]
-      }
-    }
-  }
-  set names {}
-  foreach name $candidates {
-    set worst 1e6
-    foreach corner $::corners {
-      foreach path [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes $corner \
-          -group_path_count 1 -endpoint_path_count 1] {
-        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
-      }
-    }
-    if {$worst >= $spare} {
-      lappend names $name
-    }
-  }
-  # remove_buffers with no names would take every buffer out, the clock tree's too
-  if {[llength $names]} {
-    remove_buffers {*}$names
-  }
-  puts "eco: [llength $names] of [llength $candidates] hold buffers on setup misses removed"
-}
-drop_spare_hold_buffers $eco_spare_hold
-
 # Slow clock leaves
 # Sign-off holds every register clock pin to 60 ps of slew at the typical corner. A leaf net that
 # detailed routing took round the crowded crossbar band gave 146 ps there (T05). Such a net is split
