@@ -152,3 +152,22 @@ The partition's own checks on K04E:
 
 Against K01E, K04E gains the store gate enables and hold, and loses on clk_ch and on
 utilization. The picture is ``img/rdc_chan_k04e.png``.
+
+The port budgets' reference, found and fixed
+--------------------------------------------
+
+The sign-off SDC picks each budget's reference register from the clock arrivals that the timer
+has when the SDC is read. The ECO stage read its constraints ahead of its parasitics, so it
+picked a register on unwired arrivals, 16.4 ps earlier than the one sign-off picks. The ECO
+stages and the corner reports now read the parasitics first. On K04's first-stage database the
+ECO's own count then reads -11.3 ps at SS on 58 endpoints where it had read +5.3 ps, in line
+with sign-off.
+
+The second stage was run again on that database with the fix (K04E2). It repaired hold and
+slew, but its setup repair left -11.0 ps at SS on 37 endpoints, the same input-port paths:
+they carry the hold buffers that were put in while the budgets counted from the earlier
+register, and repair does not take buffers out. A step that removes the hold buffers on setup
+misses where every hold path through them keeps 40 ps found 45 of them, but ``remove_buffers``
+removed none inside the ECO session (``RSZ-0026 Removed 0 buffers``; in a session of its own it
+removes them), so the step was taken out again, and the run that carried it is the same as
+K04E2.
