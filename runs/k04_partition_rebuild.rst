@@ -33,7 +33,7 @@ Early launch, tried and taken out
 
 Before the new placement was known, the enable paths' miss was taken at its cause: a store gate
 copy's clock pin is reached 124 ps before the command register that launches its enable.
-``flow/early_launch.tcl`` hung each register that launches a failing enable path one or more
+A step in the tree stage (``flow/early_launch.tcl``, taken out at commit 674d021) hung each register that launches a failing enable path one or more
 buffer levels higher in its tree, but no earlier than its clock's earliest register, so that the
 spread of register arrivals could not grow. Read inside the tree stage's own session, with the
 clocks still ideal there, the arrivals were wrong (203.8 ps at ``u_cmd.cmd_data[43]_reg`` where
