@@ -171,3 +171,13 @@ misses where every hold path through them keeps 40 ps found 45 of them, but ``re
 removed none inside the ECO session (``RSZ-0026 Removed 0 buffers``; in a session of its own it
 removes them), so the step was taken out again, and the run that carried it is the same as
 K04E2.
+
+K04E2 was handed to ``signoff run signoff/rdc_chan.toml --record``. Its slack check, which ends
+four minutes into the run, reads::
+
+   OPEN  slack        29 of 30 items passed
+         fail setup/func/SS: -0.010969 ns (at least 0), fill_ready to u_done.fill_data[58]_reg/D; 37 of 33969 endpoints miss, by 0.2001 ns in all
+
+This is the ECO's own figure (-11.0 ps on 37 endpoints), so the flow and sign-off now agree on
+these paths. Hold passes. The run's later checks had not finished when this pass closed, so
+``runs/signoff.csv`` keeps K04E's figures, and K04E2 has no verdict of its own.

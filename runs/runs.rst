@@ -326,6 +326,18 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - SIGNOFF FAIL on slack only (26 checks pass; a stale pending row for hold counted as a
        failure); IR 0.31%, clock slew 47.8 ps at TT, 16.84 mW; clk_ch 278.7 to 369.3 ps, skew
        90.6 ps at SS (:doc:`k04_partition_rebuild`)
+   * - K04E2
+     - rdc_chan
+     - second ECO stage run again on K04's first-stage database, with the parasitics read ahead
+       of the constraints (3f75a3b's ECO)
+     - -11.0 (37 endpoints, clk_core input ports), the ECO's count and sign-off's slack check alike
+     - -200.1
+     - met
+     - none
+     - 0 router violations
+     -
+     - sign-off's slack check OPEN; the rest of that run had not finished at the close
+       (:doc:`k04_partition_rebuild`)
    * - T06
      - rdc_top
      - tree on T05's placement with BUFx16f every 120 um on the partition branches, stopped after

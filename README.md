@@ -21,8 +21,11 @@ held (K04, with its two ECO stages K04E) and carried T05's routed top over to it
 - Partition (K04E): SIGNOFF FAIL on slack alone; 26 checks pass, among them drc, lvs, ir
   (0.31%), clocks, electrical and rtl. Hold now passes. Setup misses by 17.1 ps on 94 clk_core
   input-port endpoints: sign-off counts their budgets from a register 16.4 ps later than the
-  flow's sessions do. The verdict is FAIL, not OPEN, because the pending row for hold that K01E
-  needed no longer matches a miss; it is removed on these commits.
+  flow's sessions did. The verdict is FAIL, not OPEN, because the pending row for hold that K01E
+  needed no longer matches a miss; it is removed on these commits. With the ECO now counting
+  from sign-off's register, its second stage run again (K04E2) leaves -11.0 ps on 37 of these
+  endpoints, and sign-off's slack check on K04E2 reads the same figure (OPEN); that run had not
+  finished its other checks at the close.
 - Top: the latest routed top (T05) was built on K01E's partition, and its sign-off ran in parts
   (see `runs/t05_top_closure.rst`); its misses are listed in `signoff/pending`. On K04E it has
   had one ECO stage (T05E, setup -32.4 ps at SS by the flow's count) and no sign-off. A clean
