@@ -149,6 +149,7 @@ The partition's own checks on K04E:
   350 and 80; K01E 269.8 to 344.4 and 74.6); TT (208.0 to 285.8 ps, 77.9 ps) and FF pass;
   clk_core 241.3 to 308.6 ps, 67.2 ps at SS.
 - ``make check-vt-share-rdc_chan``: SLVT 1.3%.
+- ``make sim-scan-rdc_chan``: scan shift passes through all 6 chains (16,490 flops).
 
 Against K01E, K04E gains the store gate enables and hold, and loses on clk_ch and on
 utilization. The picture is ``img/rdc_chan_k04e.png``.
