@@ -236,6 +236,62 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $unshared functional loads taken off scan-link hold buffers"
 
+# Spare hold buffers
+# A hold buffer on a path that misses setup at SS is taken out when every hold path through it
+# keeps eco_spare_hold of slack at every corner, more than the buffer's own delay at FF. K04E's
+# clk_core input ports carried two each, put in while the port budgets counted from a register
+# 16.4 ps earlier than sign-off's. remove_buffers removed none of them in this session
+# (RSZ-0026), so the loads are moved onto the buffer's input net here and the buffer is deleted.
+set eco_spare_hold 40
+proc hold_slack_through {inst} {
+  set worst 1e6
+  set output [get_pins -quiet [$inst getName]/Y]
+  if {$output eq ""} {
+    return -1e6
+  }
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -through $output -scenes $corner \
+        -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $worst
+}
+proc bypass_buffer {inst} {
+  set input_net [[buffer_input $inst] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return 1
+}
+set spare_candidates {}
+foreach end [find_timing_paths -path_delay max -scenes [lindex $corners 0] -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  foreach pin [[$end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[hold_buffer $inst] && [$inst getName] ni $spare_candidates} {
+      lappend spare_candidates [$inst getName]
+    }
+  }
+}
+set spare_removed 0
+foreach name $spare_candidates {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [hold_slack_through $inst] < $eco_spare_hold} continue
+  incr spare_removed [bypass_buffer $inst]
+}
+puts "eco: $spare_removed of [llength $spare_candidates] hold buffers on setup misses taken out"
+
 # Slow clock leaves
 # Sign-off holds every register clock pin to 60 ps of slew at the typical corner. A leaf net that
 # detailed routing took round the crowded crossbar band gave 146 ps there (T05). Such a net is split
