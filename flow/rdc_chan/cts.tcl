@@ -11,8 +11,10 @@ set gate_split_master ICGx3_ASAP7_75t_R
 
 # Unbuffered branch nets of up to 200 um across the fill path's gated registers took 170 ps of
 # wire delay at global route, so branches are buffered every 60 um. Global route drops the tree's
-# non-default rules (GRT-0183), so the tree is built without them too.
-set cts_options {-distance_between_buffers 60 -balance_levels -apply_ndr none}
+# non-default rules (GRT-0183), so the tree is built without them too. Every buffer the builder
+# placed was its characterization buffer, BUFx16f; leaf clusters of 8 to 24 registers take a BUFx8,
+# which also brought clk_ch's skew at placement from 82 to 69 ps.
+set cts_options {-sink_clustering_buffer BUFx8_ASAP7_75t_L -distance_between_buffers 60 -balance_levels -apply_ndr none}
 
 set repair_slew_margin 10
 set repair_cap_margin 10
