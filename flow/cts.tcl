@@ -6,6 +6,18 @@ read_db $out/scan.odb
 source flow/$level/cts.tcl
 if {[info exists gate_split_region]} {
   source flow/gate_split.tcl
+
+  # Synthesis maps its clock gates to ICGx1, whose 47 ps and 74 ps of output slew at SS made
+  # their registers clk_ch's latest, so they take the copies' master.
+  set gate_master [[ord::get_db] findMaster $gate_split_master]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {ICGx[12]_*} [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+      incr resized
+    }
+  }
+  puts "cts: $resized clock gates sized to $gate_split_master"
 }
 read_constraints
 set_wire_rc -clock -layer $cts_wire_layer
