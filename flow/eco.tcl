@@ -149,12 +149,14 @@ proc setup_worst {} {
   }
   return $worst
 }
+# The input file is copied, since the session's database has lost the router's patches to the
+# extraction above (K07E: thousands of corner spacing markers in sign-off's routing and drc).
 if {$eco_mode eq "second" && [eco_clean]} {
   puts "$eco_stage: nothing to repair, the database passes on unchanged"
   puts $report "$eco_stage: nothing to repair"
   close $report
   file copy -force $out/${eco_stage}_before.spef $out/$eco_stage.spef
-  stage_done $eco_stage
+  file copy -force $eco_input $out/$eco_stage.odb
   exit
 }
 
