@@ -360,6 +360,62 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - 0 router violations
      -
      - not signed off; see :doc:`k04_partition_rebuild`
+   * - K05
+     - rdc_chan
+     - synthesis to detailed route with the flow of 07604ff; its first ECO stage was stopped during
+       routing for K06
+     - -40.6 (116 endpoints) before the ECO, flow's extraction
+     -
+     - FF -21.4 (200)
+     - none
+     - 0 router violations
+     - 58.1% at global route
+     - tree stage at SS (placement's estimate): clk_ch 310.9 to 393.0 ps, skew 82.1 ps
+       (:doc:`k07_partition_tree`)
+   * - K06
+     - rdc_chan
+     - K05's scan netlist, leaf clusters on BUFx8 and gates driving their branch buffers; stopped
+       at global route for K07
+     -
+     -
+     -
+     -
+     -
+     - 55.5% after the tree
+     - tree stage at SS: clk_ch 323.4 to 377.7 ps, skew 54.2 ps
+   * - K07
+     - rdc_chan
+     - K06 with synthesis's ICGx1 gates sized to ICGx3 ahead of the tree (e3d93ac), tree to
+       detailed route
+     - -15.0 (7 endpoints) before the ECO, flow's extraction
+     -
+     - SS -5.7 (1), FF +0.5
+     - none
+     - 0 router violations
+     - 56.0% at global route
+     - tree stage at SS: clk_ch 323.4 to 370.5 ps, skew 47.0 ps
+   * - K07E
+     - rdc_chan
+     - first ECO stage on K07 (+0.8 ps at SS), second with nothing to repair; sign-off
+     - +1.4
+     - 0
+     - met (FF +5.6)
+     - none
+     - sign-off's routing and drc fail: the second stage's database had lost the router's patches
+     - 56.47%
+     - SIGNOFF FAIL on routing, drc and lvs; 23 checks pass (:doc:`k07_partition_tree`)
+   * - K07E2
+     - rdc_chan
+     - K07E with the second stage passing its input on as a file (6da8f66); final, views and
+       sign-off with ``--record``
+     - +1.4
+     - 0
+     - met (FF +5.6)
+     - none
+     - 0 router violations; routing, drc and lvs pass
+     - 56.47%
+     - SIGNOFF PASS (26 checks); IR 0.27%, 15.58 mW, clock slew 57.2 ps at TT; own clock tree
+       check 0.1 ps over at SS (:doc:`k07_partition_tree`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), and ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),

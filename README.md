@@ -12,24 +12,19 @@ gates) with four copies of the hardened channel partition `rdc_chan`.
 The picture is the routed top of run T05 (see `runs/runs.rst`), drawn by `flow/image.py` from its
 final DEF without fillers, decaps and taps: the four partitions along the south edge, the eight
 bank SRAMs over the crossbar band, and the tag memory with the clk_core trunk in the north
-centre. `runs/img/rdc_chan_k04e.png` is the routed partition of run K04E.
+centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
 
-**Status: not signed off.** The latest pass rebuilt the partition on a larger core with its pins
-held (K04, with its two ECO stages K04E) and carried T05's routed top over to it (T05E); see
-`runs/k04_partition_rebuild.rst`.
+**Status: the partition is signed off; the top is not.** The latest pass rebuilt the partition
+from synthesis with a trimmed clock tree (K07, see `runs/k07_partition_tree.rst`), and
+`signoff run signoff/rdc_chan.toml` gives SIGNOFF PASS on its final database (K07E2, flow of
+commit `6da8f66`).
 
-- Partition (K04E): SIGNOFF FAIL on slack alone; 26 checks pass, among them drc, lvs, ir
-  (0.31%), clocks, electrical and rtl. Hold now passes. Setup misses by 17.1 ps on 94 clk_core
-  input-port endpoints: sign-off counts their budgets from a register 16.4 ps later than the
-  flow's sessions did. The verdict is FAIL, not OPEN, because the pending row for hold that K01E
-  needed no longer matches a miss; it is removed on these commits. With the ECO now counting
-  from sign-off's register, its second stage run again (K04E2) leaves -11.0 ps on 37 of these
-  endpoints, and sign-off's slack check on K04E2 reads the same figure (OPEN); that run had not
-  finished its other checks at the close.
-- Top: the latest routed top (T05) was built on K01E's partition, and its sign-off ran in parts
-  (see `runs/t05_top_closure.rst`); its misses are listed in `signoff/pending`. On K04E it has
-  had one ECO stage (T05E, setup -32.4 ps at SS by the flow's count) and no sign-off. A clean
-  `make signoff` builds the top anew on the current partition.
+- Partition (K07E2): SIGNOFF PASS, 26 checks. Setup +1.4 ps at SS, hold +5.6 ps at FF, IR drop
+  0.27%, 15.58 mW, clock slew 57.2 ps at TT. Its own checks pass but one: the clock tree check
+  reads clk_ch 272.2 to 350.1 ps at SS, 0.1 ps over 350.
+- Top: the latest top figures are T05's, built on an earlier partition (K01E); see
+  `runs/t05_top_closure.rst`. No top has been signed off on K07E2, so the top's `levels` check
+  and its other misses in `signoff/pending` stay open.
 - `make signoff` has not run end to end on these commits; the figures come from the stage runs
   named in the table.
 
@@ -47,31 +42,31 @@ given in its commit message and in a run record under `runs/`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan -17.1 ps on 94 clk_core input-port endpoints (TT and FF met); rdc_top -8.2 ps on 2 endpoints (partition 0's issue_ready into a clock-gate enable) and -3.8 ps on output scan_out[5] | K04E, T05 |
-| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan met (FF +10.5 ps); rdc_top -12.8 ps at FF on 21 SRAM write-data inputs, -0.7 ps at TT on one scan link, SS met; shift output hold met | K04E, T05 |
-| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 241.3 to 308.6 ps, 67.2 ps at SS; over the top (on K01E) see `runs/t05_top_closure.rst` | K04E, T05 |
-| clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 278.7 to 369.3 ps, skew 90.6 ps at SS (K01E: 269.8 to 344.4 ps, 74.6 ps); with the top's port buffer, scan mux and pin buffer over 350 ps (see the records) | K04E, T05 |
-| clock slew | 60 ps (sign-off) | rdc_chan 47.8 ps at TT; rdc_top 145.7 ps at TT on 13 crossbar flop clock pins (over), and one port register 0.7 ps over the 50 ps port skew at FF | K04E, T05 |
-| data slew | Liberty's 320 ps | rdc_chan met; rdc_top 121 pins over at SS, worst 541 ps (A01: 329 pins, worst 1.445 ns) | K04E, T05 |
+| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan +1.4 ps (TT and FF met); rdc_top -8.2 ps on 2 endpoints (partition 0's issue_ready into a clock-gate enable) and -3.8 ps on output scan_out[5] | K07E2, T05 |
+| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan met (FF +5.6 ps); rdc_top -12.8 ps at FF on 21 SRAM write-data inputs, -0.7 ps at TT on one scan link, SS met; shift output hold met | K07E2, T05 |
+| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 244.7 to 295.1 ps, 50.4 ps at SS; over the top (on K01E) see `runs/t05_top_closure.rst` | K07E2, T05 |
+| clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 272.2 to 350.1 ps, skew 77.8 ps at SS (0.1 ps over); with the top's port buffer, scan mux and pin buffer over 350 ps (see the records) | K07E2, T05 |
+| clock slew | 60 ps (sign-off) | rdc_chan 57.2 ps at TT; rdc_top 145.7 ps at TT on 13 crossbar flop clock pins (over), and one port register 0.7 ps over the 50 ps port skew at FF | K07E2, T05 |
+| data slew | Liberty's 320 ps | rdc_chan met; rdc_top 121 pins over at SS, worst 541 ps (A01: 329 pins, worst 1.445 ns) | K07E2, T05 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
-| SLVT share of cells | <= 32% | rdc_chan 1.3%, rdc_top 0.5% | K04E, T05 |
-| utilization, partition (cells and taps over the core) | 58% | 58.71% of 17,492 um2 (over; K01E 58.61% of 17,207 um2) | K04E |
+| SLVT share of cells | <= 32% | rdc_chan 1.2%, rdc_top 0.5% | K07E2, T05 |
+| utilization, partition (cells and taps over the core) | 58% | 56.47% of 17,492 um2 (K04E 58.71%) | K07E2 |
 | utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.87% of 167,524 um2 | T05 |
 | channel between partitions | <= 12 um | 10.0 um | T05 |
-| routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | K04E, T05 |
-| DRC and LVS | no marker beyond a stock block's | rdc_chan drc and lvs pass (K04E); rdc_top lvs passes (traced to the cells' pins), drc not run on T05 (A02: no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples) | K04E, T05, A02 |
-| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.31% from its pins; rdc_top 1.67% (11.67 mV) from the bumps of its 40 um checkerboard (A01: 8.14%) | K04E, T05 |
-| power over the workload | recorded | rdc_chan 16.84 mW (K01E 16.29 mW, A01 13.07 mW; the gate copies add clock power); rdc_top 136.17 mW in A01, not recorded on T05 | K04E, A01 |
+| routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | K07E2, T05 |
+| DRC and LVS | no marker beyond a stock block's | rdc_chan drc, lvs and routing pass (K07E2); rdc_top lvs passes (traced to the cells' pins), drc not run on T05 (A02: no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples) | K07E2, T05, A02 |
+| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 1.67% (11.67 mV) from the bumps of its 40 um checkerboard (A01: 8.14%) | K07E2, T05 |
+| power over the workload | recorded | rdc_chan 15.58 mW, 6.78 mW of it the clock network (K04E 16.84 mW, A01 13.07 mW); rdc_top 136.17 mW in A01, not recorded on T05 | K07E2, A01 |
 | sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | A01 |
 | read throughput at 110 ns, `read_gbps_110` | recorded | 50.14 GB/s | A01 |
 | coverage of lines and branches | >= 90% | 100% and 100% | A01 |
 | mutants caught | 26 of 30, 14 of 20 | 90% of the drawn mutants and 90% of the control mutants (rdc_top run) | A01 |
-| cells per partition | estimate 23,000 | 33,636 synthesized, 48,256 placed cells and taps in K04E at OUTSTANDING 48 | K04E |
+| cells per partition | estimate 23,000 | 33,636 synthesized, 44,603 placed cells and taps in K07E2 at OUTSTANDING 48 | K07E2 |
 | cells at the top's own level | estimate 20,000 | 23,614 synthesized, 41,246 placed | A01 |
 | die outline of the top | 2.3:1, at most 173,500 um2 | 624.78 x 274.32 um (2.28:1, 171,390 um2), core 620.5 x 270.0 um | T05 |
 
 Figures of A01 and earlier runs that this pass did not measure again stay as they were. The
-partition's tree is in `runs/k01_partition_gates.rst`, its rebuild and remaining misses in
+partition's tree is in `runs/k01_partition_gates.rst` and `runs/k07_partition_tree.rst`, its rebuild in
 `runs/k04_partition_rebuild.rst`, the top's in `runs/t05_top_closure.rst`.
 
 ## Own checks
