@@ -296,7 +296,9 @@ each is listed with what follows from it.
   counts from the register nearest the clock's mean arrival. On K04E sign-off took
   ``u_done.u_write_sync.stage[0][10]_reg`` (late arrival 287.2 ps at SS), the flow's ECO session
   a register at 270.8 ps, so every clk_core input path reads 16.4 ps shorter in the flow. K04E's
-  94 setup misses are these paths. The flow has no step yet that takes sign-off's register.
+  94 setup misses are these paths. The ECO stages now read the parasitics ahead of the
+  constraints, so they take sign-off's register, and take hold buffers off setup misses where
+  every hold path keeps 40 ps; K07E2 met these paths (+1.4 ps at SS) and passed sign-off.
 - **A partition rebuilt on a new core moves its supply pins.** With the outline and signal pins
   held, K04's M5 straps, its supply pins, still moved 0.54 um with the core's edge, so a routed
   top no longer reached them. ``scripts/move_partition_supply.tcl`` moved T05's vias for T05E;
@@ -304,3 +306,12 @@ each is listed with what follows from it.
 - **The post-route ECO's full reroute moves setup by more than its margin.** On T05E the first
   stage repaired setup to 20 ps ahead of routing every net again, and setup at SS was -32.4 ps
   after it. Routing only the changed nets did not work with this router (see the run record).
+- **A database written after extraction loses the router's patches.** The second ECO stage,
+  with nothing to repair, wrote its database from a session that had already extracted it, and
+  ``extract_parasitics`` drops the patches. Sign-off's routing check then found 9,105 corner
+  spacing items and its deck 10,693 markers on K07E (run record *K05 to K07*). The stage now
+  copies its input file. Every other stage writes its database ahead of any extraction.
+- **The tree stage's estimate reads skew low.** With the platform's clock wire, K07's tree read
+  47.0 ps of clk_ch skew at SS; routed and extracted, K07E2 read 77.8 ps, since the ungated
+  registers came out about 50 ps earlier and the gated ones about 20 ps. Tree changes are judged
+  at global route at the earliest, not at the tree stage.
