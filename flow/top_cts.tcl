@@ -54,6 +54,13 @@ set free [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_free_cell] 
 set free_net [odb::dbNet_create $block clk_free_branch]
 $free_net setSigType CLOCK
 set gates [trunk_gates]
+
+# Synthesis gives the regional gates ICGx1, which took 40 ps into a partition branch's first
+# repeater at SS.
+set gate_master [[ord::get_db] findMaster $trunk_gate_cell]
+foreach gate $gates {
+  $gate swapMaster $gate_master
+}
 foreach iterm [$trunk_net getITerms] {
   if {![$iterm isInputSignal] || [$iterm getInst] in $gates || [$iterm getInst] eq $root} continue
   $iterm disconnect

@@ -1,5 +1,5 @@
-# The platform's clock wire (51 ohm/um) is far above M5's 19, where the trunks run.
-set cts_wire_layer M5
+# The platform's clock wire (51 ohm/um) is far above M6's 12, where the trunks run.
+set cts_wire_layer M6
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 
@@ -12,6 +12,7 @@ set cts_options {-distance_between_buffers 60 -apply_ndr none}
 # the ungated branch's buffer in a cluster of two rows below them
 set trunk_root_cell BUFx16f_ASAP7_75t_L
 set trunk_free_cell BUFx12f_ASAP7_75t_L
+set trunk_gate_cell ICGx5_ASAP7_75t_R
 set trunk_cluster_pitch 1.35
 set trunk_cluster_columns 6
 

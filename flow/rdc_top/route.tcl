@@ -1,7 +1,9 @@
 # The partitions route to M5 and the top's M6 and M7 straps run over them, so the top's
-# signals take M2 to M7. Clocks stay off M2 and M3, where the pin access crowds.
+# signals take M2 to M7. Clocks take M6 and M7, whose 12 ohm/um is about 60% of M4's and M5's,
+# since the partition branches run 300 to 410 um from the trunk (T08: partition pins 326 to
+# 367 ps at SS after detailed routing, with the tree estimated on M6).
 set route_signal_layers M2-M7
-set route_clock_layers M4-M7
+set route_clock_layers M6-M7
 set route_adjustment 0.25
 set route_iterations 30
 set route_end_iteration 64
