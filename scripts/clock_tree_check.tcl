@@ -272,8 +272,8 @@ if {$level ne "rdc_chan"} {
     set lines [split [read $channel] \n]
     set partition_source [lindex $lines 0]
     foreach line $lines {
-      if {[regexp {^(clk_core|clk_ch)\s+all\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin count low high]} {
-        dict set partition_ranges $pin [list $count $low $high]
+      if {[regexp {^(clk_core|clk_ch)\s+all\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin count low mean high]} {
+        dict set partition_ranges $pin [list $count $low $high $mean]
       }
     }
     close $channel
@@ -300,19 +300,22 @@ foreach iterm $sinks {
   set count 1
   set low $time
   set high $time
+  set sum $time
   if {[[$inst getMaster] getName] eq "rdc_chan"} {
     set name [[$iterm getMTerm] getName]
     if {![dict exists $partition_ranges $name]} continue
-    lassign [dict get $partition_ranges $name] count inside_low inside_high
+    lassign [dict get $partition_ranges $name] count inside_low inside_high inside_mean
     set low [expr {$time + $inside_low}]
     set high [expr {$time + $inside_high}]
+    set sum [expr {$count * ($time + $inside_mean)}]
   }
   foreach key [list [list $root all] [list $root $region]] {
     if {[dict exists $table $key]} {
-      lassign [dict get $table $key] total least most
-      dict set table $key [list [expr {$total + $count}] [expr {min($least, $low)}] [expr {max($most, $high)}]]
+      lassign [dict get $table $key] total least most added
+      dict set table $key [list [expr {$total + $count}] [expr {min($least, $low)}] [expr {max($most, $high)}] \
+        [expr {$added + $sum}]]
     } else {
-      dict set table $key [list $count $low $high]
+      dict set table $key [list $count $low $high $sum]
     }
   }
 }
@@ -326,7 +329,7 @@ if {$level ne "rdc_chan"} {
   puts $file "partition sinks: the arrival at the partition's clock pin plus the partition's own insertion ($partition_source)"
 }
 puts $file ""
-set header [format "%-10s %-34s %7s %8s %8s %8s %s" clock region sinks min max skew limit]
+set header [format "%-10s %-34s %7s %8s %8s %8s %8s %s" clock region sinks min mean max skew limit]
 puts $file $header
 puts $header
 set clocks [lsort -unique [lmap key [dict keys $table] {lindex $key 0}]]
@@ -341,7 +344,7 @@ foreach clock $clocks {
   set regions [lsort $regions]
   set limit [limit_of $clock]
   foreach region [list all {*}$regions] {
-    lassign [dict get $table [list $clock $region]] count low high
+    lassign [dict get $table [list $clock $region]] count low high sum
     if {[llength $limit] == 2} {
       set target [join $limit " / "]
       if {$high > [lindex $limit 0]} {
@@ -353,7 +356,8 @@ foreach clock $clocks {
     } else {
       set target none
     }
-    set line [format "%-10s %-34s %7d %8.1f %8.1f %8.1f %s" $clock $region $count $low $high [expr {$high - $low}] $target]
+    set line [format "%-10s %-34s %7d %8.1f %8.1f %8.1f %8.1f %s" $clock $region $count $low \
+      [expr {$sum / $count}] $high [expr {$high - $low}] $target]
     puts $file $line
     puts $line
   }
