@@ -48,44 +48,86 @@ checkout.
      - The ``clk_core`` trunk plan and the measured latency and skew of
        every region, in the table below.
 
-.. list-table:: Clock regions (SS), measured on the routed layout
+.. list-table:: Clock regions of T08E, min / mean / max (skew) in ps, partitions' registers included
    :header-rows: 1
 
    * - region
-     - target latency
-     - target skew
-     - measured latency
-     - measured skew
+     - gate open while
+     - SS
+     - TT
+     - FF
    * - splitter
-     - at most 595 ps
-     - 100 ps over all ``clk_core`` sinks
-     - not yet measured
-     - not yet measured
+     - ``req_valid``, a request in the skid buffer or line sequencer, or a reset
+     - 563.3 / 580.6 / 649.9 (86.7)
+     - 414.1 / 430.6 / 488.4 (74.3)
+     - 329.4 / 345.0 / 396.6 (67.1)
    * - picker and ``rdc_slots``
-     - at most 595 ps
-     - 100 ps over all ``clk_core`` sinks
-     - not yet measured
-     - not yet measured
-   * - bank pair 0 to 3, each
-     - at most 595 ps
-     - 100 ps over all ``clk_core`` sinks
-     - not yet measured
-     - not yet measured
-   * - partition core side 0 to 3, each
-     - at most 595 ps
-     - 100 ps over all ``clk_core`` sinks
-     - not yet measured
-     - not yet measured
-   * - ungated branch
-     - at most 595 ps
-     - 100 ps over all ``clk_core`` sinks
-     - not yet measured
-     - not yet measured
+     - a slot allocated, a request in the splitter, ``req_valid``, a selected slot, a bank read in flight, a line in the response queue or register, or a reset
+     - 561.8 / 574.4 / 588.4 (26.6)
+     - 411.8 / 421.5 / 432.2 (20.4)
+     - 326.3 / 334.9 / 344.3 (18.0)
+   * - bank pair 0
+     - a slot of pair 0 allocated, or a reset
+     - 585.5 / 616.4 / 637.7 (52.2)
+     - 435.6 / 465.2 / 483.7 (48.1)
+     - 349.8 / 379.8 / 396.8 (47.0)
+   * - bank pair 1
+     - a slot of pair 1 allocated, or a reset
+     - 562.3 / 583.9 / 605.1 (42.8)
+     - 414.2 / 433.2 / 452.7 (38.4)
+     - 329.1 / 348.1 / 366.4 (37.3)
+   * - bank pair 2
+     - a slot of pair 2 allocated, or a reset
+     - 557.1 / 563.8 / 576.9 (19.8)
+     - 408.8 / 414.3 / 423.7 (14.9)
+     - 325.0 / 329.7 / 337.0 (12.1)
+   * - bank pair 3
+     - a slot of pair 3 allocated, or a reset
+     - 581.9 / 618.4 / 632.5 (50.6)
+     - 433.3 / 466.3 / 478.2 (44.9)
+     - 348.2 / 381.1 / 389.7 (41.5)
+   * - partition 0 core side
+     - an issue to 0 pending, its ``stat_busy`` or ``wake``, either of its resets, or the channel down
+     - 600.8 / 626.9 / 651.2 (50.4)
+     - 451.0 / 472.8 / 494.6 (43.6)
+     - 367.4 / 387.3 / 408.6 (41.2)
+   * - partition 1 core side
+     - the same terms of partition 1
+     - 575.6 / 601.7 / 626.0 (50.4)
+     - 423.8 / 445.6 / 467.4 (43.6)
+     - 339.0 / 358.9 / 380.2 (41.2)
+   * - partition 2 core side
+     - the same terms of partition 2
+     - 577.2 / 603.3 / 627.6 (50.4)
+     - 426.5 / 448.3 / 470.1 (43.6)
+     - 342.5 / 362.4 / 383.7 (41.2)
+   * - partition 3 core side
+     - the same terms of partition 3
+     - 607.7 / 633.8 / 658.1 (50.4)
+     - 454.3 / 476.1 / 497.9 (43.6)
+     - 369.1 / 389.0 / 410.3 (41.2)
+   * - ungated branch (``clk_free``)
+     - always running
+     - 561.7 / 565.4 / 570.3 (8.6)
+     - 413.0 / 418.0 / 423.1 (10.1)
+     - 327.4 / 333.0 / 338.2 (10.8)
+   * - all ``clk_core`` sinks
+     - target at most 595 ps, skew at most 100 ps
+     - 557.1 / 600.4 / 658.1 (101.0)
+     - 408.8 / 446.5 / 497.9 (89.1)
+     - 325.0 / 360.3 / 410.3 (85.3)
    * - ``clk_ch0`` to ``clk_ch3``, each
-     - at most 350 ps
-     - 80 ps
-     - not yet measured
-     - not yet measured
+     - not gated at the top; target at most 350 ps, skew at most 80 ps
+     - 359.6 / 398.0 / 438.3 (77.9)
+     - 266.1 / 297.2 / 327.0 (60.1)
+     - 215.9 / 243.2 / 267.3 (50.7)
+
+The figures come from ``make check-clock-tree-rdc_top`` on the routed top of run T08 after its
+first ECO stage (T08E), with the sign-off extraction and the partition's own report of K07E2.
+A partition's registers count as the arrival at its clock pin plus the partition's own
+insertion.
+They are not from a release run: no top has been signed off yet, and SS misses the targets
+(see the run record *T07 and T08: the top on the current partition, and its clk_core trunk*).
 
 Hand-off package
 ----------------

@@ -416,6 +416,41 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - 56.47%
      - SIGNOFF PASS (26 checks); IR 0.27%, 15.58 mW, clock slew 57.2 ps at TT; own clock tree
        check 0.1 ps over at SS (:doc:`k07_partition_tree`)
+   * - T07
+     - rdc_top
+     - synthesis to global route on views written from K05's routed database, T05's tree
+       settings; stopped in global route, whose hold repair had run over an hour
+     -
+     -
+     -
+     -
+     -
+     -
+     - tree stage at SS (estimate on M5): clk_core sinks 566.7 to 612.8 ps
+       (:doc:`t08_top_trunk`)
+   * - T08
+     - rdc_top
+     - T07's placement, regional gates as ICGx5, clock nets on M6 and M7 with the tree estimated
+       on M6; tree to detailed route
+     - -36.6 (52 endpoints), flow's extraction
+     - -1150.3
+     - SS -14.4 (2), FF -22.3 (3)
+     - none
+     - 0 router violations
+     -
+     - clk_core 559.2 to 662.1 ps at SS, skew 102.9 ps (own check on the route stage)
+   * - T08E
+     - rdc_top
+     - first ECO stage of T08 on K07E2's views, final from it; sign-off of parasitics, slack,
+       clocks, electrical, corners, ir, levels and power; own checks and flat timing
+     - -72.5 (239 endpoints, rsp_ready into the response register)
+     -
+     - FF -5.3 (4)
+     - none
+     - 0 router violations
+     - 53.93%
+     - levels, IR (1.72%), power (146.7 mW) pass; clk_core 557.1 to 658.1 ps at SS, skew
+       101.0 ps; drc, lvs and routing not run (:doc:`t08_top_trunk`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), and ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
