@@ -197,3 +197,30 @@ Own checks on T08E:
   gives 462 ps from the top's repeater (``wire8137``, a BUFx12f on 52.9 fF) through the first
   cell inside the partition, a BUFx2 hold buffer (``hold7448``) that the partition's repair put
   ahead of its ``scan_in[0]`` port buffer. This was not traced further in this pass.
+
+T08E2: the second ECO stage
+---------------------------
+
+The second stage repaired what the first left, on its extracted wires, and routed every net
+again (flow's extraction; setup at TT and FF counts the channels' virtual clocks at the slow
+corner's latency in this session, so only SS setup is read from it)::
+
+   stage   corner   setup ps  failing    hold ps  failing  slew pins
+   before  ss          -67.6      237       14.9        0         70
+   after   ss           -2.4        1       17.8        0          1
+   after   tt            6.0        0       18.2        0          0
+   after   ff          -27.3      121       10.0        0         19
+
+``signoff run signoff/rdc_top.toml --only parasitics,slack,clocks,electrical,corners,ir,levels,power``
+on T08E2::
+
+   FAIL  slack        setup/func/SS: -2.4 ps, u_chan0/issue_ready to _35987_/ENA; 1 of 17293 endpoints
+                      pending/hold/*: nothing fails under the pending row: remove the row
+   OPEN  clocks       slew/func/TT: 69.4 ps (at most 60), u_split.next_oh[6]_reg/CLK; 2 of 7103 pins
+   OPEN  electrical   slew/func/SS: 1 pin over (329.7 ps); slew/func/FF: 19 pins over (333.2 ps)
+   PASS  parasitics, corners, power
+
+Hold now passes at every corner in both modes, and the pending row for it is removed.
+The one setup miss is the regional gate enable from partition 0's ``issue_ready``, the path
+that T05 missed by 8.2 ps.
+The ``rsp_ready`` paths that the first stage left at -72.5 ps meet at SS.
