@@ -7,9 +7,9 @@ port, one line in and one line out per cycle of its 1.0 GHz core clock. It is im
 as the top `rdc_top` (splitter, slot table, crossbar, picker, tag memory, register block, clock
 gates) with four copies of the hardened channel partition `rdc_chan`.
 
-![rdc_top after detailed routing](runs/img/rdc_top_t08e.png)
+![rdc_top after detailed routing](runs/img/rdc_top_t08e2.png)
 
-The picture is the routed top of run T08E (see `runs/runs.rst`), drawn by `flow/image.py` from its
+The picture is the routed top of run T08E2 (see `runs/runs.rst`), drawn by `flow/image.py` from its
 final DEF without fillers, decaps and taps: the four partitions along the south edge, the eight
 bank SRAMs over the crossbar band, and the tag memory with the clk_core trunk in the north
 centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
@@ -22,13 +22,12 @@ commit `6da8f66`).
 - Partition (K07E2): SIGNOFF PASS, 26 checks. Setup +1.4 ps at SS, hold +5.6 ps at FF, IR drop
   0.27%, 15.58 mW, clock slew 57.2 ps at TT. Its own checks pass but one: the clock tree check
   reads clk_ch 272.2 to 350.1 ps at SS, 0.1 ps over 350.
-- Top (T08E, built from synthesis on this partition, see `runs/t08_top_trunk.rst`): not signed
-  off. The part of `signoff run` that ran on it passes levels, IR drop (1.72%), power and
-  corners, and misses setup at SS by 72.5 ps on the host's `rsp_ready` into the response
-  register, hold at FF by 5.3 ps on 4 crossbar scan links, clock slew (69.8 ps on 2 pins) and
-  data slew (70 pins). The clk_core trunk misses the 595 ps insertion by 63 ps at SS, and
-  clk_chN the 350 ps by 88 ps; flat timing agrees with the views within 6.6 ps but for one
-  scan input path into partition 1. drc, lvs and routing were not run on the top.
+- Top (T08E2, built from synthesis on this partition with two ECO stages, see
+  `runs/t08_top_trunk.rst`): not signed off. The part of `signoff run` that ran on it passes
+  hold at every corner, levels, power and corners, and misses setup at SS by 2.4 ps on one
+  regional clock-gate enable, clock slew (69.4 ps on 2 pins) and data slew (1 pin at SS, 19 at
+  FF). Static IR drop is 1.72% against 2.5%. The clk_core trunk misses the 595 ps insertion by
+  66 ps at SS and clk_chN the 350 ps by 88 ps.
 - `make signoff` has not run end to end on these commits; the figures come from the stage runs
   named in the table.
 
@@ -46,28 +45,28 @@ given in its commit message and in a run record under `runs/`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan +1.4 ps (TT and FF met); rdc_top -72.5 ps on 239 endpoints (rsp_ready into the response register; T05 -8.2 ps) | K07E2, T08E |
-| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan met (FF +5.6 ps); rdc_top -5.3 ps at FF on 4 crossbar scan links, SS and TT met; shift output hold met | K07E2, T08E |
-| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 244.7 to 295.1 ps, 50.4 ps at SS; over the top 557.1 to 658.1 ps, skew 101.0 ps at SS (TT and FF met), see `runs/t08_top_trunk.rst` | K07E2, T08E |
-| clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 272.2 to 350.1 ps, skew 77.8 ps at SS (0.1 ps over); with the top's port buffer, scan mux and pin buffer 359.6 to 438.3 ps at SS (TT and FF met) | K07E2, T08E |
-| clock slew | 60 ps (sign-off) | rdc_chan 57.2 ps at TT; rdc_top 69.8 ps at TT on 2 splitter flop clock pins (over; T05 145.7 ps on 13); port skew met | K07E2, T08E |
-| data slew | Liberty's 320 ps | rdc_chan met; rdc_top 70 pins over at SS, worst 354 ps on scan enable pins (T05: 121 pins, worst 541 ps) | K07E2, T08E |
+| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan +1.4 ps (TT and FF met); rdc_top -2.4 ps on 1 endpoint (partition 0's issue_ready into a regional clock-gate enable; T05 -8.2 ps on the same path) | K07E2, T08E2 |
+| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan met (FF +5.6 ps); rdc_top met at every corner in both modes (T08E, one ECO stage: -5.3 ps at FF) | K07E2, T08E2 |
+| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 244.7 to 295.1 ps, 50.4 ps at SS; over the top 558.3 to 660.6 ps, skew 102.2 ps at SS (TT and FF met), see `runs/t08_top_trunk.rst` | K07E2, T08E2 |
+| clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 272.2 to 350.1 ps, skew 77.8 ps at SS (0.1 ps over); with the top's port buffer, scan mux and pin buffer 359.5 to 438.3 ps at SS (TT and FF met) | K07E2, T08E2 |
+| clock slew | 60 ps (sign-off) | rdc_chan 57.2 ps at TT; rdc_top 69.4 ps at TT on 2 splitter flop clock pins (over; T05 145.7 ps on 13); port skew met | K07E2, T08E2 |
+| data slew | Liberty's 320 ps | rdc_chan met; rdc_top 1 pin over at SS (329.7 ps) and 19 at FF (333.2 ps), TT met (T05: 121 pins, worst 541 ps) | K07E2, T08E2 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
-| SLVT share of cells | <= 32% | rdc_chan 1.2%, rdc_top 0.8% | K07E2, T08E |
+| SLVT share of cells | <= 32% | rdc_chan 1.2%, rdc_top 1.1% | K07E2, T08E2 |
 | utilization, partition (cells and taps over the core) | 58% | 56.47% of 17,492 um2 (K04E 58.71%) | K07E2 |
-| utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.93% of 167,524 um2 | T08E |
-| channel between partitions | <= 12 um | 10.0 um | T08E |
+| utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.94% of 167,524 um2 | T08E2 |
+| channel between partitions | <= 12 um | 10.0 um | T08E2 |
 | routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | K07E2, T08 |
-| DRC and LVS | no marker beyond a stock block's | rdc_chan drc, lvs and routing pass (K07E2); rdc_top drc and lvs not run on T08E; lvs passed on T05 (A02: no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples) | K07E2, T05, A02 |
-| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 1.72% (12.0 mV) from the bumps of its 40 um checkerboard (A01: 8.14%) | K07E2, T08E |
-| power over the workload | recorded | rdc_chan 15.58 mW, 6.78 mW of it the clock network (K04E 16.84 mW, A01 13.07 mW); rdc_top 146.7 mW, 127.0 mW of it in the SRAM models | K07E2, T08E |
+| DRC and LVS | no marker beyond a stock block's | rdc_chan drc, lvs and routing pass (K07E2); rdc_top drc and lvs not judged on T08E2 yet; lvs passed on T05 (A02: no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples) | K07E2, T05, A02 |
+| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 1.72% (12.0 mV) from the bumps of its 40 um checkerboard (A01: 8.14%) | K07E2, T08E2 |
+| power over the workload | recorded | rdc_chan 15.58 mW, 6.78 mW of it the clock network (K04E 16.84 mW, A01 13.07 mW); rdc_top 146.7 mW, 127.0 mW of it in the SRAM models | K07E2, T08E2 |
 | sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | A01 |
 | read throughput at 110 ns, `read_gbps_110` | recorded | 50.14 GB/s | A01 |
 | coverage of lines and branches | >= 90% | 100% and 100% | A01 |
 | mutants caught | 26 of 30, 14 of 20 | 90% of the drawn mutants and 90% of the control mutants (rdc_top run) | A01 |
 | cells per partition | estimate 23,000 | 33,636 synthesized, 44,603 placed cells and taps in K07E2 at OUTSTANDING 48 | K07E2 |
 | cells at the top's own level | estimate 20,000 | 23,614 synthesized, 41,246 placed | A01 |
-| die outline of the top | 2.3:1, at most 173,500 um2 | 624.78 x 274.32 um (2.28:1, 171,390 um2), core 620.5 x 270.0 um | T08E |
+| die outline of the top | 2.3:1, at most 173,500 um2 | 624.78 x 274.32 um (2.28:1, 171,390 um2), core 620.5 x 270.0 um | T08E2 |
 
 Figures of A01 and earlier runs that this pass did not measure again stay as they were. The
 partition's tree is in `runs/k01_partition_gates.rst` and `runs/k07_partition_tree.rst`, its rebuild in
