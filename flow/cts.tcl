@@ -39,10 +39,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 # Behind every clock gate the tree builder puts a root buffer that feeds two branch buffers a few
 # microns away. Where those branches clock at most gate_root_sinks registers, the gate drives
 # them itself: its registers, clk_ch's latest, clock about 10 ps earlier, and 951 buffers go.
-# Such a gate takes gate_root_master, since an ICGx3 gave the two branches 70.8 ps of slew at SS
-# and clk_ch's latest register after routing (K07E2: 350.1 ps against 350).
 set gate_root_sinks 30
-set root_master [expr {[info exists gate_root_master] ? [[ord::get_db] findMaster $gate_root_master] : "NULL"}]
 set block [ord::get_db_block]
 set bypassed 0
 foreach gate [$block getInsts] {
@@ -78,9 +75,6 @@ foreach gate [$block getInsts] {
   }
   odb::dbInst_destroy $root
   odb::dbNet_destroy $root_net
-  if {$root_master ne "NULL"} {
-    $gate swapMaster $root_master
-  }
   incr bypassed
 }
 puts "cts: $bypassed gated subtree root buffers taken out"

@@ -8,7 +8,6 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set gate_split_region {36 30}
 set gate_split_min_sinks 6
 set gate_split_master ICGx3_ASAP7_75t_R
-set gate_root_master ICGx5_ASAP7_75t_R
 
 # Unbuffered branch nets of up to 200 um across the fill path's gated registers took 170 ps of
 # wire delay at global route, so branches are buffered every 60 um. Global route drops the tree's
