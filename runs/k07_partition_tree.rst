@@ -165,6 +165,38 @@ drives its two branch buffers itself, at 70.8 ps of slew and 46.1 ps of delay.
 After routing the ungated registers came out about 50 ps earlier than placement's estimate
 and the gated ones only about 20 ps, so the skew read at the tree stage (47.0 ps) grew to
 77.8 ps.
-The flow now gives every gate that drives its branches directly an ICGx5.
 The clock slew at TT, 57.2 ps against 60, also sits at these gates' outputs.
 The picture is ``img/rdc_chan_k07e2.png``.
+
+K08: the bare gates as ICGx5
+----------------------------
+
+K08 rebuilt the tree stage from K07's scan netlist with one change: each gate that drives its
+two branch buffers itself takes an ICGx5.
+At the tree stage the estimate hardly moved (clk_ch 323.8 to 371.1 ps, skew 47.3 ps at SS), but
+routed and extracted the tree met every target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_ch at SS (own check)
+     - K07
+     - K08
+   * - detailed route, flow's extraction
+     - 273.0 to 351.8 ps, skew 78.8 ps
+     - 260.8 to 317.6 ps, skew 56.8 ps
+   * - after the ECO, sign-off's extraction
+     - 272.2 to 350.1 ps, skew 77.8 ps (K07E2)
+     - 260.1 to 317.2 ps, skew 57.1 ps (K08E2)
+
+The store gate enables lost their slack instead.
+Both ECO stages ran (-29.7 ps on 23 endpoints before them, -12.6 ps on 6 after), and sign-off's
+slack check on K08E2 reads::
+
+   FAIL  slack        fail setup/func/SS: -0.012644 ns, u_cmd.cmd_data[46]_reg/QN to
+                      u_store.g_entry[19].u_gate_low.u_cell_r3/ENA; 6 of 33969 endpoints miss
+
+Every K08E2 clock tree check passes at SS, TT and FF (clk_core 241.5 to 290.5 ps at SS), but
+sign-off does not, so the flow keeps K07's ICGx3 and K07E2 stays the signed-off partition.
+The rest of K08E2's sign-off run was stopped after its slack check.
+

@@ -451,6 +451,40 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - 53.93%
      - levels, IR (1.72%), power (146.7 mW) pass; clk_core 557.1 to 658.1 ps at SS, skew
        101.0 ps; drc, lvs and routing not run (:doc:`t08_top_trunk`)
+   * - T08E2
+     - rdc_top
+     - second ECO stage of T08 on K07E2's views, final, GDS; sign-off of parasitics, slack, clocks,
+       electrical, corners, ir, levels and power
+     - -2.4 (1 endpoint, partition 0's issue_ready into a regional gate enable)
+     - -2.4
+     - met
+     - none
+     - 0 router violations
+     - 53.94%
+     - levels, IR (1.72%), power (146.7 mW), hold pass; clock slew 69.4 ps on 2 pins, data slew
+       1 pin at SS and 19 at FF (:doc:`t08_top_trunk`)
+   * - K08
+     - rdc_chan
+     - K07's scan netlist, the gates that drive their branches as ICGx5 (67ac0d8, reverted after
+       this run); tree to detailed route
+     - -29.7 (23 endpoints) before the ECO, flow's extraction
+     -
+     - met
+     - none
+     - 0 router violations
+     -
+     - clk_ch 260.8 to 317.6 ps at SS, skew 56.8 ps after detailed routing
+   * - K08E2
+     - rdc_chan
+     - both ECO stages on K08, final, views; sign-off stopped after its slack check
+     - -12.6 (6 endpoints, store gate enables)
+     - -35.7
+     - met
+     - none
+     - 0 router violations
+     -
+     - every own clock tree check passes (clk_ch 260.1 to 317.2 ps at SS, skew 57.1 ps);
+       sign-off's slack fails, so K07E2 stays the partition (:doc:`k07_partition_tree`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), and ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
