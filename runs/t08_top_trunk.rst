@@ -224,3 +224,11 @@ Hold now passes at every corner in both modes, and the pending row for it is rem
 The one setup miss is the regional gate enable from partition 0's ``issue_ready``, the path
 that T05 missed by 8.2 ps.
 The ``rsp_ready`` paths that the first stage left at -72.5 ps meet at SS.
+
+Own checks on T08E2: utilization 53.94% and SLVT 1.1% pass; the port buffer items fail as on
+T08E; the clock tree check reads clk_core 558.3 to 660.6 ps at SS with 102.2 ps of skew and
+passes at TT and FF.
+``make flat-timing`` on T08E2 with K07E2 passes shift at every corner and func at TT and FF
+(hold +6.1 ps at FF), and fails func at SS on one path only: ``scan_in[6]`` into partition 1's
+first chain flop, -49.1 ps flat against +113.2 ps on the views, the boundary path described
+above. The regional gate enable that the views miss by 2.4 ps reads +0.1 ps flat.
