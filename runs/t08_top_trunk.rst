@@ -232,3 +232,12 @@ passes at TT and FF.
 (hold +6.1 ps at FF), and fails func at SS on one path only: ``scan_in[6]`` into partition 1's
 first chain flop, -49.1 ps flat against +113.2 ps on the views, the boundary path described
 above. The regional gate enable that the views miss by 2.4 ps reads +0.1 ps flat.
+
+A full ``signoff run signoff/rdc_top.toml --record`` on T08E2 was ended by the kernel's
+out-of-memory killer 21 minutes in (its Python process held 13.3 GB), while its drc and ir
+steps ran beside three flat-timing sessions and a partition sign-off.
+Before that it had passed size, structure, placement, equiv, bench, design, coverage, rtl, grid,
+crossings, gatesim, parasitics, corners, power, macros and mutants, with slack and electrical as
+in the partial run above.
+drc, lvs, routing, clocks, sdc, constrained and exceptions have no verdict from it, and
+``runs/signoff.csv`` keeps no figure of the top from this pass.
