@@ -241,3 +241,5 @@ crossings, gatesim, parasitics, corners, power, macros and mutants, with slack a
 in the partial run above.
 drc, lvs, routing, clocks, sdc, constrained and exceptions have no verdict from it, and
 ``runs/signoff.csv`` keeps no figure of the top from this pass.
+A run of lvs and routing alone (``--only routing,lvs``) then passed both (7 of 7 and 5 of 5
+items); drc, sdc, constrained and exceptions have not been judged on T08E2.

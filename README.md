@@ -57,7 +57,7 @@ given in its commit message and in a run record under `runs/`.
 | utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.94% of 167,524 um2 | T08E2 |
 | channel between partitions | <= 12 um | 10.0 um | T08E2 |
 | routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | K07E2, T08 |
-| DRC and LVS | no marker beyond a stock block's | rdc_chan drc, lvs and routing pass (K07E2); rdc_top drc and lvs not judged on T08E2 yet; lvs passed on T05 (A02: no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples) | K07E2, T05, A02 |
+| DRC and LVS | no marker beyond a stock block's | rdc_chan drc, lvs and routing pass (K07E2); rdc_top lvs and routing pass on T08E2, drc not judged on it (A02: no marker beyond a stock block's rules on the 348 of 1,736 windows that the command samples) | K07E2, T08E2, A02 |
 | static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 1.72% (12.0 mV) from the bumps of its 40 um checkerboard (A01: 8.14%) | K07E2, T08E2 |
 | power over the workload | recorded | rdc_chan 15.58 mW, 6.78 mW of it the clock network (K04E 16.84 mW, A01 13.07 mW); rdc_top 146.7 mW, 127.0 mW of it in the SRAM models | K07E2, T08E2 |
 | sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | A01 |
