@@ -487,6 +487,7 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
        sign-off's slack fails, so K07E2 stays the partition (:doc:`k07_partition_tree`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
-``img/rdc_top_t00.png`` (T00), and ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
-drawn by ``flow/image.py`` from the placed and final DEFs. The A01 pictures leave fillers, decaps
+``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
+``img/rdc_chan_k07e2.png`` (K07E2) and ``img/rdc_top_t08e2.png`` (T08E2), drawn by
+``flow/image.py`` from the placed and final DEFs. The pictures from A01 on leave fillers, decaps
 and taps out; the earlier ones show them.
