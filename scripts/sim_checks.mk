@@ -114,3 +114,25 @@ sim-monitors-damaged: $(MONITOR_DIR)/bench
 	$(MONITOR_DIR)/bench +test=wake +latency_bound=6 +period_ns=1 > $(MONITOR_DIR)/damaged.log 2>&1 || true
 	grep -q '^BENCH FAIL' $(MONITOR_DIR)/damaged.log
 	grep -q 'transferred 7 cycles after fill_valid' $(MONITOR_DIR)/damaged.log
+
+# tag turnaround in test=workload_110, seen by the monitors
+# OUTSTANDING=N builds the partition from a copy under build/ with that default, and rtl/ is not changed
+TURNAROUND_DIR = $(SIM_DIR)/turnaround_$(OUTSTANDING)
+TURNAROUND_FILES = $(patsubst rtl/rdc_chan.sv,$(TURNAROUND_DIR)/rdc_chan.sv,$(MONITOR_FILES)) $(TURNAROUND_DIR)/rdc_monitors.sv
+
+.PHONY: sim-turnaround
+
+sim-turnaround: OUTSTANDING ?= 48
+sim-turnaround: $(SIM_CELLS) tb/rdc_monitors.sv $(MONITOR_FILES)
+	@mkdir -p $(TURNAROUND_DIR)
+	sed 's/^\(  parameter int OUTSTANDING = \)48$$/\1$(OUTSTANDING)/' rtl/rdc_chan.sv > $(TURNAROUND_DIR)/rdc_chan.sv
+	sed 's/^\(  parameter  int OUTSTANDING = \)48,$$/\1$(OUTSTANDING),/' tb/rdc_monitors.sv > $(TURNAROUND_DIR)/rdc_monitors.sv
+	@grep -q '^  parameter int OUTSTANDING = $(OUTSTANDING)$$' $(TURNAROUND_DIR)/rdc_chan.sv || { echo "OUTSTANDING not set in the copy"; exit 1; }
+	@grep -q '^  parameter  int OUTSTANDING = $(OUTSTANDING),$$' $(TURNAROUND_DIR)/rdc_monitors.sv || { echo "OUTSTANDING not set in the monitor"; exit 1; }
+	verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  --timescale 1ns/1ps --top-module rdc_tb -Mdir $(TURNAROUND_DIR) -o bench $(SIM_CELLS) $(SIM_MACROS) \
+	  $(TURNAROUND_FILES) > $(TURNAROUND_DIR)/build.log 2>&1
+	timeout 300 $(TURNAROUND_DIR)/bench +test=workload_110 +period_ns=1 > $(TURNAROUND_DIR)/workload_110.log 2>&1 || true
+	@grep -q '^BENCH PASS' $(TURNAROUND_DIR)/workload_110.log || { echo "workload_110 failed at OUTSTANDING $(OUTSTANDING)"; exit 1; }
+	@echo "OUTSTANDING $(OUTSTANDING), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb || echo ' with local changes')"
+	@grep -E '^(FIGURE read_gbps_110 |channel [0-3]: [0-9.]+ GB/s|channel [0-3]: tag reuse|tags of channel)' $(TURNAROUND_DIR)/workload_110.log

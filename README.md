@@ -107,6 +107,7 @@ The protocol models need rumur (`make model-tools` installs it).
 | `make final-rdc_chan`, `make final-rdc_top` | final database (from the ECO stage), GDS and picture (and the partition's views) |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off package of both levels under `build/handoff`, read back against sign-off; `make handoff-damaged` shows its check failing |
 | `make sim-monitors` | every bench run with the fill path's latency monitor (a line leaves at most 8 core cycles after its last fragment) |
+| `make sim-turnaround` | test=workload_110 with the monitors: read rate and each step of a tag's return loop per channel; `OUTSTANDING=N` builds the partition from a copy with that default |
 | `make check-gated-share` | share of clk_core flops behind a regional gate over both levels |
 | `make views-rdc_chan` | the partition's abstract LEF and one Liberty per corner, which the top reads |
 | `make check-floorplan`, `make check-floorplan-top` | the placed partition and the floorplanned top against the plan's floorplan and scan targets |
