@@ -47,9 +47,12 @@ ends every run.
 
 The testbench makes its stimulus from the run's seed and its expected values
 from the reference model, and the scan check writes its pattern into the
-build folder when it runs, so the repository holds no test input files.
-Test inputs that the project writes itself belong in ``tests/cases/``, and
-files taken from elsewhere in ``tests/fixtures/``.
+build folder when it runs.
+Test inputs that the project writes itself are kept in ``tests/cases/``.
+These are the recipes that write a damaged copy of a database for the
+floorplan and layout checks to fail on.
+Files taken from elsewhere would be kept in ``tests/fixtures/``, and there
+are none.
 
 Scoreboard rules
 ----------------

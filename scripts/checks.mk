@@ -17,7 +17,7 @@ check-floorplan-top: build/rdc_top/floorplan.odb
 # the same check must fail on a copy with a pin on the wrong edge and a scan enable cut off
 check-floorplan-damaged: build/rdc_chan/gpl.odb
 	@mkdir -p build/ci
-	ODB=$< OUT=build/ci/damaged.odb $(CHECK_OPENROAD) scripts/damage_floorplan.tcl
+	ODB=$< OUT=build/ci/damaged.odb $(CHECK_OPENROAD) tests/cases/damage_floorplan.tcl
 	if LEVEL=rdc_chan ODB=build/ci/damaged.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl > build/ci/damaged.log 2>&1; then \
 	  echo "floorplan check passed a damaged database"; exit 1; fi
 	grep -q "FAIL  pin_sides" build/ci/damaged.log

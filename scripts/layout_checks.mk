@@ -59,7 +59,7 @@ $(addprefix check-layout-,$(LAYOUT_LEVELS)): check-layout-%:
 check-clock-tree-damaged:
 	@mkdir -p $(LAYOUT_OUT)/damaged
 	DAMAGE=clock_buffers ODB=$(call layout_db,rdc_chan) OUT=$(LAYOUT_OUT)/damaged/clock_tree.odb \
-	  $(LAYOUT_OPENROAD) scripts/damage_layout.tcl
+	  $(LAYOUT_OPENROAD) tests/cases/damage_layout.tcl
 	if LEVEL=rdc_chan LEVEL_DIR=build/rdc_chan ODB=$(LAYOUT_OUT)/damaged/clock_tree.odb CORNER=SS MODE=func \
 	  SPEF=$(call layout_spef,rdc_chan,SS) OUT=$(LAYOUT_OUT)/damaged \
 	  $(LAYOUT_OPENROAD) scripts/clock_tree_check.tcl > $(LAYOUT_OUT)/damaged/clock_tree.log 2>&1; then \
@@ -71,7 +71,7 @@ check-clock-tree-damaged:
 # every cell of the partition that has an SLVT twin takes it
 check-vt-share-damaged:
 	@mkdir -p $(LAYOUT_OUT)/damaged
-	DAMAGE=slvt ODB=$(call layout_db,rdc_chan) OUT=$(LAYOUT_OUT)/damaged/slvt.odb $(LAYOUT_OPENROAD) scripts/damage_layout.tcl
+	DAMAGE=slvt ODB=$(call layout_db,rdc_chan) OUT=$(LAYOUT_OUT)/damaged/slvt.odb $(LAYOUT_OPENROAD) tests/cases/damage_layout.tcl
 	if ODB=$(LAYOUT_OUT)/damaged/slvt.odb $(LAYOUT_OPENROAD) scripts/vt_share.tcl > $(LAYOUT_OUT)/damaged/vt_share.log 2>&1; then \
 	  echo "SLVT share check passed a database of SLVT cells"; exit 1; fi
 	grep -q "^FAIL  slvt_share" $(LAYOUT_OUT)/damaged/vt_share.log
@@ -80,7 +80,7 @@ check-vt-share-damaged:
 # the top with its second partition moved 20 um east, into the next channel
 check-layout-damaged:
 	@mkdir -p $(LAYOUT_OUT)/damaged
-	DAMAGE=partition_shift ODB=$(call layout_db,rdc_top) OUT=$(LAYOUT_OUT)/damaged/layout.odb $(LAYOUT_OPENROAD) scripts/damage_layout.tcl
+	DAMAGE=partition_shift ODB=$(call layout_db,rdc_top) OUT=$(LAYOUT_OUT)/damaged/layout.odb $(LAYOUT_OPENROAD) tests/cases/damage_layout.tcl
 	if LEVEL=rdc_top ODB=$(LAYOUT_OUT)/damaged/layout.odb $(LAYOUT_OPENROAD) scripts/layout_targets.tcl > $(LAYOUT_OUT)/damaged/layout.log 2>&1; then \
 	  echo "layout check passed a top with a partition moved"; exit 1; fi
 	grep -q "^FAIL  channels" $(LAYOUT_OUT)/damaged/layout.log

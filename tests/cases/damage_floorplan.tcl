@@ -1,5 +1,5 @@
 # writes a copy of a database with one pin moved to the wrong edge and one scan enable cut off
-# usage: ODB=in.odb OUT=out.odb openroad -no_init -exit scripts/damage_floorplan.tcl
+# usage: ODB=in.odb OUT=out.odb openroad -no_init -exit tests/cases/damage_floorplan.tcl
 
 read_db $::env(ODB)
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 # writes a damaged copy of a database for the layout checks to fail on
-# usage: DAMAGE=slvt|clock_buffers|partition_shift ODB=in.odb OUT=out.odb openroad -no_init -exit scripts/damage_layout.tcl
+# usage: DAMAGE=slvt|clock_buffers|partition_shift ODB=in.odb OUT=out.odb openroad -no_init -exit tests/cases/damage_layout.tcl
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
