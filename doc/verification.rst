@@ -295,20 +295,57 @@ completion queue, the core side's read, the return pointer and the release
 to its next command.
 Over the workload's measurement window it gives the time of each step and
 the mean number of tags on the channel, returning and free.
+``make sim-turnaround`` runs test=workload_110 alone with the monitors and
+prints these figures beside the bench's own figures at the pins.
 
 Latency bound
 -------------
 
-Every line that the latency monitor judged over the twelve runs left at
-cycle 7 (run B01).
-Cycle 7 is the fixed path through the slot table's update, both picker
-stages, the read register, the bank and tag memory read, the response queue
-and the response register.
-A picker read that finds a bank write of another line waiting from the
-cycle before gives way for one cycle, which would give cycle 8, the bound.
-No judged line met such a write.
+The Interface chapter, section Host response port, bounds a line's latency
+at 8 core cycles, counted from the first cycle in which ``fill_valid`` of its
+last fragment is high at the top, when no other line is in the response path
+and ``rsp_ready`` is high.
+On that path a line takes exactly 7 cycles:
 
-.. list-table:: Latency from the last fragment to the transfer (B01)
+.. list-table:: Path of a line with no other line in the way
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - step
+   * - 0
+     - ``fill_valid`` of the last fragment is taken, and the slot's done bit
+       and the bank write register load at the end of the cycle
+   * - 1
+     - stage 1 of the picker selects the slot's group of sixteen
+   * - 2
+     - stage 2 takes the finished slots of the group
+   * - 3
+     - stage 2 moves the slot into the read register
+   * - 4
+     - bank pair and tag memory read, and the slot is released
+   * - 5
+     - the line is written into the response queue
+   * - 6
+     - the line moves into the response register
+   * - 7
+     - ``rsp_valid`` is high and the line is transferred
+
+A step can take longer only because of another line.
+A fill waits when its bank write register still holds a fragment that lost
+to a picker read, a picker read yields to a bank write that lost to the read
+before it, and the picker stages or the response queue may be busy with
+other lines.
+Each case needs a line read by the picker ahead of this one, so none occurs
+under the bound's conditions, and the bound holds with one cycle to spare.
+A line delayed by others falls outside the bound and is not judged.
+
+The latency monitor measures the bound in every run of ``make
+sim-monitors``.
+The sign-off bench measures a longer path in test=wake, from the last beat
+at the channel pins.
+
+.. list-table:: Latency from the last fragment to the transfer (commit a8ca997, ``make sim-monitors``)
    :header-rows: 1
 
    * - measured by
@@ -316,7 +353,8 @@ No judged line met such a write.
      - maximum
      - limit
    * - latency monitor, from ``fill_valid`` at the top
-     - 249 over the twelve runs (none in test=interleave)
+     - 249 over the twelve runs (none in test=interleave, where every line
+       has others ahead of it)
      - 7 cycles, every judged line
      - 8 cycles
    * - bench, test=wake, from the last beat at the channel pins
@@ -324,60 +362,61 @@ No judged line met such a write.
      - 18.8 cycles
      - 22 cycles
 
-With ``+latency_bound=6`` the test=wake run fails on every judged line, the
-first a single line after idle (slot 20, last fragment at 1,426 ns).
+Since every judged line takes the fixed path, no run gives more than 7.
+The first line at 7 that the monitor reports is a single line after idle in
+test=wake (slot 20, last fragment at 1,426 ns, 210 cycles after the previous
+transfer).
+``make sim-monitors-damaged`` sets the bound to 6, and test=wake then fails
+on that line:
+
+.. code-block:: text
+
+   ERROR 1433.000 ns: slot 20 transferred 7 cycles after fill_valid of its last fragment rose at 1426.000 ns, bound 6
 
 Throughput at 110 ns
 --------------------
 
-test=workload_110 gives ``read_gbps_110`` 50.14 GB/s, 12.51 GB/s a channel
-(run B01).
-The sizing estimate that 48 tags carry about 14 GB/s a channel at 110 ns
-holds a tag for the loaded latency alone (48 x 32 bytes in 110 ns is
-13.96 GB/s).
-In the run, every tag of a channel is used once in 122.8 ns on average, of
-which 109.7 ns are the loaded latency that the channel model sets.
+test=workload_110 sets every channel's loaded latency to 117 channel cycles
+(109.7 ns) from a command to its beat 1 at the pins.
+With ``OUTSTANDING`` 48 it gives ``read_gbps_110`` 50.14 GB/s, 12.53 GB/s a
+channel (commit a8ca997, ``make sim-turnaround``).
+The sizing figure of about 14 GB/s a channel holds a tag for the loaded
+latency alone (48 x 32 bytes in 109.7 ns is 14.00 GB/s).
+At the measured rate each tag is used once in 122.5 ns, so 10.5% of a tag's
+time lies outside the loaded latency.
 
-.. list-table:: Use of one tag at 110 ns, mean over the four channels (B01)
-   :header-rows: 1
+.. code-block:: text
 
-   * - part
-     - channel cycles
-     - ns
-   * - command to beat 1 as the channel model sets it
-     - 117.0
-     - 109.7
-   * - beat 1 behind the beats of earlier commands, one beat a cycle
-     - 1.3
-     - 1.3
-   * - beat 1 to the next command with the tag, least
-     - 11.0
-     - 10.3
-   * - beat 1 to the next command, mean above the least
-     - 0.9
-     - 0.8
-   * - rest, mostly tags left free while no request waits (6.7% to 12.4% of
-       cycles)
-     - 0.8
-     - 0.7
-   * - one use of a tag
-     - 131.0
-     - 122.8
+   OUTSTANDING 48, commit a8ca997
+   FIGURE read_gbps_110 50.14
+   channel 0: 12.51 GB/s, 43.74 commands open on average, beat 1 118.42 cycles after its command on average
+   channel 0: tag reuse 11/11.58/23 cycles (min/mean/max) from beat 1 to the next command with the tag, over 782 reuses
+   tags of channel 0 over 2132 cycles: 44.47 on the channel, 2.63 returning, 0.89 free; no request with a free tag in 6.7% of cycles
+   tags of channel 0: beat 1 to reuse               10.86 ns mean,  10.32 min,  21.57 max over 783 reuses
 
-The return loop costs 11.9 cycles of every use, 87% of the time above 110 ns.
-Its steps, from the tag monitor, are:
+The tag monitor times each step of a tag's use:
 
-.. list-table:: Return loop of a tag, channel 0 (B01)
+.. list-table:: One use of a tag at 110 ns, mean over the four channels (commit a8ca997, ``make sim-turnaround``)
    :header-rows: 1
 
    * - step
      - mean (ns)
      - least (ns)
-   * - beat 1 at the pins to the completion queue (read port register, completion register)
+   * - command register to the pins
+     - 0.94
+     - 0.94
+   * - loaded latency of the channel model, 117 cycles
+     - 109.71
+     - 109.71
+   * - beat 1 behind the beats of other commands, one beat a cycle
+     - 1.24
+     - 0
+   * - beat 1 at the pins to the completion queue (read port register,
+       completion register)
      - 1.88
      - 1.88
    * - completion queue to the core side's read (write pointer synchronizer)
-     - 2.39
+     - 2.45
      - 1.97
    * - core side's read to the return pointer (stage a)
      - 1.00
@@ -385,26 +424,77 @@ Its steps, from the tag monitor, are:
    * - return pointer to the release (return pointer synchronizer)
      - 2.37
      - 1.91
-   * - release to the command register (free vector, next tag register)
-     - 2.29
+   * - release to the next command (next tag register, wait for a request)
+     - 2.53
      - 1.88
-   * - command register to the pins
-     - 0.94
-     - 0.94
-   * - beat 1 to the next command with the tag
-     - 10.86
-     - 10.32
+   * - one use of a tag
+     - 122.1
+     -
 
-The two pointer synchronizers take 4.8 ns of the loop, and the crossings
-need them.
-A loop of the synchronizers alone would still leave the channel at about
-13.2 GB/s.
-The rate of 14 GB/s at this tag lifetime needs ``OUTSTANDING`` of at least
-54 (54 x 32 bytes in 122.8 ns is 14.07 GB/s), inside the allowed 48 to 96.
-At the planned 64 the same loop gives about 16.7 GB/s, below the channel's
-17.06 GB/s, because the loop takes 11.2 ns on average against the 10 ns
-that the Design plan allows for 64 tags.
-The RTL is frozen with ``OUTSTANDING`` at 48, so the rate stays as measured.
+The steps add up to 122.1 ns against the 122.5 ns that the rate gives, and
+the 0.4 ns between them is not attributed.
+Averaged over time, a channel's 48 tags are 44.36 on the channel, 2.65
+returning and 0.99 free.
+
+The return loop, from beat 1 at the pins to the next command with the tag,
+takes 11.16 ns on average and 11 channel cycles (10.31 ns) at the least.
+It is 90% of the 12.4 ns that a use spends beyond the loaded latency, and
+beat 1 queued behind other beats is the other 10%.
+The loop's least is set by the partition's registers and by the two
+synchronizers of the completion queue's pointers, which the crossings need.
+Its 0.85 ns above the least comes from the phase of the two clocks at the
+synchronizers and from tags left free while no request waits at the head of
+the request FIFO, which happens in 6.7% to 12.4% of channel cycles.
+
+Without an RTL change the gap stays.
+The loop is fixed by the RTL and the beat queueing by the channel.
+Only the wait for a request depends on the workload, and a workload that
+kept a request at the head of every request FIFO would gain at most the
+0.65 ns by which release to command exceeds its least, about 0.5% of a use.
+By the same count, 48 tags would reach 14 GB/s a channel at a loaded latency
+of about 97 ns.
+
+The gap closes with ``OUTSTANDING`` 54 at the partition's next synthesis.
+``make sim-turnaround OUTSTANDING=N`` builds the bench from a copy of the
+partition with that default, and its results are below.
+At 64 the tags no longer bind, since 4.16 of them are free on average and
+no request waits in 53% of cycles, and the core side's rate sets the figure
+(test=workload gives 63.49 GB/s at 80 ns).
+Each added tag costs 256 flops of fragment store.
+The RTL is frozen with ``OUTSTANDING`` 48, so the figure of record stays
+50.14 GB/s.
+
+.. list-table:: test=workload_110 by ``OUTSTANDING`` (commit a8ca997, ``make sim-turnaround OUTSTANDING=N``)
+   :header-rows: 1
+
+   * - ``OUTSTANDING``
+     - ``read_gbps_110`` (GB/s)
+     - a channel (GB/s)
+     - beat 1 to reuse, mean (ns)
+     - free tags, mean
+     - partition source
+   * - 48
+     - 50.14
+     - 12.53
+     - 11.16
+     - 0.99
+     - the RTL
+   * - 54
+     - 56.61
+     - 14.15
+     - 11.21
+     - 1.14
+     - copy, not synthesized
+   * - 64
+     - 63.20
+     - 15.80
+     - 16.95
+     - 4.16
+     - copy, not synthesized
+
+These runs are RTL simulation alone.
+Only test=workload_110 ran on the copies at 54 and 64, where it passed.
+Neither copy was synthesized or placed.
 
 Sign-off of the testbench
 -------------------------
