@@ -50,7 +50,7 @@ from the reference model, and the scan check writes its pattern into the
 build folder when it runs.
 Test inputs that the project writes itself are kept in ``tests/cases/``.
 These are the recipes that write a damaged copy of a database for the
-floorplan and layout checks to fail on.
+floorplan, layout and supply grid checks to fail on.
 Files taken from elsewhere would be kept in ``tests/fixtures/``, and there
 are none.
 

@@ -74,9 +74,9 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/image.py
 	klayout -zz -rd design=$(@D)/final.def -rd image=$@ -rd lefs="$(TOP_LEFS)" -r flow/image.py
 
 # the same check must fail on a copy whose V6 arrays stand at the LEF's spacing
-$(TOP_DIR)/grid_damaged/final_grid.rpt: $(TOP_DIR)/final.odb flow/top_grid.tcl flow/top_grid_damage.tcl
+$(TOP_DIR)/grid_damaged/final_grid.rpt: $(TOP_DIR)/final.odb flow/top_grid.tcl tests/cases/top_grid_damage.tcl
 	@mkdir -p $(@D)
-	SOURCE_ODB=$< DAMAGED_ODB=$(@D)/final.odb $(OPENROAD) -log $(@D)/damage.log flow/top_grid_damage.tcl
+	SOURCE_ODB=$< DAMAGED_ODB=$(@D)/final.odb $(OPENROAD) -log $(@D)/damage.log tests/cases/top_grid_damage.tcl
 	if LEVEL=rdc_top LEVEL_DIR=$(@D) $(OPENROAD) -log $(@D)/final_grid.log flow/top_grid.tcl; then \
 	  echo "grid check passed a damaged database"; exit 1; fi
 	grep -q "cut spacing V6: .* FAIL" $@

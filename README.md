@@ -77,7 +77,7 @@ partition's tree is in `runs/k01_partition_gates.rst` and `runs/k07_partition_tr
 
 The sign-off command does not measure these, so the project's own scripts do. Each was seen to
 fail on a damaged input (`make check-*-damaged`, `make sim-*-damaged`, `make flat-timing-damaged`).
-The recipes that damage a database for the floorplan and layout checks are in `tests/cases/`.
+The recipes that damage a database for the floorplan, layout and grid checks are in `tests/cases/`.
 
 | command | checks |
 |---|---|
