@@ -334,7 +334,12 @@ proc split_slow_clock_leaves {limit} {
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set sinks [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sinks] / 2}]
+    # a leaf that an earlier stage split already has a copy of that name
     set name [$driver getName]_split
+    set copies 1
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name [$driver getName]_split[incr copies]
+    }
     set copy [odb::dbInst_create $block [$driver getMaster] $name]
     set copy_net [odb::dbNet_create $block ${name}_net]
     $copy_net setSigType CLOCK

@@ -54,11 +54,28 @@ $(TOP_DIR)/route.sum: flow_force
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum $(TOP_DIR)/grt.odb
 	$(TOP_RUN) $(OPENROAD) -log $(@D)/route.log flow/detail_route.tcl
 
-$(TOP_DIR)/final.sum: flow_force
-	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),eco2)
+# The third ECO stage, the top's alone: flow/eco.tcl as in the second stage, on the second
+# stage's database, with the top's targeted fixes ahead of its repair. It works in a folder of its
+# own, since the ECO script names its outputs by stage.
+$(TOP_DIR)/eco3.sum: flow_force
+	$(call flow_stamp,flow/top_eco3.tcl flow/eco.tcl flow/common.tcl flow/top_common.tcl flow/rdc_top/cts.tcl flow/rdc_top/route.tcl $(TOP_SDC) $(rdc_top.sdc_sources) $(FLOW_COMMON))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum $(TOP_DIR)/eco2.odb
-	$(TOP_RUN) FINAL_SOURCE=eco2 $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+$(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.sum $(TOP_DIR)/eco2.odb $(rdc_top.views)
+	mkdir -p $(@D)/eco3
+	LEVEL=rdc_top LEVEL_DIR=$(@D)/eco3 SDC_FILE=$(TOP_SDC) FLOW_THREADS=$(rdc_top.eco_threads) ECO_STAGE=eco2 \
+	  ECO_INPUT=$(@D)/eco2.odb openroad -no_init -no_splash -threads $(rdc_top.eco_threads) -exit \
+	  -log $(@D)/eco3.log flow/top_eco3.tcl
+	cp $(@D)/eco3/eco2.spef $(@D)/eco3.spef
+	cp $(@D)/eco3/eco2.odb $@
+
+.PHONY: eco3-rdc_top
+eco3-rdc_top: $(TOP_DIR)/eco3.odb
+
+$(TOP_DIR)/final.sum: flow_force
+	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),eco3)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum $(TOP_DIR)/eco3.odb
+	$(TOP_RUN) FINAL_SOURCE=eco3 $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 
 # supply nets of the routed top
 $(TOP_DIR)/final_grid.rpt: $(TOP_DIR)/final.odb flow/top_grid.tcl
