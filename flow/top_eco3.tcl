@@ -19,6 +19,16 @@ proc eco3_name {} {
   incr ::eco3_count
   return eco3_$::eco3_count
 }
+# The database escapes bus brackets in names, which the timer's get_pins then fails to match
+# (with them, a split moved only the loads without brackets in their names).
+proc eco3_pin {iterm {quiet 0}} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet [string map {\\[ [ \\] ]} $name]]
+  if {[llength $pin] != 1 && !$quiet} {
+    error "eco3: no single timer pin for $name"
+  }
+  return $pin
+}
 proc eco3_um {dbu} {
   return [expr {$dbu / $::microns}]
 }
@@ -62,7 +72,10 @@ proc eco3_partition_pin_buffers {} {
       set name [eco3_name]
       insert_buffer -buffer_cell $::eco3_pin_buffer_cell -net [$net getName] \
         -location [list [eco3_um $px] [eco3_um $py]] -buffer_name $name -net_name ${name}_net
-      puts "eco3: pin buffer $name on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[llength [[$iterm getNet] getITerms]] != 2} {
+        error "eco3: no pin buffer on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      puts "eco3: pin buffer on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
 }
@@ -102,20 +115,25 @@ proc eco3_split_slow_nets {} {
   # The partition's views assume a BUFx4 at each input, so a partition pin over eco3_pin_slew
   # counts as slow too.
   set partition_pins 0
+  set unmatched 0
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne "rdc_chan"} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "" || [get_property $pin slew_max] <= $::eco3_pin_slew} continue
+      set pin [eco3_pin $iterm 1]
+      if {[llength $pin] != 1} {
+        incr unmatched
+        continue
+      }
+      if {[get_property $pin slew_max] <= $::eco3_pin_slew} continue
       if {![dict exists $nets [$net getName]] || $iterm ni [dict get $nets [$net getName]]} {
         dict lappend nets [$net getName] $iterm
         incr partition_pins
       }
     }
   }
-  puts "eco3: $partition_pins partition input pins over $::eco3_pin_slew ps"
+  puts "eco3: $partition_pins partition input pins over $::eco3_pin_slew ps ($unmatched without a timer pin)"
   dict for {net_name loads} $nets {
     set net [$::block findNet $net_name]
     set driver ""
@@ -131,20 +149,24 @@ proc eco3_split_slow_nets {} {
     lassign [eco3_pin_xy $driver] dx dy
     set sx 0
     set sy 0
-    set names {}
+    set pins {}
     foreach load $loads {
       lassign [eco3_pin_xy $load] x y
       incr sx $x
       incr sy $y
-      lappend names [[$load getInst] getName]/[[$load getMTerm] getName]
+      lappend pins [eco3_pin $load]
     }
     set cx [expr {$sx / [llength $loads]}]
     set cy [expr {$sy / [llength $loads]}]
     set name [eco3_name]
-    insert_buffer -buffer_cell $::eco3_split_cell -load_pins [get_pins $names] \
+    insert_buffer -buffer_cell $::eco3_split_cell -load_pins $pins \
       -location [list [eco3_um [expr {($dx + $cx) / 2}]] [eco3_um [expr {($dy + $cy) / 2}]]] \
       -buffer_name $name -net_name ${name}_net
-    puts "eco3: $name drives [llength $loads] slow loads of $net_name"
+    set new_net [[lindex $loads 0] getNet]
+    if {$new_net eq $net || [llength [$new_net getITerms]] != [llength $loads] + 1} {
+      error "eco3: the split of $net_name moved [expr {[llength [$new_net getITerms]] - 1}] of [llength $loads] loads"
+    }
+    puts "eco3: [[net_driver $new_net] getName] drives [llength $loads] slow loads of $net_name"
   }
 }
 
@@ -215,7 +237,7 @@ proc eco3_move_slow_clock_pins {} {
       if {$si ne "NULL" && [$si getNet] ne "NULL"} {
         set hold [eco3_name]
         unset_dont_use $::eco3_hold_cell
-        insert_buffer -buffer_cell $::eco3_hold_cell -load_pins [get_pins [[$iterm getInst] getName]/SI] \
+        insert_buffer -buffer_cell $::eco3_hold_cell -load_pins [eco3_pin $si] \
           -location [list [eco3_um $x] [eco3_um $y]] -buffer_name $hold -net_name ${hold}_net
         set_dont_use $::eco3_hold_cell
       }
