@@ -315,3 +315,12 @@ each is listed with what follows from it.
   47.0 ps of clk_ch skew at SS; routed and extracted, K07E2 read 77.8 ps, since the ungated
   registers came out about 50 ps earlier and the gated ones about 20 ps. Tree changes are judged
   at global route at the earliest, not at the tree stage.
+- **Each full reroute redraws the long scan enable and configuration nets.** The crossbar's scan
+  enable pins read under 250 ps ahead of T08E3's last reroute and up to 345.8 ps after it, so no
+  split threshold ahead of a full reroute holds every pin under 320 ps. T09 came out within the
+  limit, but another build of the same flow need not. A final stage that routes only its own
+  nets, or a lower fanout on the scan enable tree at placement, would remove the dependence.
+- **A register clock pin buffered for slew arrives later.** The third ECO stage buffers a clock
+  pin that has no nearer leaf of its tree, and on T09 three splitter registers then clock at up
+  to 677.9 ps at SS, 16 ps after the latest partition register, which widens the own clock tree
+  check's skew to 113.7 ps. Moving such a register next to its leaf would keep its insertion.

@@ -48,7 +48,7 @@ checkout.
      - The ``clk_core`` trunk plan and the measured latency and skew of
        every region, in the table below.
 
-.. list-table:: Clock regions of T08E, min / mean / max (skew) in ps, partitions' registers included
+.. list-table:: Clock regions of T09, min / mean / max (skew) in ps, partitions' registers included
    :header-rows: 1
 
    * - region
@@ -58,76 +58,79 @@ checkout.
      - FF
    * - splitter
      - ``req_valid``, a request in the skid buffer or line sequencer, or a reset
-     - 563.3 / 580.6 / 649.9 (86.7)
-     - 414.1 / 430.6 / 488.4 (74.3)
-     - 329.4 / 345.0 / 396.6 (67.1)
+     - 566.2 / 590.6 / 677.9 (111.6)
+     - 418.6 / 440.7 / 511.0 (92.5)
+     - 334.3 / 355.1 / 416.5 (82.2)
    * - picker and ``rdc_slots``
      - a slot allocated, a request in the splitter, ``req_valid``, a selected slot, a bank read in flight, a line in the response queue or register, or a reset
-     - 561.8 / 574.4 / 588.4 (26.6)
-     - 411.8 / 421.5 / 432.2 (20.4)
-     - 326.3 / 334.9 / 344.3 (18.0)
+     - 569.4 / 581.7 / 597.1 (27.7)
+     - 418.0 / 428.2 / 438.6 (20.6)
+     - 332.5 / 341.0 / 350.9 (18.4)
    * - bank pair 0
      - a slot of pair 0 allocated, or a reset
-     - 585.5 / 616.4 / 637.7 (52.2)
-     - 435.6 / 465.2 / 483.7 (48.1)
-     - 349.8 / 379.8 / 396.8 (47.0)
+     - 575.0 / 600.6 / 617.2 (42.2)
+     - 427.8 / 451.1 / 459.2 (31.3)
+     - 342.5 / 367.0 / 375.1 (32.6)
    * - bank pair 1
      - a slot of pair 1 allocated, or a reset
-     - 562.3 / 583.9 / 605.1 (42.8)
-     - 414.2 / 433.2 / 452.7 (38.4)
-     - 329.1 / 348.1 / 366.4 (37.3)
+     - 564.2 / 596.4 / 621.3 (57.1)
+     - 415.7 / 444.4 / 467.9 (52.2)
+     - 330.4 / 358.6 / 380.9 (50.5)
    * - bank pair 2
      - a slot of pair 2 allocated, or a reset
-     - 557.1 / 563.8 / 576.9 (19.8)
-     - 408.8 / 414.3 / 423.7 (14.9)
-     - 325.0 / 329.7 / 337.0 (12.1)
+     - 569.8 / 582.5 / 586.1 (16.3)
+     - 419.7 / 427.3 / 430.0 (10.3)
+     - 333.4 / 339.5 / 342.5 (9.1)
    * - bank pair 3
      - a slot of pair 3 allocated, or a reset
-     - 581.9 / 618.4 / 632.5 (50.6)
-     - 433.3 / 466.3 / 478.2 (44.9)
-     - 348.2 / 381.1 / 389.7 (41.5)
+     - 586.6 / 616.3 / 637.5 (50.9)
+     - 438.8 / 464.8 / 483.6 (44.8)
+     - 354.3 / 379.7 / 397.0 (42.7)
    * - partition 0 core side
      - an issue to 0 pending, its ``stat_busy`` or ``wake``, either of its resets, or the channel down
-     - 600.8 / 626.9 / 651.2 (50.4)
-     - 451.0 / 472.8 / 494.6 (43.6)
-     - 367.4 / 387.3 / 408.6 (41.2)
+     - 603.8 / 629.9 / 654.2 (50.4)
+     - 449.9 / 471.7 / 493.5 (43.6)
+     - 364.0 / 383.9 / 405.2 (41.2)
    * - partition 1 core side
      - the same terms of partition 1
-     - 575.6 / 601.7 / 626.0 (50.4)
-     - 423.8 / 445.6 / 467.4 (43.6)
-     - 339.0 / 358.9 / 380.2 (41.2)
+     - 583.1 / 609.2 / 633.5 (50.4)
+     - 427.6 / 449.4 / 471.2 (43.6)
+     - 340.6 / 360.5 / 381.8 (41.2)
    * - partition 2 core side
      - the same terms of partition 2
-     - 577.2 / 603.3 / 627.6 (50.4)
-     - 426.5 / 448.3 / 470.1 (43.6)
-     - 342.5 / 362.4 / 383.7 (41.2)
+     - 589.4 / 615.5 / 639.8 (50.4)
+     - 435.3 / 457.1 / 478.9 (43.6)
+     - 349.1 / 369.0 / 390.3 (41.2)
    * - partition 3 core side
      - the same terms of partition 3
-     - 607.7 / 633.8 / 658.1 (50.4)
-     - 454.3 / 476.1 / 497.9 (43.6)
-     - 369.1 / 389.0 / 410.3 (41.2)
+     - 611.2 / 637.3 / 661.6 (50.4)
+     - 457.7 / 479.5 / 501.3 (43.6)
+     - 372.3 / 392.2 / 413.5 (41.2)
    * - ungated branch (``clk_free``)
      - always running
-     - 561.7 / 565.4 / 570.3 (8.6)
-     - 413.0 / 418.0 / 423.1 (10.1)
-     - 327.4 / 333.0 / 338.2 (10.8)
+     - 565.4 / 571.2 / 574.6 (9.3)
+     - 416.6 / 423.7 / 427.2 (10.6)
+     - 330.9 / 338.7 / 342.3 (11.5)
    * - all ``clk_core`` sinks
      - target at most 595 ps, skew at most 100 ps
-     - 557.1 / 600.4 / 658.1 (101.0)
-     - 408.8 / 446.5 / 497.9 (89.1)
-     - 325.0 / 360.3 / 410.3 (85.3)
+     - 564.2 / 606.8 / 677.9 (113.7)
+     - 415.7 / 450.9 / 511.0 (95.3)
+     - 330.4 / 363.6 / 416.5 (86.1)
    * - ``clk_ch0`` to ``clk_ch3``, each
      - not gated at the top; target at most 350 ps, skew at most 80 ps
-     - 359.6 / 398.0 / 438.3 (77.9)
-     - 266.1 / 297.2 / 327.0 (60.1)
-     - 215.9 / 243.2 / 267.3 (50.7)
+     - 359.7 / 398.0 / 437.6 (77.9)
+     - 266.2 / 297.3 / 326.3 (60.1)
+     - 216.0 / 243.3 / 266.7 (50.7)
 
-The figures come from ``make check-clock-tree-rdc_top`` on the routed top of run T08 after its
-first ECO stage (T08E), with the sign-off extraction and the partition's own report of K07E2.
+The figures come from ``make check-clock-tree-rdc_top`` on the final database of run T09 (the
+top from one make, after its third ECO stage), with its sign-off extraction and the partition's
+own report of K07E2.
 A partition's registers count as the arrival at its clock pin plus the partition's own
 insertion.
-They are not from a release run: no top has been signed off yet, and SS misses the targets
-(see the run record *T07 and T08: the top on the current partition, and its clk_core trunk*).
+SS misses the targets (see the run records *T07 and T08: the top on the current partition, and
+its clk_core trunk* and *T08E3: the top's third ECO stage*).
+The splitter's latest sinks, at 677.9 ps, are three registers whose clock pins the third ECO
+stage buffered to meet the clock slew limit.
 
 Hand-off package
 ----------------

@@ -485,9 +485,55 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      -
      - every own clock tree check passes (clk_ch 260.1 to 317.2 ps at SS, skew 57.1 ps);
        sign-off's slack fails, so K07E2 stays the partition (:doc:`k07_partition_tree`)
+   * - T08E3A
+     - rdc_top
+     - third ECO stage on T08E2, with the stage's repair_design after the fixes; final, GDS;
+       sign-off stopped in its drc check
+     - met at SS
+     - 0
+     - FF -1.0 (1, a scan input behind a buffered clock)
+     - none
+     - 0 router violations
+     -
+     - setup and clock slew pass; data slew 49 pins at SS, up to 438 ps on crossbar scan enable
+       pins that repair_design had rebuffered (:doc:`t08e3_top_eco3`)
+   * - T08E3B
+     - rdc_top
+     - third ECO stage on T08E2 without repair_design; flow's extraction only
+     - +7.8
+     - 0
+     - met
+     - none
+     - 0 router violations
+     -
+     - its splits moved only loads without bus brackets in their names; 22 slew pins at SS
+   * - T08E3
+     - rdc_top
+     - the committed third ECO stage on T08E2; final, GDS; sign-off stopped in its drc check
+     - met at SS
+     - 0
+     - met
+     - none
+     - 0 router violations
+     -
+     - setup, hold, clock slew, lvs, sdc, constrained, exceptions pass; data slew 20 pins at SS
+       and 35 at FF (up to 345.8 ps), all lengthened by the last reroute
+   * - T09
+     - rdc_top
+     - ``make final-rdc_top`` from synthesis to GDS on K07E2's views, three ECO stages
+       (commit 1eda972); sign-off
+     - +10.5 at SS (sign-off)
+     - 0
+     - FF +6.5 (sign-off)
+     - none
+     - 0 router violations
+     - 53.93%
+     - SIGNOFF PASS, 29 checks, and 30 with ``--release``; IR 1.74%, 146.7 mW, clock slew
+       47.6 ps; flat timing passes; own clock tree check clk_core 564.2 to 677.9 ps at SS, skew
+       113.7 ps (:doc:`t08e3_top_eco3`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
-``img/rdc_chan_k07e2.png`` (K07E2) and ``img/rdc_top_t08e2.png`` (T08E2), drawn by
+``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2) and ``img/rdc_top_t09.png`` (T09), drawn by
 ``flow/image.py`` from the placed and final DEFs. The pictures from A01 on leave fillers, decaps
 and taps out; the earlier ones show them.

@@ -67,17 +67,17 @@ stayed open on new pins that the last reroute had lengthened::
 The crossbar's scan enable pins ``wr_data[0]`` to ``wr_data[37]`` read under 250 ps ahead of the
 reroute and up to 345.8 ps after it, so no threshold ahead of a full reroute holds them.
 
-R01: the top from one make
+T09: the top from one make
 --------------------------
 
-R01 is the top built by ``make final-rdc_top`` from synthesis to GDS in one checkout, on the
+T09 is the top built by ``make final-rdc_top`` from synthesis to GDS in one checkout, on the
 views of K07E2, whose build it shares (the partition's stage stamps match this flow). Synthesis
 began at 13:08 and the final database was written at 16:46. The second ECO stage stopped once
 on a clock leaf that the first stage had split already, whose copy name was taken
 (``dbInst_create`` returned nothing). The stage now numbers a further copy, and the partition's
 ECO stamps were carried over, since no partition stage splits a leaf twice.
 
-.. list-table:: R01 after each ECO stage, flow's extraction
+.. list-table:: T09 after each ECO stage, flow's extraction
    :header-rows: 1
 
    * - stage
@@ -104,3 +104,46 @@ ECO stamps were carried over, since no partition stage splits a leaf twice.
 The third stage split 287 nets, moved 6 register clock pins to nearer leaves and buffered 3
 (``u_split.iv_addr[117]``, ``[118]`` and ``[126]``, 66.2 to 69.9 ps at SS). The one slew pin
 left is partition 3's ``cfg_timeout[7]`` input at 383.4 ps.
+
+T09 in sign-off
+---------------
+
+``signoff run signoff/rdc_top.toml --record`` on T09, with K07E2's views and GDS, gave SIGNOFF PASS
+(29 checks passed; frozen, antenna, rebuilt, faults and record not applicable), and a
+``--release`` run on the same databases gave SIGNOFF PASS with 30 checks, the record compared::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 3574 s
+   PASS  levels       1 of 1 items passed
+   figures: setup_slack_ns=0.010504 hold_slack_ns=0.00652 clock_slew_ps=47.568
+            ir_drop_pct=1.737 power_mw=146.70
+
+The one slew pin that the flow's extraction read after the third stage (partition 3's
+``cfg_timeout[7]``) is within the limit that sign-off applies.
+
+The own checks on T09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T08E2
+     - T09
+   * - ``make flat-timing``
+     - fails at func SS (scan_in[6] into partition 1, -49.1 ps)
+     - passes in both modes at every corner (setup +13.5 ps at SS, hold +4.9 ps at FF)
+   * - ``make check-layout-rdc_top``
+     - 4 ports without a buffer, 19 buffers beyond 6.24 um (worst 8.84)
+     - every port buffered, 16 buffers beyond 6.24 um (worst 7.13)
+   * - ``make check-clock-tree-rdc_top``, clk_core at SS
+     - 558.3 to 660.6 ps, skew 102.2 ps
+     - 564.2 to 677.9 ps, skew 113.7 ps
+   * - ``make check-vt-share-rdc_top``
+     - 1.1%
+     - 0.7%
+
+The clock tree check got worse at SS. Its latest sinks are the three splitter registers whose
+clock pins the third stage buffered for sign-off's clock slew limit, and without them the
+latest sink is partition 3's, at 661.6 ps. The trunk itself is unchanged from T08.
