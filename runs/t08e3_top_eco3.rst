@@ -147,3 +147,19 @@ The own checks on T09:
 The clock tree check got worse at SS. Its latest sinks are the three splitter registers whose
 clock pins the third stage buffered for sign-off's clock slew limit, and without them the
 latest sink is partition 3's, at 661.6 ps. The trunk itself is unchanged from T08.
+
+Hand-off of T09 and K07E2
+-------------------------
+
+``make handoff HANDOFF_RUN=T09`` packed both levels from their final databases and sign-off
+extractions (27 files, commit ``80c280e``) and read them back; ``make handoff-damaged`` then
+failed on its three damaged copies, as it must. Worst slack of the readback against sign-off,
+in ps::
+
+   level     mode   corner check   readback  sign-off difference
+   rdc_chan  func   SS     setup        1.4       1.4        0.0
+   rdc_chan  func   FF     hold         5.6       5.6        0.0
+   rdc_top   func   SS     setup       10.5      10.5        0.0
+   rdc_top   func   FF     hold         6.5       6.5        0.0
+   rdc_top   shift  FF     hold         6.5       6.5        0.0
+   owner's reading passed at SS TT FF
