@@ -40,9 +40,10 @@ the diagnosis. The RTL is frozen.
 ## Release 1.0
 
 Both levels pass `signoff run --release`: the partition on K07E2 (28 checks) and the top on
-T09 (30 checks), each from this repository's root with the locked limits compared. The runs
-read the flow, constraints and sign-off configuration of commit `2a0f80c`; the commits after it
-change records, documents and the pending rows of own checks.
+T09 (30 checks), each from this repository's root with the locked limits compared. The top's
+run read commit `2a0f80c`, the partition's `4846b0e`, whose partition flow, constraints and
+sign-off configuration are the same. The commits after `2a0f80c` change records, documents and
+the pending rows of own checks.
 
 | level | database | flow | verdict |
 |---|---|---|---|
