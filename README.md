@@ -104,7 +104,8 @@ given in its commit message and in a run record under `runs/`.
 
 Figures of A01 and earlier runs that this pass did not measure again stay as they were. The
 partition's tree is in `runs/k01_partition_gates.rst` and `runs/k07_partition_tree.rst`, its rebuild in
-`runs/k04_partition_rebuild.rst`, the top's in `runs/t05_top_closure.rst`.
+`runs/k04_partition_rebuild.rst`, the top's in `runs/t05_top_closure.rst`, `runs/t08_top_trunk.rst` and
+`runs/t08e3_top_eco3.rst` (the third ECO stage, T09 and its hand-off).
 
 ## Own checks
 
