@@ -13,6 +13,8 @@ set eco3_split_cell BUFx12f_ASAP7_75t_L
 set eco3_port_buffer_cell BUFx4f_ASAP7_75t_L
 set eco3_setup_window 25
 set eco3_port_near 5.5
+# the south strip's depth, which the project's layout check allows between a port and its buffer
+set eco3_port_limit 6.2
 set eco3_count 0
 
 proc eco3_name {} {
@@ -256,12 +258,227 @@ proc eco3_move_slow_clock_pins {} {
 }
 
 # 4. Port buffers: a port without a buffer of its own gets one at its pin, and a buffer that
-# stands farther than eco3_port_near from its pin goes back to the pin; legalisation then places
-# it on the nearest free site.
+# stands farther than eco3_port_near from its pin goes back to a site near it. Legalisation alone
+# put 16 of them up to 7.13 um away (T09): the host pins crowd the north edge at the die's centre
+# (186 pins within 24 um about clk_core), and the trunk root, its balancing delay buffers, the
+# regional gates and the other port buffers fill the rows beneath. So the stage picks each far
+# buffer's site itself: the nearest free site within eco3_port_near, else the nearest there that
+# only movable cells hold, else the same within eco3_port_limit. Movable are combinational cells
+# off the clock network and the trunk's balancing delay buffers; registers, gates, the rest of
+# the tree and the ports' own cells stay. The cells pushed aside move 3 um inward and are
+# legalised again with the rest. The buffers stay locked and untouched by repair until
+# legalisation is over.
+proc eco3_clock_cells {} {
+  set cells [dict create]
+  set queue {}
+  foreach name {clk_core clk_ch0 clk_ch1 clk_ch2 clk_ch3 hclk scan_clk} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      dict set cells [$inst getName] 1
+      set master [$inst getMaster]
+      # registers, macros and partitions end the tree; buffers, inverters, gates and muxes pass it on
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+proc eco3_port_cells {} {
+  set cells [dict create]
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      dict set cells [[$iterm getInst] getName] 1
+    }
+  }
+  return $cells
+}
+# Cells that a port buffer may push aside: placed, not fixed, combinational and off the clock
+# network, and no port's own cell.
+proc eco3_evictable {inst clock_cells port_cells} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {return 0}
+  if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} {return 0}
+  set name [$inst getName]
+  if {[dict exists $port_cells $name]} {return 0}
+  # a delay buffer of the trunk's balancing may move a few micrometres; the rest of the tree stays
+  if {[dict exists $clock_cells $name] && ![string match clk_balance_* $name]} {return 0}
+  return 1
+}
+# Free stretches of a row between start and end: cells in the way are blocking ones, and
+# evictable ones too unless evict is set.
+proc eco3_row_gaps {row_cells start end evict} {
+  set gaps {}
+  set at $start
+  foreach cell $row_cells {
+    lassign $cell x0 x1 kind
+    if {$evict && $kind eq "evictable"} continue
+    if {$x0 > $at} {
+      lappend gaps [list $at [expr {min($x0, $end)}]]
+    }
+    set at [expr {max($at, $x1)}]
+    if {$at >= $end} break
+  }
+  if {$at < $end} {
+    lappend gaps [list $at $end]
+  }
+  return $gaps
+}
+proc eco3_place_port_buffers {buffers} {
+  if {[llength $buffers] == 0} return
+  set near_first [expr {round($::eco3_port_near * $::microns)}]
+  set near_last [expr {round($::eco3_port_limit * $::microns)}]
+  set near $near_last
+  set clock_cells [eco3_clock_cells]
+  set port_cells [eco3_port_cells]
+  # rows and the cells on them, within reach of any of the pins
+  set rows {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    foreach item $buffers {
+      lassign $item inst px py
+      if {[$box yMin] - $py <= $near && $py - [$box yMax] <= $near && \
+          [$box xMin] - $px <= $near && $px - [$box xMax] <= $near} {
+        lappend rows $row
+        break
+      }
+    }
+  }
+  set row_cells [dict create]
+  foreach row $rows {
+    dict set row_cells [$row getName],[[$row getBBox] yMin] {}
+  }
+  set by_name [dict create]
+  foreach item $buffers {
+    dict set by_name [[lindex $item 0] getName] 1
+  }
+  set evictable [dict create]
+  foreach inst [$::block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach row $rows {
+      set rbox [$row getBBox]
+      if {[$box yMin] >= [$rbox yMax] || [$box yMax] <= [$rbox yMin] || \
+          [$box xMin] >= [$rbox xMax] || [$box xMax] <= [$rbox xMin]} continue
+      # a far buffer holds its site until it moves
+      if {[dict exists $by_name [$inst getName]]} {
+        set kind blocking
+      } elseif {[eco3_evictable $inst $clock_cells $port_cells]} {
+        set kind evictable
+      } else {
+        set kind blocking
+      }
+      if {$kind eq "evictable"} {
+        dict set evictable [$inst getName] $inst
+      }
+      dict lappend row_cells [$row getName],[$rbox yMin] [list [$box xMin] [$box xMax] $kind [$inst getName]]
+    }
+  }
+  dict for {key cells} $row_cells {
+    dict set row_cells $key [lsort -integer -index 0 $cells]
+  }
+  set evicted [dict create]
+  set placed 0
+  foreach item [lsort -integer -index 1 $buffers] {
+    lassign $item inst px py
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best {}
+    foreach {near evict} [list $near_first 0 $near_first 1 $near_last 0 $near_last 1] {
+      foreach row $rows {
+        set rbox [$row getBBox]
+        if {[$rbox yMax] - [$rbox yMin] != $height} continue
+        set key [$row getName],[$rbox yMin]
+        set site [[$row getSite] getWidth]
+        lassign [$row getOrigin] ox oy
+        set cy [expr {([$rbox yMin] + [$rbox yMax]) / 2}]
+        set reach [expr {$near - abs($cy - $py)}]
+        if {$reach < $width / 2} continue
+        set start [expr {max([$rbox xMin], $px - $reach - $width / 2)}]
+        set end [expr {min([$rbox xMax], $px + $reach + $width / 2)}]
+        foreach gap [eco3_row_gaps [dict get $row_cells $key] $start $end $evict] {
+          lassign $gap g0 g1
+          # the site-aligned position in the gap nearest to the pin
+          set x [expr {min(max($px - $width / 2, $g0), $g1 - $width)}]
+          set x [expr {$ox + int(ceil(double($x - $ox) / $site)) * $site}]
+          if {$x + $width > $g1} {
+            set x [expr {$x - $site}]
+          }
+          if {$x < $g0 || $x + $width > $g1} continue
+          set distance [expr {abs($x + $width / 2 - $px) + abs($cy - $py)}]
+          if {$distance > $near} continue
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row $key $x [$rbox yMin] [$row getOrient]]
+          }
+        }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} {
+      puts "eco3: no site within $::eco3_port_limit um for port buffer [$inst getName]"
+      continue
+    }
+    lassign $best distance row key x y orient
+    # the buffer leaves its old site, and the cells that it pushes aside leave the row
+    dict for {other cells} $row_cells {
+      set kept {}
+      foreach cell $cells {
+        lassign $cell x0 x1 kind name
+        if {$name eq [$inst getName]} continue
+        if {$other eq $key && $kind eq "evictable" && $x0 < $x + $width && $x1 > $x} {
+          dict set evicted $name 1
+          continue
+        }
+        lappend kept $cell
+      }
+      if {$other eq $key} {
+        lappend kept [list $x [expr {$x + $width}] blocking [$inst getName]]
+      }
+      dict set row_cells $other [lsort -integer -index 0 $kept]
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    set_dont_touch [get_cells [string map {\\[ [ \\] ]} [$inst getName]]]
+    lappend ::eco3_locked_port_buffers $inst
+    incr placed
+    puts [format "eco3: port buffer %s placed %.2f um from its pin" [$inst getName] [eco3_um $distance]]
+  }
+  # evicted cells: each also leaves the other rows that it spans
+  set shift [expr {round(3.0 * $::microns)}]
+  dict for {name value} $evicted {
+    set inst [dict get $evictable $name]
+    lassign [$inst getLocation] x y
+    set core [$::block getCoreArea]
+    set centre [expr {([$core yMin] + [$core yMax]) / 2}]
+    set y [expr {$y > $centre ? $y - $shift : $y + $shift}]
+    $inst setLocation $x $y
+  }
+  puts "eco3: $placed far port buffers placed within $::eco3_port_limit um, [dict size $evicted] cells moved aside"
+}
+set eco3_locked_port_buffers {}
 proc eco3_port_buffers {} {
   set clock_ports {clk_core clk_ch0 clk_ch1 clk_ch2 clk_ch3 hclk scan_clk}
   set inserted 0
   set moved 0
+  set far {}
   foreach bterm [$::block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$bterm getBPins]] == 0} continue
@@ -279,8 +496,7 @@ proc eco3_port_buffers {} {
       set cx [expr {([$box xMin] + [$box xMax]) / 2}]
       set cy [expr {([$box yMin] + [$box yMax]) / 2}]
       if {abs($cx - $px) + abs($cy - $py) > $::eco3_port_near * $::microns} {
-        $inst setLocation [expr {$px - ([$box xMax] - [$box xMin]) / 2}] $py
-        $inst setPlacementStatus PLACED
+        lappend far [list $inst $px $py]
         incr moved
       }
       continue
@@ -295,10 +511,12 @@ proc eco3_port_buffers {} {
       continue
     }
     set inst [[lindex [$port_net getITerms] 0] getInst]
+    lappend far [list $inst $px $py]
     incr inserted
     puts "eco3: port $name gets buffer [$inst getName] ([[$inst getMaster] getName])"
   }
-  puts "eco3: $inserted port buffers inserted, $moved moved back to their pins"
+  puts "eco3: $inserted port buffers inserted, $moved to move back to their pins"
+  eco3_place_port_buffers $far
 }
 
 proc eco3_fixes {} {
@@ -315,5 +533,13 @@ proc eco3_fixes {} {
 rename repair_design eco3_repair_design
 proc repair_design {args} {
   eco3_fixes
+}
+# The far port buffers stay where the fixes put them through legalisation, and are free again after.
+rename detailed_placement eco3_detailed_placement
+proc detailed_placement {args} {
+  eco3_detailed_placement {*}$args
+  foreach inst $::eco3_locked_port_buffers {
+    unset_dont_touch [get_cells [string map {\\[ [ \\] ]} [$inst getName]]]
+  }
 }
 source flow/eco.tcl
