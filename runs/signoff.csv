@@ -31,11 +31,11 @@ rdc_top,core_area_um2,167524
 rdc_top,die_area_um2,171390
 rdc_top,excepted_endpoints,1196
 rdc_top,exceptions,26
-rdc_top,hold_slack_ns,0.00652
+rdc_top,hold_slack_ns,0.00798
 rdc_top,max_delays_ns,0.9
 rdc_top,period_ns,1
-rdc_top,power_mw,146.697
-rdc_top,setup_slack_ns,0.010504
+rdc_top,power_mw,146.699
+rdc_top,setup_slack_ns,0.0105
 rdc_top,synth_cells,24086
 rdc_top,timed_endpoints,36148
-rdc_top,wire_length_um,1.02363e+06
+rdc_top,wire_length_um,1.02361e+06
