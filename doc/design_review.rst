@@ -324,3 +324,18 @@ each is listed with what follows from it.
   pin that has no nearer leaf of its tree, and on T09 three splitter registers then clock at up
   to 677.9 ps at SS, 16 ps after the latest partition register, which widens the own clock tree
   check's skew to 113.7 ps. Moving such a register next to its leaf would keep its insertion.
+- **The top's flow does not repeat bit for bit.** From an empty build (run N01), the partition
+  came out identical to K07E2 at every stage (netlist, databases and views), but the top's
+  clock tree stage mirrored 17,923 cells where T09's had mirrored 17,925, from an identical
+  placed database and the same thread count. Its databases differ from T09's from that stage
+  on. So a make from an empty build gives a new top, which must pass sign-off on its own.
+- **Room for port buffers is taken from the trunk's balancing.** T10's third ECO stage moved 28
+  of the trunk's balancing delay buffers by up to 3.7 um to place the crowded host port buffers
+  within reach of their pins. The clk_core regions then arrived up to 4.4 ps later at SS than
+  on T09. Spreading the host pins along the north edge, which the pin placement crowds into 24 um
+  about the clk_core pin, would leave the trunk's rows alone.
+- **The power figure's parts do not add up.** On T10 the command reports 146.7 mW: 127.0 mW in
+  its macro group and 19.7 mW in the top's standard cells. Its instance list gives the nine
+  SRAMs 22.7 mW, and the four partitions count 15.58 mW each, 85.0 mW together. The remaining
+  42.0 mW of the macro group was not traced. Earlier records called the 127.0 mW the SRAMs'
+  alone.

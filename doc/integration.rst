@@ -48,7 +48,7 @@ checkout.
      - The ``clk_core`` trunk plan and the measured latency and skew of
        every region, in the table below.
 
-.. list-table:: Clock regions of T09, min / mean / max (skew) in ps, partitions' registers included
+.. list-table:: Clock regions of T10, min / mean / max (skew) in ps, partitions' registers included
    :header-rows: 1
 
    * - region
@@ -58,79 +58,82 @@ checkout.
      - FF
    * - splitter
      - ``req_valid``, a request in the skid buffer or line sequencer, or a reset
-     - 566.2 / 590.6 / 677.9 (111.6)
-     - 418.6 / 440.7 / 511.0 (92.5)
-     - 334.3 / 355.1 / 416.5 (82.2)
+     - 567.6 / 591.5 / 678.5 (110.9)
+     - 419.4 / 441.3 / 511.4 (92.0)
+     - 335.0 / 355.4 / 416.6 (81.7)
    * - picker and ``rdc_slots``
      - a slot allocated, a request in the splitter, ``req_valid``, a selected slot, a bank read in flight, a line in the response queue or register, or a reset
-     - 569.4 / 581.7 / 597.1 (27.7)
-     - 418.0 / 428.2 / 438.6 (20.6)
-     - 332.5 / 341.0 / 350.9 (18.4)
+     - 570.8 / 583.6 / 600.1 (29.3)
+     - 419.4 / 429.9 / 441.3 (21.9)
+     - 333.9 / 342.6 / 352.5 (18.6)
    * - bank pair 0
      - a slot of pair 0 allocated, or a reset
-     - 575.0 / 600.6 / 617.2 (42.2)
-     - 427.8 / 451.1 / 459.2 (31.3)
-     - 342.5 / 367.0 / 375.1 (32.6)
+     - 577.1 / 602.2 / 618.5 (41.4)
+     - 429.2 / 452.6 / 461.3 (32.1)
+     - 343.7 / 368.5 / 376.3 (32.6)
    * - bank pair 1
      - a slot of pair 1 allocated, or a reset
-     - 564.2 / 596.4 / 621.3 (57.1)
-     - 415.7 / 444.4 / 467.9 (52.2)
-     - 330.4 / 358.6 / 380.9 (50.5)
+     - 567.3 / 599.9 / 625.2 (57.9)
+     - 418.5 / 447.6 / 471.6 (53.1)
+     - 332.9 / 361.6 / 384.4 (51.5)
    * - bank pair 2
      - a slot of pair 2 allocated, or a reset
-     - 569.8 / 582.5 / 586.1 (16.3)
-     - 419.7 / 427.3 / 430.0 (10.3)
-     - 333.4 / 339.5 / 342.5 (9.1)
+     - 572.9 / 584.8 / 588.6 (15.7)
+     - 422.5 / 429.6 / 432.3 (9.8)
+     - 335.9 / 341.6 / 344.0 (8.0)
    * - bank pair 3
      - a slot of pair 3 allocated, or a reset
-     - 586.6 / 616.3 / 637.5 (50.9)
-     - 438.8 / 464.8 / 483.6 (44.8)
-     - 354.3 / 379.7 / 397.0 (42.7)
+     - 588.5 / 618.1 / 639.4 (50.9)
+     - 440.7 / 466.6 / 485.7 (44.9)
+     - 356.2 / 381.5 / 399.1 (42.9)
    * - partition 0 core side
      - an issue to 0 pending, its ``stat_busy`` or ``wake``, either of its resets, or the channel down
-     - 603.8 / 629.9 / 654.2 (50.4)
-     - 449.9 / 471.7 / 493.5 (43.6)
-     - 364.0 / 383.9 / 405.2 (41.2)
+     - 606.9 / 633.0 / 657.3 (50.4)
+     - 452.1 / 473.9 / 495.7 (43.6)
+     - 365.8 / 385.7 / 407.0 (41.2)
    * - partition 1 core side
      - the same terms of partition 1
-     - 583.1 / 609.2 / 633.5 (50.4)
-     - 427.6 / 449.4 / 471.2 (43.6)
-     - 340.6 / 360.5 / 381.8 (41.2)
+     - 587.5 / 613.6 / 637.9 (50.4)
+     - 430.8 / 452.6 / 474.4 (43.6)
+     - 343.1 / 363.0 / 384.3 (41.2)
    * - partition 2 core side
      - the same terms of partition 2
-     - 589.4 / 615.5 / 639.8 (50.4)
-     - 435.3 / 457.1 / 478.9 (43.6)
-     - 349.1 / 369.0 / 390.3 (41.2)
+     - 592.3 / 618.4 / 642.7 (50.4)
+     - 437.8 / 459.6 / 481.4 (43.6)
+     - 351.4 / 371.3 / 392.6 (41.2)
    * - partition 3 core side
      - the same terms of partition 3
      - 611.2 / 637.3 / 661.6 (50.4)
      - 457.7 / 479.5 / 501.3 (43.6)
-     - 372.3 / 392.2 / 413.5 (41.2)
+     - 372.2 / 392.1 / 413.4 (41.2)
    * - ungated branch (``clk_free``)
      - always running
-     - 565.4 / 571.2 / 574.6 (9.3)
-     - 416.6 / 423.7 / 427.2 (10.6)
-     - 330.9 / 338.7 / 342.3 (11.5)
+     - 565.6 / 571.9 / 575.5 (9.9)
+     - 416.4 / 424.0 / 427.6 (11.2)
+     - 330.4 / 338.8 / 342.5 (12.0)
    * - all ``clk_core`` sinks
      - target at most 595 ps, skew at most 100 ps
-     - 564.2 / 606.8 / 677.9 (113.7)
-     - 415.7 / 450.9 / 511.0 (95.3)
-     - 330.4 / 363.6 / 416.5 (86.1)
+     - 565.6 / 609.1 / 678.5 (112.9)
+     - 416.4 / 452.8 / 511.4 (94.9)
+     - 330.4 / 365.2 / 416.6 (86.2)
    * - ``clk_ch0`` to ``clk_ch3``, each
      - not gated at the top; target at most 350 ps, skew at most 80 ps
      - 359.7 / 398.0 / 437.6 (77.9)
      - 266.2 / 297.3 / 326.3 (60.1)
      - 216.0 / 243.3 / 266.7 (50.7)
 
-The figures come from ``make check-clock-tree-rdc_top`` on the final database of run T09 (the
-top from one make, after its third ECO stage), with its sign-off extraction and the partition's
-own report of K07E2.
+The figures come from ``make check-clock-tree-rdc_top`` on the final database of run T10 (T09's
+stages up to its second ECO stage, then the third ECO stage that places the far port buffers),
+with its sign-off extraction and the partition's own report of K07E2.
 A partition's registers count as the arrival at its clock pin plus the partition's own
 insertion.
 SS misses the targets (see the run records *T07 and T08: the top on the current partition, and
 its clk_core trunk* and *T08E3: the top's third ECO stage*).
-The splitter's latest sinks, at 677.9 ps, are three registers whose clock pins the third ECO
+The splitter's latest sinks, at 678.5 ps, are three registers whose clock pins the third ECO
 stage buffered to meet the clock slew limit.
+At SS the regions arrive up to 4.4 ps later than on T09, and partition 3 is unchanged. The only
+change to the tree between the two is that T10's third stage moved 28 of the trunk's balancing
+delay buffers by up to 3.7 um, to make room for port buffers.
 
 Hand-off package
 ----------------

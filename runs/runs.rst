@@ -531,9 +531,34 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - SIGNOFF PASS, 29 checks, and 30 with ``--release``; IR 1.74%, 146.7 mW, clock slew
        47.6 ps; flat timing passes; own clock tree check clk_core 564.2 to 677.9 ps at SS, skew
        113.7 ps (:doc:`t08e3_top_eco3`)
+   * - T10
+     - rdc_top
+     - T09's stages through eco2, then the third ECO stage of commit 8c3cd2b (far port buffers
+       placed by the stage), final, GDS; sign-off
+     - +10.5 at SS (sign-off)
+     - 0
+     - FF +8.0 (sign-off)
+     - none
+     - 0 router violations
+     - 53.93%
+     - SIGNOFF PASS, 29 checks, and 30 with ``--release``; IR 1.70%, 146.7 mW, clock slew
+       47.6 ps; layout check passes (port buffers within 6.09 um); flat timing passes; own clock
+       tree check clk_core 565.6 to 678.5 ps at SS, skew 112.9 ps (:doc:`t10_port_buffers`)
+   * - N01
+     - both
+     - ``make signoff`` from an empty build on a clean clone (commits 9e19c2c, then 8c3cd2b)
+     - rdc_chan +1.4 at SS (sign-off); rdc_top -28.2 at SS after detailed routing
+     - 0
+     - rdc_chan FF +5.6 (sign-off)
+     - none
+     - 0 router violations (rdc_chan)
+     -
+     - the partition identical to K07E2 byte for byte and SIGNOFF PASS again; the top identical
+       to T09 up to placement, then different from its clock tree stage on; the top's stages
+       were still running when recorded (:doc:`t10_port_buffers`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
-``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2) and ``img/rdc_top_t09.png`` (T09), drawn by
+``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09) and ``img/rdc_top_t10.png`` (T10), drawn by
 ``flow/image.py`` from the placed and final DEFs. The pictures from A01 on leave fillers, decaps
 and taps out; the earlier ones show them.

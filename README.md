@@ -7,65 +7,86 @@ port, one line in and one line out per cycle of its 1.0 GHz core clock. It is im
 as the top `rdc_top` (splitter, slot table, crossbar, picker, tag memory, register block, clock
 gates) with four copies of the hardened channel partition `rdc_chan`.
 
-![rdc_top after detailed routing](runs/img/rdc_top_t09.png)
+![rdc_top after detailed routing](runs/img/rdc_top_t10.png)
 
-The picture is the routed top of run T09 (see `runs/runs.rst`), drawn by `flow/image.py` from its
+The picture is the routed top of run T10 (see `runs/runs.rst`), drawn by `flow/image.py` from its
 final DEF without fillers, decaps and taps: the four partitions along the south edge, the eight
 bank SRAMs over the crossbar band, and the tag memory with the clk_core trunk in the north
 centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
 
-**Status: both levels are signed off.** `signoff run` gives SIGNOFF PASS on the partition (K07E2) and on the top (T09). The top's own clock tree and layout checks still miss, as listed below.
+**Status: both levels are signed off.** `signoff run` gives SIGNOFF PASS on the partition (K07E2) and on the top (T10). The own clock tree checks of both levels still miss at SS, as listed below.
 
 - Partition (K07E2, flow of commit `6da8f66`, whose partition stages this flow still runs
   unchanged): `signoff run signoff/rdc_chan.toml --release` gives SIGNOFF PASS, 28 checks,
   lock included. Setup +1.4 ps at SS, hold +5.6 ps at FF, IR drop 0.27%, 15.58 mW, clock slew
   57.2 ps at TT. Its own checks pass but one: the clock tree check reads clk_ch 272.2 to
   350.1 ps at SS, 0.1 ps over 350.
-- Top (T09, built by `make final-rdc_top` from synthesis to GDS on K07E2's views, with three
-  ECO stages, see `runs/t08e3_top_eco3.rst`): `signoff run signoff/rdc_top.toml --record` gives
-  SIGNOFF PASS, 29 checks, lock, drc, lvs, mutants and levels included. Setup +10.5 ps at SS,
-  hold +6.5 ps at FF, clock slew 47.6 ps, IR drop 1.74% (12.2 mV) against 2.5%, 146.7 mW over
-  the workload, 127.0 mW of it in the SRAM models.
-- The top's own checks: flat timing over both levels passes in both modes at SS, TT and FF
-  (setup +13.5 ps at SS, hold +4.9 ps at FF), and the SLVT share is 0.7%. The clock tree check
-  fails at SS: clk_core 564.2 to 677.9 ps with 113.7 ps of skew against 595 and 100, and clk_chN
-  359.5 to 437.8 ps against 350 (TT and FF pass). The layout check finds 16 port buffers farther
-  than 6.24 um from their pins (worst 7.13 um).
-- `make signoff` has not run end to end from a clean checkout: T09's stages ran in one make on
-  the partition build of K07E2, and sign-off and the own checks ran on its result one by one.
+- Top (T10: T09's stages from synthesis to the second ECO stage, built by one
+  `make final-rdc_top` on K07E2's views, then the third ECO stage of commit `8c3cd2b`, which
+  places the far port buffers itself; see `runs/t10_port_buffers.rst` and
+  `runs/t08e3_top_eco3.rst`): `signoff run signoff/rdc_top.toml --record` gives SIGNOFF PASS,
+  29 checks, lock, drc, lvs, mutants and levels included. Setup +10.5 ps at SS, hold +8.0 ps at
+  FF, clock slew 47.6 ps, IR drop 1.70% (11.9 mV, VSS) against 2.5%, 146.7 mW over the
+  workload (see the power row below for its parts).
+- The top's own checks on T10: flat timing over both levels passes in both modes at SS, TT and
+  FF (setup +7.9 ps at SS, hold +5.7 ps at FF); the SLVT share is 0.7%; the layout check passes
+  (every port buffer within 6.09 um of its pin, against 6.24); scan shift passes through all 28
+  chains of the routed netlist. The clock tree check fails at SS: clk_core 565.6 to 678.5 ps
+  with 112.9 ps of skew against 595 and 100, and clk_chN 359.5 to 437.8 ps against 350 (TT and
+  FF pass).
+- `make signoff` from an empty build: see *Make from an empty build* below. It rebuilt the
+  partition identical to K07E2, which passed sign-off again, but its top came out different from
+  T09 from the clock tree stage on, and had not reached sign-off when this was written.
 
 Every miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give
 the diagnosis. The RTL is frozen.
 
-## Release 1.0
+## Release 1.1
 
 Both levels pass `signoff run --release`: the partition on K07E2 (28 checks) and the top on
-T09 (30 checks), each from this repository's root with the locked limits compared. The top's
-run read commit `2a0f80c`, the partition's `4846b0e`, whose partition flow, constraints and
-sign-off configuration are the same. The commits after `2a0f80c` change records, documents and
-the pending rows of own checks.
+T10 (30 checks), each from this repository's root with the locked limits compared. The top's
+run read commit `af462e5`; the partition's release run read `4846b0e`, whose partition flow,
+constraints and sign-off configuration are those of today's flow. Release 1.0 was the same
+partition with the top of T09, which differs from T10 only in the third ECO stage's placing of
+the port buffers (see `runs/t10_port_buffers.rst`).
 
 | level | database | flow | verdict |
 |---|---|---|---|
-| rdc_chan | K07E2 | partition stages of commit `6da8f66`, which the present flow runs unchanged | SIGNOFF PASS |
-| rdc_top | T09 | `make final-rdc_top` at commits `4846b0e` to `1eda972`, three ECO stages | SIGNOFF PASS |
+| rdc_chan | K07E2 | partition stages of commit `6da8f66`, which the present flow runs unchanged (N01 rebuilt it bit for bit) | SIGNOFF PASS |
+| rdc_top | T10 | T09's `make final-rdc_top` (commits `4846b0e` to `1eda972`) through the second ECO stage, then `make final-rdc_top` at `8c3cd2b`, which reran the third ECO stage, final and GDS | SIGNOFF PASS |
 
 Open at the release, each in `signoff/pending` with its figure and cause:
 
-- the top's clock tree check at SS (clk_core 564.2 to 677.9 ps, skew 113.7 ps, against 595 and
+- the top's clock tree check at SS (clk_core 565.6 to 678.5 ps, skew 112.9 ps, against 595 and
   100; clk_chN 359.5 to 437.8 ps against 350), after three trunk attempts (T05, T06, T08);
-- the partition's own clock tree check at SS (clk_ch 0.1 ps over 350);
-- the top's layout check (16 port buffers up to 7.13 um from their pins against 6.24).
+- the partition's own clock tree check at SS (clk_ch 0.1 ps over 350), after three attempts
+  (K01E, K04E, K08E2).
 
-Not done for this release: `make signoff` has not run from a clean checkout. T09 was built by
-one make on the partition build of K07E2, and the sign-off runs and own checks were started one
-by one on its result. The hand-off package is built from these databases by
-`make handoff HANDOFF_RUN=T09` after both sign-off runs (see *Hand-off package* in the
-integration notes). For T09 it holds 27 files (1.1 GB) with their checksums, at commit
-`80c280e`. Read back in fresh timer sessions on its own netlists, parasitics and constraints,
-its worst setup and hold slack equal sign-off's at every level, mode and corner (0.0 ps apart),
-the owner's reading of the top's views passes at SS, TT and FF, and `make handoff-damaged`
-fails on each of its three damaged copies.
+The hand-off package is built from these databases by `make handoff HANDOFF_RUN=T10` after both
+sign-off runs (see *Hand-off package* in the integration notes). For T10 it holds 27 files
+(1.1 GB) with their checksums, at commit `af462e5`. It was read back in fresh timer sessions on
+its own netlists, parasitics and constraints. Its worst setup and hold slack equal sign-off's at
+every level, mode and corner (0.0 ps apart), the owner's reading of the top's views passes at SS,
+TT and FF, and `make handoff-damaged` fails on each of its three damaged copies.
+
+## Make from an empty build
+
+`make signoff` (with `SIGNOFF_RECORD=1`) was started on a clean clone at commit `9e19c2c`, with
+an empty build folder: run N01. The clone was moved on to `8c3cd2b` before the top's make began;
+the two commits differ only in `flow/top_eco3.tcl`, which the partition does not read.
+
+- The partition was rebuilt from its RTL in 82 minutes. Its netlist, its databases from
+  placement to final, its views, final netlist, SPEF and GDS are identical to K07E2's byte for
+  byte, apart from the date records of the SPEF and GDS. Its sign-off run gives
+  SIGNOFF PASS again. Of its own checks, the clock tree check fails (clk_ch 0.1 ps over, as on
+  K07E2), and the SLVT share, layout, scan shift, reset and damaged-input checks pass.
+- The top's netlist, floorplan, grid and placement are identical to T09's. Its clock tree stage
+  then mirrored 17,923 cells where T09's had mirrored 17,925, from the same database and thread
+  count, so from there N01 builds a top of its own. After detailed routing it read setup
+  -28.2 ps at SS (T09 -27.1 ps) and 177 slew pins (T09 122), ahead of the ECO stages.
+- N01 had not reached the top's sign-off when this release was written: this figure and what
+  follows come from the build as it stood, and the make from an empty build is therefore not
+  yet shown to give SIGNOFF PASS for the top.
 
 ## RTL freeze
 
@@ -78,34 +99,36 @@ given in its commit message and in a run record under `runs/`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan +1.4 ps (TT and FF met); rdc_top +10.5 ps (T08E2 -2.4 ps on a regional clock-gate enable); flat over both levels +13.5 ps | K07E2, T09 |
-| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan met (FF +5.6 ps); rdc_top met at every corner in both modes (FF +6.5 ps); flat over both levels +4.9 ps at FF | K07E2, T09 |
-| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 244.7 to 295.1 ps, 50.4 ps at SS; over the top 564.2 to 677.9 ps, skew 113.7 ps at SS (missed; TT and FF met), see `runs/t08_top_trunk.rst` and `runs/t08e3_top_eco3.rst` | K07E2, T09 |
-| clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 272.2 to 350.1 ps, skew 77.8 ps at SS (0.1 ps over); with the top's port buffer, scan mux and pin buffer 359.5 to 437.8 ps at SS (missed; TT and FF met) | K07E2, T09 |
-| clock slew | 60 ps (sign-off) | rdc_chan 57.2 ps at TT; rdc_top 47.6 ps (T08E2 69.4 ps on 2 splitter flop clock pins); port skew met | K07E2, T09 |
-| data slew | Liberty's 320 ps | met at both levels (T08E2: 1 pin over at SS and 19 at FF) | K07E2, T09 |
+| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan +1.4 ps (TT and FF met); rdc_top +10.5 ps (T08E2 -2.4 ps on a regional clock-gate enable); flat over both levels +7.9 ps (T09 +13.5 ps) | K07E2, T10 |
+| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan met (FF +5.6 ps); rdc_top met at every corner in both modes (FF +8.0 ps); flat over both levels +5.7 ps at FF | K07E2, T10 |
+| clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 244.7 to 295.1 ps, 50.4 ps at SS; over the top 565.6 to 678.5 ps, skew 112.9 ps at SS (missed; TT and FF met; T09 564.2 to 677.9 ps, 113.7 ps), see `runs/t08_top_trunk.rst`, `runs/t08e3_top_eco3.rst` and `runs/t10_port_buffers.rst` | K07E2, T10 |
+| clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 272.2 to 350.1 ps, skew 77.8 ps at SS (0.1 ps over); with the top's port buffer, scan mux and pin buffer 359.5 to 437.8 ps at SS (missed; TT and FF met) | K07E2, T10 |
+| clock slew | 60 ps (sign-off) | rdc_chan 57.2 ps at TT; rdc_top 47.6 ps (T08E2 69.4 ps on 2 splitter flop clock pins); port skew met | K07E2, T10 |
+| data slew | Liberty's 320 ps | met at both levels, the top's worst 305.6 ps at SS (T08E2: 1 pin over at SS and 19 at FF) | K07E2, T10 |
 | clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
-| SLVT share of cells | <= 32% | rdc_chan 1.2%, rdc_top 0.7% | K07E2, T09 |
+| SLVT share of cells | <= 32% | rdc_chan 1.2%, rdc_top 0.7% | K07E2, T10 |
 | utilization, partition (cells and taps over the core) | 58% | 56.47% of 17,492 um2 (K04E 58.71%) | K07E2 |
-| utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.93% of 167,524 um2 | T09 |
-| channel between partitions | <= 12 um | 10.0 um | T09 |
-| routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | K07E2, T09 |
-| DRC and LVS | no marker beyond a stock block's | drc, lvs and routing pass at both levels (the top's drc on the windows that the command samples) | K07E2, T09 |
-| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 1.74% (12.2 mV) from the bumps of its 40 um checkerboard (A01: 8.14%) | K07E2, T09 |
-| power over the workload | recorded | rdc_chan 15.58 mW, 6.78 mW of it the clock network (K04E 16.84 mW, A01 13.07 mW); rdc_top 146.7 mW, 127.0 mW of it in the SRAM models | K07E2, T09 |
+| utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.93% of 167,524 um2 | T10 |
+| channel between partitions | <= 12 um | 10.0 um | T10 |
+| port buffer by its pin (own layout check) | within the south strip's 6.24 um | every port buffered, the farthest 6.09 um from its pin (T09: 16 beyond, worst 7.13 um) | T10 |
+| routing layers | M5 partition, M7 top | partition M2 to M5, top M2 to M7; 0 router violations at both levels | K07E2, T10 |
+| DRC and LVS | no marker beyond a stock block's | drc, lvs and routing pass at both levels (the top's drc on the windows that the command samples) | K07E2, T10 |
+| static IR drop | 3% (2.5% top, 0.5% partition) | rdc_chan 0.27% from its pins; rdc_top 1.70% (11.9 mV, VSS; VDD 1.55%) from the bumps of its 40 um checkerboard (T09 1.74%, A01 8.14%) | K07E2, T10 |
+| power over the workload | recorded | rdc_chan 15.58 mW, 6.78 mW of it the clock network (K04E 16.84 mW, A01 13.07 mW); rdc_top 146.7 mW. The command puts 127.0 mW in its macro group and 19.7 mW in the top's own standard cells; its instance list gives the nine SRAMs' models 22.7 mW, and each partition counts with the 15.58 mW of its own run. These parts do not add up to the macro group, and the command's grouping was not traced further (earlier records called the 127.0 mW the SRAMs' alone, which the instance list contradicts) | K07E2, T10 |
 | sustained read throughput, bench `read_gbps` | >= 60 GB/s | 63.49 GB/s | A01 |
 | read throughput at 110 ns, `read_gbps_110` | recorded | 50.14 GB/s, 12.53 a channel, short of the 14 that 48 tags would give over the loaded latency alone, because each tag's return loop (11 channel cycles at the least) holds it 11.2 ns longer (Verification plan, section Throughput at 110 ns) | A01; a8ca997, `make sim-turnaround` |
 | line leaves after its last fragment reaches the top, without contention | 8 core cycles | 7 cycles, every one of 249 judged lines over the twelve runs | a8ca997, `make sim-monitors` |
 | coverage of lines and branches | >= 90% | 100% and 100% | A01 |
 | mutants caught | 26 of 30, 14 of 20 | 90% of the drawn mutants and 90% of the control mutants (rdc_top run) | A01 |
 | cells per partition | estimate 23,000 | 33,636 synthesized, 44,603 placed cells and taps in K07E2 at OUTSTANDING 48 | K07E2 |
-| cells at the top's own level | estimate 20,000 | 24,086 synthesized (A01: 23,614 synthesized, 41,246 placed) | T09 |
-| die outline of the top | 2.3:1, at most 173,500 um2 | 624.78 x 274.32 um (2.28:1, 171,390 um2), core 620.5 x 270.0 um | T09 |
+| cells at the top's own level | estimate 20,000 | 24,086 synthesized (A01: 23,614 synthesized, 41,246 placed) | T10 |
+| die outline of the top | 2.3:1, at most 173,500 um2 | 624.78 x 274.32 um (2.28:1, 171,390 um2), core 620.5 x 270.0 um | T10 |
 
 Figures of A01 and earlier runs that this pass did not measure again stay as they were. The
 partition's tree is in `runs/k01_partition_gates.rst` and `runs/k07_partition_tree.rst`, its rebuild in
 `runs/k04_partition_rebuild.rst`, the top's in `runs/t05_top_closure.rst`, `runs/t08_top_trunk.rst` and
-`runs/t08e3_top_eco3.rst` (the third ECO stage, T09 and its hand-off).
+`runs/t08e3_top_eco3.rst` (the third ECO stage, T09 and its hand-off) and `runs/t10_port_buffers.rst` (T10,
+its hand-off, and the make from an empty build).
 
 ## Own checks
 
