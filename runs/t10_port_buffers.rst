@@ -186,3 +186,38 @@ with an empty build folder. Before the top's make began, the clone was moved on 
   wire length (832,245.2 um). From that stage on, N01 builds a top of its own. Its detailed
   route left setup at -28.2 ps at SS on 1 endpoint and 177 slew pins; T09 had -27.1 ps on 6
   and 122.
+
+Worst paths of T10
+------------------
+
+From sign-off's reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``),
+shortened. Times in ns.
+
+Setup at SS, +10.5 ps: partition 0's scan output through four repeaters of the south strip to
+its port, against the channel's output budget.
+
+::
+
+   Startpoint: u_chan0 (clocked by clk_ch0)   Endpoint: scan_out[4] (output port, clk_ch0_phy)
+     0.0952 ^ u_chan0/clk_ch (rdc_chan)
+     0.6357 v u_chan0/scan_out[4] (rdc_chan)
+     0.6993 v place11085/Y (BUFx3_ASAP7_75t_L)
+     0.8265 v place11084/Y (BUFx4f_ASAP7_75t_SL)
+     0.9136 v place11083/Y (BUFx3_ASAP7_75t_L)
+     1.0066 v wire8067/Y (BUFx16f_ASAP7_75t_R)
+     1.0646 v output12524/Y (BUFx4f_ASAP7_75t_L)
+     1.0653   data arrival time
+     1.0758   data required time (0.9376 edge + 0.3661 clock - 0.0280 uncertainty - 0.2000 output delay)
+     0.0105   slack (MET)
+
+Hold at FF, +8.0 ps: a scan link from the slot table into a crossbar write-data register, through
+the buffer that the third ECO stage split off.
+
+::
+
+   Startpoint: u_slots.free_q[122]_reg (clk_core)   Endpoint: u_xbar.wr_data[1149]_reg (clk_core)
+     0.3201 ^ u_slots.free_q[122]_reg/CLK (SDFHx1_ASAP7_75t_L)
+     0.3577 v u_slots.free_q[122]_reg/QN (SDFHx1_ASAP7_75t_L)
+     0.3748 v eco3_12427021/Y (BUFx12f_ASAP7_75t_L)
+     0.3810 v u_xbar.wr_data[1149]_reg/SI (SDFHx1_ASAP7_75t_L)
+     0.0080   slack (MET)
