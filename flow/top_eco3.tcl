@@ -4,7 +4,9 @@
 
 set eco3_slew_split 250
 set eco3_clock_slew 55
-set eco3_clock_buffer_slew 60
+# A register pin over 55 ps at SS with no nearer leaf is buffered too: N01 left two at 58.3 ps
+# under a threshold of 60, and after the stage's reroute sign-off read 63.5 ps at TT on them.
+set eco3_clock_buffer_slew 55
 set eco3_clock_buffer_cell BUFx4f_ASAP7_75t_L
 set eco3_hold_cell HB1xp67_ASAP7_75t_L
 set eco3_pin_slew 150
