@@ -221,3 +221,37 @@ the buffer that the third ECO stage split off.
      0.3748 v eco3_12427021/Y (BUFx12f_ASAP7_75t_L)
      0.3810 v u_xbar.wr_data[1149]_reg/SI (SDFHx1_ASAP7_75t_L)
      0.0080   slack (MET)
+- The top's make took 3 h 18 min. The flow's reports at SS, TT and FF:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - stage
+       - setup (ps)
+       - hold (ps)
+       - slew pins
+     * - after eco
+       - +20.8, +8.8, -26.9 (36, ``rsp_ready`` into the response register)
+       - +5.1, -3.1, -10.8
+       - 143, 163, 213
+     * - after eco2
+       - +26.6, +41.1, -1.8 (5)
+       - +17.2, +20.7, +2.0
+       - 200, 198, 248
+     * - after eco3
+       - +17.4, +50.7, +9.0
+       - +17.7, +18.7, +10.8
+       - 1, 1, 1
+
+- The top's sign-off gives SIGNOFF FAIL on one check, ``clocks``: 3 of 7,103 register clock pins
+  over 60 ps at TT, the worst ``u_split.iv_addr[126]_reg/CLK`` at 63.49 ps. The other checks
+  pass, drc, lvs and levels among them: setup +17.4 ps, hold +10.8 ps, IR 1.71%, 146.5 mW.
+  The third ECO stage had read ``iv_addr[117]`` and ``[126]`` at 58.3 ps at SS with no nearer
+  leaf, and left them, below its buffering threshold of 60 ps. T09's stage had read the same
+  registers at 66 to 70 ps and buffered them. Commit ``3d6f323`` now buffers every such pin
+  over 55 ps. T10's stage met no register pin between 55 and 60 ps, so the change leaves its
+  decisions as they were. N01's top has not been built again with it.
+- Own checks of N01's top: layout passes (worst port buffer 6.09 um), SLVT share 0.8% passes,
+  and the damaged layout input fails, as it must. The clock tree check fails at SS: clk_core
+  565.0 to 665.0 ps, skew 100.1 ps, its latest sinks the splitter's; clk_chN 359.5 to 437.8 ps.
+  ``make sim-scan-rdc_top`` on its routed netlist passes (28 chains, 73,063 flops).

@@ -34,9 +34,10 @@ centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
   chains of the routed netlist. The clock tree check fails at SS: clk_core 565.6 to 678.5 ps
   with 112.9 ps of skew against 595 and 100, and clk_chN 359.5 to 437.8 ps against 350 (TT and
   FF pass).
-- `make signoff` from an empty build: see *Make from an empty build* below. It rebuilt the
-  partition identical to K07E2, which passed sign-off again, but its top came out different from
-  T09 from the clock tree stage on, and had not reached sign-off when this was written.
+- `make signoff` from an empty build (run N01, see *Make from an empty build* below) rebuilt the
+  partition identical to K07E2, which passed sign-off again. Its top came out different from
+  T09 from the clock tree stage on, and its sign-off failed on 3 clock pins over the clock slew
+  limit, which commit `3d6f323` now buffers; that top has not been built again.
 
 Every miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give
 the diagnosis. The RTL is frozen.
@@ -84,9 +85,19 @@ the two commits differ only in `flow/top_eco3.tcl`, which the partition does not
   then mirrored 17,923 cells where T09's had mirrored 17,925, from the same database and thread
   count, so from there N01 builds a top of its own. After detailed routing it read setup
   -28.2 ps at SS (T09 -27.1 ps) and 177 slew pins (T09 122), ahead of the ECO stages.
-- N01 had not reached the top's sign-off when this release was written: this figure and what
-  follows come from the build as it stood, and the make from an empty build is therefore not
-  yet shown to give SIGNOFF PASS for the top.
+- The top's make took 3 h 18 min. Its third ECO stage brought it to setup +17.4 ps at SS,
+  hold +10.8 ps at FF and one slew pin a corner, and its layout check passes (port buffers
+  within 6.09 um). Sign-off gives SIGNOFF FAIL on one check, clocks: 3 register clock pins
+  read up to 63.49 ps at TT against 60, the worst `u_split.iv_addr[126]_reg/CLK`. Every other
+  check passes: setup +17.4 ps, hold +10.8 ps, IR 1.71%, 146.5 mW, drc, lvs, levels. The stage
+  had read two of these pins at 58.3 ps at SS and left them, below its buffering threshold of
+  60 ps. Commit `3d6f323` buffers every such pin over 55 ps; on T10 that changes nothing, since
+  the stage met no pin between 55 and 60 ps there. N01 has not been run again with it.
+- The top's clock tree check on N01 reads clk_core 565.0 to 665.0 ps at SS with 100.1 ps of
+  skew (T10 565.6 to 678.5 ps, 112.9 ps); its latest sinks are again the splitter's.
+
+So `make signoff` from an empty build is not yet shown to give SIGNOFF PASS for the top. The
+partition's is.
 
 ## RTL freeze
 
