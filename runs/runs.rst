@@ -547,15 +547,16 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
    * - N01
      - both
      - ``make signoff`` from an empty build on a clean clone (commits 9e19c2c, then 8c3cd2b)
-     - rdc_chan +1.4 at SS (sign-off); rdc_top -28.2 at SS after detailed routing
+     - rdc_chan +1.4 at SS, rdc_top +17.4 at SS (sign-off)
      - 0
-     - rdc_chan FF +5.6 (sign-off)
+     - rdc_chan FF +5.6, rdc_top FF +10.8 (sign-off)
      - none
-     - 0 router violations (rdc_chan)
-     -
+     - 0 router violations
+     - 53.90% (top)
      - the partition identical to K07E2 byte for byte and SIGNOFF PASS again; the top identical
-       to T09 up to placement, then different from its clock tree stage on; the top's stages
-       were still running when recorded (:doc:`t10_port_buffers`)
+       to T09 up to placement, then different from its clock tree stage on; its sign-off FAIL on
+       clocks alone (3 clock pins up to 63.49 ps at TT against 60), the cause mended in commit
+       3d6f323 and not yet run again (:doc:`t10_port_buffers`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
