@@ -49,7 +49,10 @@ T10 (30 checks), each from this repository's root with the locked limits compare
 run read commit `af462e5`; the partition's release run read `4846b0e`, whose partition flow,
 constraints and sign-off configuration are those of today's flow. Release 1.0 was the same
 partition with the top of T09, which differs from T10 only in the third ECO stage's placing of
-the port buffers (see `runs/t10_port_buffers.rst`).
+the port buffers (see `runs/t10_port_buffers.rst`). The third stage was changed once more after
+T10 (commit `3d6f323`, clock pins between 55 and 60 ps); by T10's stage log, which lists no
+register clock pin in that range, the change would leave T10's decisions as they were. T10 was
+not built again with it.
 
 | level | database | flow | verdict |
 |---|---|---|---|
