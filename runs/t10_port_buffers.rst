@@ -255,3 +255,9 @@ the buffer that the third ECO stage split off.
   and the damaged layout input fails, as it must. The clock tree check fails at SS: clk_core
   565.0 to 665.0 ps, skew 100.1 ps, its latest sinks the splitter's; clk_chN 359.5 to 437.8 ps.
   ``make sim-scan-rdc_top`` on its routed netlist passes (28 chains, 73,063 flops).
+- ``make flat-timing`` on N01 fails at func SS: setup -35.4 ps on 206 endpoints, the worst from
+  ``u_pick.rd_slot_q[1]_reg`` to ``u_chan3/u_done.fill_data[191]_reg``. The views read +17.4 ps
+  on clk_core there (52.8 ps apart). The path reaches partition 3's input buffer 533.7 ps after
+  its launch register's output, and inside the partition a NOR2x1 drives 197.9 ps of slew into
+  a BUFx2. TT, FF and the shift mode pass, and ``make flat-timing-damaged`` fails, as it must.
+  The gap between the views and flat timing on this path has not been diagnosed.

@@ -99,8 +99,13 @@ the two commits differ only in `flow/top_eco3.tcl`, which the partition does not
 - The top's clock tree check on N01 reads clk_core 565.0 to 665.0 ps at SS with 100.1 ps of
   skew (T10 565.6 to 678.5 ps, 112.9 ps); its latest sinks are again the splitter's.
 
-So `make signoff` from an empty build is not yet shown to give SIGNOFF PASS for the top. The
-partition's is.
+- Flat timing over N01's two sign-off netlists fails at func SS: -35.4 ps on 206 endpoints,
+  from `u_pick.rd_slot_q[1]_reg` into partition 3's `u_done.fill_data` registers, where the
+  views read +17.4 ps (52.8 ps apart). The other five mode and corner sessions pass, and the
+  damaged inputs fail. On T10 the same check passes (+7.9 ps). The gap has not been diagnosed.
+
+So `make signoff` from an empty build is not yet shown to give SIGNOFF PASS for the top, nor
+clean flat timing. The partition's sign-off is shown.
 
 ## RTL freeze
 
