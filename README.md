@@ -104,8 +104,9 @@ the two commits differ only in `flow/top_eco3.tcl`, which the partition does not
   views read +17.4 ps (52.8 ps apart). The other five mode and corner sessions pass, and the
   damaged inputs fail. On T10 the same check passes (+7.9 ps). The gap has not been diagnosed.
 
-So `make signoff` from an empty build is not yet shown to give SIGNOFF PASS for the top, nor
-clean flat timing. The partition's sign-off is shown.
+N01's `make signoff` ended on "16 passed, 4 failed". The four that failed are the top's sign-off,
+flat timing, and the two clock tree checks. So `make signoff` from an empty build is not yet
+shown to give SIGNOFF PASS for the top, nor clean flat timing. The partition's sign-off is shown.
 
 ## RTL freeze
 
