@@ -38,6 +38,11 @@ foreach slew $clock_slews {
 # clock arrival for the top's channel port budgets, at the slew of the top's clk_chN pins
 write_register_arrival $views/${level}_${corner}_arrival.tcl $corner $clock_ports 15 $clock_slews
 
+# Input checks with the constraints' derates, by data pin slew as well as clock pin slew: the
+# models have neither (input_check_growth). This leaves the derates at 1.
+set data_slews {10 40 80 160 320}
+set growth [input_check_growth [model_input_checks [lindex $models 0]] $clock_ports $clock_slews $data_slews]
+
 # early arrivals, without derates or outside loads as in the models
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
@@ -51,5 +56,5 @@ foreach slew $clock_slews {
   lappend spreads [output_arrival_spread]
 }
 
-merge_slew_models $models $clock_slews $spreads $views/${level}_$corner.lib
+merge_slew_models $models $clock_slews $spreads $data_slews $growth $views/${level}_$corner.lib
 file delete {*}$models

@@ -48,11 +48,12 @@ proc output_arrival_spread {} {
 }
 
 # Merges the models written at each clock pin slew into one view. Clocked arcs become tables over
-# the clock pin's transition (and the load), input checks tables over the related pin's transition,
-# and each clocked output gets a second arc at its early arrival, which the top's hold checks take.
+# the clock pin's transition (and the load), input checks tables over the related pin's transition
+# and the data pin's, each the model's figure with its growth from input_check_growth, and each
+# clocked output gets a second arc at its early arrival, which the top's hold checks take.
 # The timer keeps only one of two equal arcs and prefers a conditional arc to a plain one, so both
 # carry a condition that always holds, written differently.
-proc merge_slew_models {models slews spreads file} {
+proc merge_slew_models {models slews spreads data_slews growth file} {
   set texts {}
   foreach model $models {
     set channel [open $model]
@@ -61,6 +62,8 @@ proc merge_slew_models {models slews spreads file} {
   }
   set base [lindex $texts 0]
   set slew_index "index_1(\"[join [lmap slew $slews {format %.5f $slew}] {, }]\");"
+  set data_index "index_2(\"[join [lmap slew $data_slews {format %.5f $slew}] {, }]\");"
+  set related ""
   set lines {}
   set early {}
   set load_index ""
@@ -87,14 +90,16 @@ proc merge_slew_models {models slews spreads file} {
       foreach {name variables} [list \
         clock_load [list input_net_transition total_output_net_capacitance] \
         clock_transition [list input_net_transition] \
-        clock_constraint [list related_pin_transition]] {
+        clock_data_constraint [list related_pin_transition constrained_pin_transition]] {
         lappend lines "${indent}lu_table_template($name) \{"
         set count 0
         foreach variable $variables {
           lappend lines "$indent  variable_[incr count] : $variable;"
         }
         lappend lines "$indent  $slew_index"
-        if {[llength $variables] == 2} {
+        if {$name eq "clock_data_constraint"} {
+          lappend lines "$indent  $data_index"
+        } elseif {[llength $variables] == 2} {
           lappend lines "$indent  index_2($load_index);"
         }
         lappend lines "$indent\}"
@@ -109,6 +114,9 @@ proc merge_slew_models {models slews spreads file} {
       if {[dict exists [lindex $spreads 0] $pin]} {
         lappend lines "$timing_indent  when : \"scan_en | !scan_en\";" "$timing_indent  sdf_cond : \"scan_en | !scan_en\";"
       }
+    } elseif {[regexp {related_pin : "(\S+)";} $line -> related]} {
+      lappend early $line
+      lappend lines $line
     } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
       lappend early $line
       lappend lines $line
@@ -117,7 +125,7 @@ proc merge_slew_models {models slews spreads file} {
       if {$template eq "template_1"} {
         set header "$indent$table\(clock_load) \{"
       } elseif {$type in {setup_rising hold_rising}} {
-        set header "$indent$table\(clock_constraint) \{"
+        set header "$indent$table\(clock_data_constraint) \{"
       } else {
         set header "$indent$table\(clock_transition) \{"
       }
@@ -129,6 +137,20 @@ proc merge_slew_models {models slews spreads file} {
         lappend $target "$indent$slew_index" "${indent}index_2($axis);"
       }
     } elseif {$values} {
+      if {$template eq "scalar" && $type in {setup_rising hold_rising}} {
+        set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+        set transition [lindex [split $table _] 0]
+        if {![dict exists $growth $pin $check $transition]} {
+          error "merge_slew_models: no growth found for the $check check of $pin ($transition, $related)"
+        }
+        set grown {}
+        foreach row $rows by_data [dict get $growth $pin $check $transition] {
+          set figure [regsub {^\s*values\("(.*)"\);$} $row {\1}]
+          lappend grown [join [lmap more $by_data {format %.5f [expr {$figure + $more}]}] {, }]
+        }
+        lappend lines "$indent$slew_index" "$indent$data_index" "${indent}values(\"[join $grown {", "}]\");"
+        continue
+      }
       if {$template eq "scalar"} {
         set merged "${indent}values(\"[join [lmap row $rows {regsub {^\s*values\("(.*)"\);$} $row {\1}}] {, }]\");"
         lappend lines "$indent$slew_index" $merged
@@ -172,4 +194,122 @@ proc merge_slew_models {models slews spreads file} {
   puts $channel [join $lines \n]
   close $channel
   file rename -force $file.tmp $file
+}
+
+# The input checks that each model carries, as a dict from data pin to its related clock pin.
+proc model_input_checks {model} {
+  set channel [open $model]
+  set checks {}
+  set pin ""
+  set related ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
+      set related ""
+    } elseif {[regexp {related_pin : "(\S+)";} $line -> related]} {
+    } elseif {[regexp {timing_type : (setup_rising|hold_rising);} $line]} {
+      if {[dict exists $checks $pin] && [dict get $checks $pin] ne $related} {
+        error "model_input_checks: $pin has checks against both [dict get $checks $pin] and $related"
+      }
+      dict set checks $pin $related
+    }
+  }
+  close $channel
+  return $checks
+}
+
+# slack, corrected for the launch, of each check: setup slack plus the pin's late arrival, or hold
+# slack less its early arrival, either of which falls by as much as the check grows. The pins'
+# slacks come from one timing update; each pin's paths to the other clocks are cut beforehand.
+proc input_check_terms {checks ports} {
+  set terms {}
+  dict for {pin related} $checks {
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    foreach {check side sign} {setup max 1 hold min -1} {
+      # the slack first, which brings the timing up to date
+      set slacks [lmap transition {rise fall} {get_property [dict get $ports $pin] slack_${side}_$transition}]
+      set launch [sta::vertex_worst_arrival_path $vertex $side]
+      if {$launch eq "NULL"} continue
+      set arrival [sta::time_sta_ui [$launch arrival]]
+      foreach transition {rise fall} slack $slacks {
+        if {abs($slack) > 1e6} continue
+        dict set terms $pin $check $transition [expr {$slack + $sign * $arrival}]
+      }
+    }
+  }
+  return $terms
+}
+
+# write_timing_model times the block without its on-chip variation derates, and with an ideal edge
+# at every data pin, since a view is written without drivers. Liberty applies no derate to a
+# timing check, so the top would read each input check short by the derates' share of the data
+# path and the capture clock, and short again by the data pin's slew: on one fill_ready check 56 ps
+# at SS against flat timing, at 122 ps of slew at the pin. This finds how much each check grows
+# over the model's figure, by clock pin slew and data pin slew, from the block's own timing with
+# the constraints' derates; the model's figure is the same query without derates at an ideal edge.
+# The launch of an input delay with a reference pin is taken out through the pin's arrival.
+# Returns a dict: pin, setup or hold, rise or fall, then a row for each clock slew of the growth at
+# each data slew, in ps.
+proc input_check_growth {checks clock_ports clock_slews data_slews} {
+  set ports {}
+  foreach port [all_inputs] {
+    dict set ports [get_full_name $port] $port
+  }
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clocks [get_full_name $source] $clock
+    }
+  }
+  set data_ports {}
+  dict for {pin related} $checks {
+    if {![dict exists $ports $pin] || ![dict exists $clocks $related]} {
+      error "input_check_growth: no port $pin or no clock at $related"
+    }
+    lappend data_ports [dict get $ports $pin]
+    dict for {source clock} $clocks {
+      if {$source ne $related} {
+        set_false_path -from [dict get $ports $pin] -to $clock
+      }
+    }
+  }
+
+  set derated {}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $data_ports
+      dict set derated $clock_slew $data_slew [input_check_terms $checks $ports]
+    }
+  }
+  foreach early_late {-early -late} {
+    foreach kind {-cell_delay -net_delay} {
+      set_timing_derate $early_late 1.0 $kind
+    }
+  }
+  set_input_transition 0 $data_ports
+  set growth {}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    set base [input_check_terms $checks $ports]
+    dict for {pin by_check} $base {
+      dict for {check by_transition} $by_check {
+        dict for {transition term} $by_transition {
+          set row {}
+          foreach data_slew $data_slews {
+            set terms [dict get $derated $clock_slew $data_slew]
+            if {![dict exists $terms $pin $check $transition]} {
+              error "input_check_growth: $pin $check $transition found only without derates"
+            }
+            lappend row [expr {$term - [dict get $terms $pin $check $transition]}]
+          }
+          set rows {}
+          if {[dict exists $growth $pin $check $transition]} {
+            set rows [dict get $growth $pin $check $transition]
+          }
+          dict set growth $pin $check $transition [linsert $rows end $row]
+        }
+      }
+    }
+  }
+  return $growth
 }
