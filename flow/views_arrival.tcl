@@ -140,11 +140,11 @@ proc merge_slew_models {models slews spreads data_slews growth file} {
       if {$template eq "scalar" && $type in {setup_rising hold_rising}} {
         set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
         set transition [lindex [split $table _] 0]
-        if {![dict exists $growth $pin $check $transition]} {
+        if {![dict exists $growth $pin $related $check $transition]} {
           error "merge_slew_models: no growth found for the $check check of $pin ($transition, $related)"
         }
         set grown {}
-        foreach row $rows by_data [dict get $growth $pin $check $transition] {
+        foreach row $rows by_data [dict get $growth $pin $related $check $transition] {
           set figure [regsub {^\s*values\("(.*)"\);$} $row {\1}]
           lappend grown [join [lmap more $by_data {format %.5f [expr {$figure + $more}]}] {, }]
         }
@@ -196,7 +196,7 @@ proc merge_slew_models {models slews spreads data_slews growth file} {
   file rename -force $file.tmp $file
 }
 
-# The input checks that each model carries, as a dict from data pin to its related clock pin.
+# The input checks that each model carries, as a dict from data pin to its related clock pins.
 proc model_input_checks {model} {
   set channel [open $model]
   set checks {}
@@ -207,10 +207,9 @@ proc model_input_checks {model} {
       set related ""
     } elseif {[regexp {related_pin : "(\S+)";} $line -> related]} {
     } elseif {[regexp {timing_type : (setup_rising|hold_rising);} $line]} {
-      if {[dict exists $checks $pin] && [dict get $checks $pin] ne $related} {
-        error "model_input_checks: $pin has checks against both [dict get $checks $pin] and $related"
+      if {![dict exists $checks $pin] || $related ni [dict get $checks $pin]} {
+        dict lappend checks $pin $related
       }
-      dict set checks $pin $related
     }
   }
   close $channel
@@ -218,21 +217,38 @@ proc model_input_checks {model} {
 }
 
 # slack, corrected for the launch, of each check: setup slack plus the pin's late arrival, or hold
-# slack less its early arrival, either of which falls by as much as the check grows. The pins'
-# slacks come from one timing update; each pin's paths to the other clocks are cut beforehand.
-proc input_check_terms {checks ports} {
+# slack less its early arrival, either of which falls by as much as the check grows. A pin with
+# checks against one clock takes its slacks from the timing update, its paths to the other clocks
+# cut beforehand; a pin with checks against several is searched once for each.
+proc input_check_terms {checks ports clocks} {
   set terms {}
-  dict for {pin related} $checks {
-    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-    foreach {check side sign} {setup max 1 hold min -1} {
-      # the slack first, which brings the timing up to date
-      set slacks [lmap transition {rise fall} {get_property [dict get $ports $pin] slack_${side}_$transition}]
-      set launch [sta::vertex_worst_arrival_path $vertex $side]
-      if {$launch eq "NULL"} continue
-      set arrival [sta::time_sta_ui [$launch arrival]]
-      foreach transition {rise fall} slack $slacks {
-        if {abs($slack) > 1e6} continue
-        dict set terms $pin $check $transition [expr {$slack + $sign * $arrival}]
+  dict for {pin relateds} $checks {
+    set port [dict get $ports $pin]
+    if {[llength $relateds] == 1} {
+      set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+      foreach {check side sign} {setup max 1 hold min -1} {
+        # the slack first, which brings the timing up to date
+        set slacks [lmap transition {rise fall} {get_property $port slack_${side}_$transition}]
+        set launch [sta::vertex_worst_arrival_path $vertex $side]
+        if {$launch eq "NULL"} continue
+        set arrival [sta::time_sta_ui [$launch arrival]]
+        foreach transition {rise fall} slack $slacks {
+          if {abs($slack) > 1e6} continue
+          dict set terms $pin $relateds $check $transition [expr {$slack + $sign * $arrival}]
+        }
+      }
+      continue
+    }
+    foreach related $relateds {
+      foreach {check side sign} {setup max 1 hold min -1} {
+        foreach transition {rise fall} {
+          set ends [find_timing_paths -path_delay $side -${transition}_from $port \
+            -to [dict get $clocks $related] -group_path_count 1 -endpoint_path_count 1]
+          if {![llength $ends]} continue
+          set end [lindex $ends 0]
+          set start [[[$end path] start_path] arrival]
+          dict set terms $pin $related $check $transition [sta::time_sta_ui [expr {[$end slack] + $sign * $start}]]
+        }
       }
     }
   }
@@ -247,8 +263,8 @@ proc input_check_terms {checks ports} {
 # over the model's figure, by clock pin slew and data pin slew, from the block's own timing with
 # the constraints' derates; the model's figure is the same query without derates at an ideal edge.
 # The launch of an input delay with a reference pin is taken out through the pin's arrival.
-# Returns a dict: pin, setup or hold, rise or fall, then a row for each clock slew of the growth at
-# each data slew, in ps.
+# Returns a dict: pin, related clock pin, setup or hold, rise or fall, then a row for each clock
+# slew of the growth at each data slew, in ps.
 proc input_check_growth {checks clock_ports clock_slews data_slews} {
   set ports {}
   foreach port [all_inputs] {
@@ -261,13 +277,16 @@ proc input_check_growth {checks clock_ports clock_slews data_slews} {
     }
   }
   set data_ports {}
-  dict for {pin related} $checks {
-    if {![dict exists $ports $pin] || ![dict exists $clocks $related]} {
-      error "input_check_growth: no port $pin or no clock at $related"
+  dict for {pin relateds} $checks {
+    foreach related $relateds {
+      if {![dict exists $ports $pin] || ![dict exists $clocks $related]} {
+        error "input_check_growth: no port $pin or no clock at $related"
+      }
     }
     lappend data_ports [dict get $ports $pin]
+    if {[llength $relateds] > 1} continue
     dict for {source clock} $clocks {
-      if {$source ne $related} {
+      if {$source ne $relateds} {
         set_false_path -from [dict get $ports $pin] -to $clock
       }
     }
@@ -278,7 +297,7 @@ proc input_check_growth {checks clock_ports clock_slews data_slews} {
     set_input_transition $clock_slew $clock_ports
     foreach data_slew $data_slews {
       set_input_transition $data_slew $data_ports
-      dict set derated $clock_slew $data_slew [input_check_terms $checks $ports]
+      dict set derated $clock_slew $data_slew [input_check_terms $checks $ports $clocks]
     }
   }
   foreach early_late {-early -late} {
@@ -290,26 +309,78 @@ proc input_check_growth {checks clock_ports clock_slews data_slews} {
   set growth {}
   foreach clock_slew $clock_slews {
     set_input_transition $clock_slew $clock_ports
-    set base [input_check_terms $checks $ports]
-    dict for {pin by_check} $base {
-      dict for {check by_transition} $by_check {
-        dict for {transition term} $by_transition {
-          set row {}
-          foreach data_slew $data_slews {
-            set terms [dict get $derated $clock_slew $data_slew]
-            if {![dict exists $terms $pin $check $transition]} {
-              error "input_check_growth: $pin $check $transition found only without derates"
+    set base [input_check_terms $checks $ports $clocks]
+    dict for {pin by_related} $base {
+      dict for {related by_check} $by_related {
+        dict for {check by_transition} $by_check {
+          dict for {transition term} $by_transition {
+            set key [list $pin $related $check $transition]
+            set row {}
+            foreach data_slew $data_slews {
+              set terms [dict get $derated $clock_slew $data_slew]
+              if {![dict exists $terms {*}$key]} {
+                error "input_check_growth: $key found only without derates"
+              }
+              lappend row [expr {$term - [dict get $terms {*}$key]}]
             }
-            lappend row [expr {$term - [dict get $terms $pin $check $transition]}]
+            set rows {}
+            if {[dict exists $growth {*}$key]} {
+              set rows [dict get $growth {*}$key]
+            }
+            dict set growth {*}$key [linsert $rows end $row]
           }
-          set rows {}
-          if {[dict exists $growth $pin $check $transition]} {
-            set rows [dict get $growth $pin $check $transition]
-          }
-          dict set growth $pin $check $transition [linsert $rows end $row]
         }
       }
     }
   }
   return $growth
+}
+
+# A view written at one clock pin slew: each input check's scalar becomes a table over the data
+# pin's slew, the model's figure with its growth from input_check_growth at that one clock slew.
+# Every other line of the model stays as written.
+proc grow_scalar_checks {model data_slews growth file} {
+  set channel [open $model]
+  set base [split [read -nonewline $channel] \n]
+  close $channel
+  set data_index "index_1(\"[join [lmap slew $data_slews {format %.5f $slew}] {, }]\");"
+  set lines {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set template_done 0
+  foreach line $base {
+    if {!$template_done && [regexp {^(\s*)(type|cell)\s*\(} $line -> indent]} {
+      lappend lines "${indent}lu_table_template(data_constraint) \{" \
+        "$indent  variable_1 : constrained_pin_transition;" "$indent  $data_index" "$indent\}"
+      set template_done 1
+    }
+    if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {related_pin : "(\S+)";} $line -> related]} {
+    } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
+    } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*)((rise|fall)_constraint)\(scalar\) \{$} $line -> indent table transition]} {
+      set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+      if {![dict exists $growth $pin $related $check $transition]} {
+        error "grow_scalar_checks: no growth found for the $check check of $pin ($transition, $related)"
+      }
+      set more [lindex [dict get $growth $pin $related $check $transition] 0]
+      lappend lines "$indent$table\(data_constraint) \{"
+      continue
+    } elseif {$table ne "" && [regexp {^(\s*)values\("(.*)"\);$} $line -> indent figure]} {
+      lappend lines "$indent$data_index" \
+        "${indent}values(\"[join [lmap growth_ps $more {format %.5f [expr {$figure + $growth_ps}]}] {, }]\");"
+      set table ""
+      continue
+    }
+    lappend lines $line
+  }
+  if {!$template_done} {
+    error "grow_scalar_checks: no place for the template in $model"
+  }
+  set channel [open $file.tmp w]
+  puts $channel [join $lines \n]
+  close $channel
+  file rename -force $file.tmp $file
 }

@@ -94,13 +94,24 @@ if {$step eq "constraints"} {
 
 # Liberty view of one corner, from the package's constraints
 # write_timing_model would count a port's driving cell into every arc, the clock ports' included,
-# so the view is written without them.
+# so the view is written without them, and its input checks are then grown as the partition's are.
 if {$step eq "views"} {
   rename set_driving_cell {}
   proc set_driving_cell {args} {}
   set ::rdc_corner $corner
   read_sdc $::env(HANDOFF_SDC)
-  write_timing_model -library_name ${level}_[string tolower $corner] -cell_name $level $::env(HANDOFF_OUT)
+  set model $::env(HANDOFF_OUT).model
+  write_timing_model -library_name ${level}_[string tolower $corner] -cell_name $level $model
+  # The model has no derates and an ideal edge at each data pin, so its input checks are grown
+  # by the level's own timing with derates, over the data pin's slew (flow/views_arrival.tcl).
+  # The clock pins keep the constraints' ideal edge, as in the model.
+  source flow/views_arrival.tcl
+  set checks [model_input_checks $model]
+  set clock_ports [get_ports [lsort -unique [concat {*}[dict values $checks]]]]
+  set data_slews {10 40 80 160 320}
+  set growth [input_check_growth $checks $clock_ports 0 $data_slews]
+  grow_scalar_checks $model $data_slews $growth $::env(HANDOFF_OUT)
+  file delete $model
   exit
 }
 
