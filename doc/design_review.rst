@@ -339,3 +339,19 @@ each is listed with what follows from it.
   SRAMs 22.7 mW, and the four partitions count 15.58 mW each, 85.0 mW together. The remaining
   42.0 mW of the macro group was not traced. Earlier records called the 127.0 mW the SRAMs'
   alone.
+- **The partition's views gave the top's input checks without derates or pin slew.** OpenSTA's
+  ``write_timing_model`` times the block without its on-chip variation derates, and with an
+  ideal edge at each data pin since a view is written without drivers; Liberty then applies no
+  derate to a timing check at the top. On N01, ``fill_ready`` into partition 3's fill data
+  registers carried a setup check of 90.8 ps in the view against 146.7 ps flat at SS, with
+  122 ps of slew at the pin, and flat timing failed by 35.4 ps where the views and sign-off read
+  +17.4 ps. Sign-off times the top through these views, so its top-to-partition setup read
+  about 50 ps short on every build up to T10, and the top's ECO stages repaired against the
+  same figures. The views now grow each input check by the block's own timing with derates,
+  over clock pin and data pin slews (run record *V01*). The top's hand-off views had the same
+  fault and are grown the same way.
+- **An ECO stage with nothing to repair dated its output before its input.** The stage copies
+  its input database, and Tcl's ``file copy`` keeps the date to the whole second, which falls
+  before the input's own. The next ``make`` in the same build then ran the partition's second
+  ECO stage again and, through its new views, the whole top. The stage's output is now touched at
+  its end.

@@ -174,6 +174,11 @@ single-threaded sessions.
      - Timing views, each written with its corner alone and without driving
        cells.
        The top's are written from the package's own ``func`` constraints.
+       The timer that writes them leaves the on-chip variation derates and
+       the data pin's slew out of every input check, so each setup and hold
+       check is grown by the level's own timing with derates and given as a
+       table over the data pin's transition (10 to 320 ps); the partition's
+       tables also run over the clock pin's transition (10 to 160 ps).
    * - ``L.func.sdc``, ``L.shift.sdc``
      - Constraints of each mode.
    * - ``rdc_top.budgets.sdc``

@@ -1,0 +1,124 @@
+V01: input checks of the partition's views, and T10 signed off on them
+=======================================================================
+
+Flat timing over N01's sign-off netlists failed at func SS by 35.4 ps on 206 endpoints, from
+``u_pick.rd_slot_q[1]_reg`` into partition 3's ``u_done.fill_data`` registers, where the
+partition's views and sign-off read +17.4 ps (run record *T10*, section on N01). This record
+gives the cause, the change to the views, and T10 signed off again on the changed views
+(run T10V). The sign-off command times the top through these views, so the fault bears on every
+top sign-off before T10V.
+
+Cause
+-----
+
+Read on N01's kept sign-off netlists and extraction, and on the partition's final database
+(K07E2, which N01 rebuilt byte for byte), in sta sessions at SS:
+
+- Flat, the path reaches the partition pin ``u_chan3/fill_ready`` with 122.3 ps of slew and
+  takes 324.4 ps from the pin to the register's D pin. The capture clock takes 201.8 ps from
+  the partition's ``clk_core`` pin to the register, and the library setup time is 24.1 ps, so
+  the pin's setup requirement is 146.7 ps.
+- The view gives the same check 90.8 ps at the pin's clock slew of 30 ps.
+- The partition alone, with its sign-off constraints and the pin's input slew at 0, 40, 80, 122
+  and 160 ps, reads the requirement growing by 24.0 ps from an ideal edge to 122 ps.
+- With every derate at 1.0 and an ideal edge at the pin it reads 90.3 ps, the view's figure.
+  With the constraints' derates (0.95 early, 1.05 late) it reads 115.4 ps at an ideal edge.
+
+So OpenSTA's ``write_timing_model`` times the block without its derates and with an ideal edge
+at each data pin, since the view is written without drivers; and Liberty applies no derate to
+a timing check, so the top never adds them back. The derates account for about 25 ps of the
+56 ps, the pin's slew for about 24 ps. The rest, about 7 ps, stays as the views' remaining
+optimism on this path (below). Clocked outputs are not affected in the same way: the top
+derates their arcs as cell delays, and flat timing reads them 4 to 16 ps better than the views.
+
+Change
+------
+
+``flow/views.tcl`` and ``flow/views_arrival.tcl`` (commit ``8e53bda``, restructured in
+``167c710`` with byte-identical partition views) now grow each input check of the models:
+
+- For each clock pin slew of the views (10, 40, 80, 160 ps) and each data pin slew (10, 40,
+  80, 160, 320 ps), the block is timed with its constraints' derates. Each data pin's paths to
+  the clock it is not checked against are cut, and its worst setup and hold slack are read
+  from the timing update. The pin's own launch arrival is taken out, since the constraints'
+  input delays count from a register.
+- The same reading without derates at an ideal edge gives the model's own figure. Each check
+  becomes the model's figure plus the difference, in a table over the related and the
+  constrained pin's transition.
+- A pin that is checked against two clocks is searched once for each. This applies only to the
+  top's four channel reset pins, which are checked against clk_core and their channel clock.
+
+The top's hand-off views (``scripts/handoff.tcl``) had the same fault. They now get the same
+growth over the data pin's slew, at the constraints' ideal clock edge.
+
+Writing one corner's view took about 3 minutes, against 2 before.
+
+Agreement with flat timing
+--------------------------
+
+The views sessions of the flat timing check were run again with the new views, on N01's kept
+sign-off netlists and extraction and on T10's, and collated with the flat sessions of the same
+run. The figures are difference = flat WNS less views WNS over the four partitions, for paths
+from the top into a partition; a negative figure means the views read more slack than flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - N01, former views
+     - N01, new views
+     - T10, new views
+   * - func SS setup
+     - -60.7 to -42.1 ps
+     - -17.7 to -2.5 ps
+     - -17.7 to +1.5 ps
+   * - func TT setup
+     - -50.6 to -39.5 ps
+     - -17.5 to -17.4 ps
+     - -17.4 to -17.1 ps
+   * - func FF setup
+     - -35.4 to -34.7 ps
+     - -17.5 to -16.9 ps
+     - -17.4 to -16.9 ps
+   * - func SS hold
+     - -10.8 to +1.0 ps
+     - +3.8 to +17.6 ps
+     - +4.1 to +17.6 ps
+   * - func FF hold
+     - not kept
+     - +2.5 to +2.8 ps
+     - +2.5 to +14.9 ps
+
+Paths from a partition to the top are unchanged by the change, between -10.8 and +15.9 ps on
+both runs. On N01 the views session at func SS now reads -30.3 ps, on
+``u_pick.rd_slot_q[1]_reg`` into ``u_chan3/fill_ready``, against -35.4 ps flat (former views
++17.4 ps). On T10 every flat session passes, as before.
+
+What remains, and is not removed here:
+
+- At TT and FF the worst top-to-partition setup paths are channel read inputs, with over
+  180 ps of slack. The views read them about 17 ps better, mostly because the channel port clock
+  ``clk_chN_phy`` gets a latency 13.9 ps lower through the views (232.4 against 246.3 ps at FF
+  on ``ch0_rd_data[61]``). That latency is the mean arrival at the partition's registers from
+  the views' arrival files. The cause of the gap was not traced further.
+- At SS, ``fill_ready`` into partition 3 reads 5.0 ps better through the views than flat. The
+  remaining gap on that pin was not traced.
+- In shift mode the views read top-to-partition setup 183 to 279 ps better than flat, and
+  partition-to-top setup 103 to 281 ps worse, as before this change. The views
+  are written from the func constraints. Every such path has more than 230 ps of slack flat.
+
+T10V: T10 signed off on the new views
+-------------------------------------
+
+T10's databases, GDS and netlists are unchanged. Only the partition's views were written again
+(``make views-rdc_chan``, commit ``8e53bda``). The top's own stages were not run again; their
+outputs were re-dated after the views, so that ``make`` in that build treats them as current.
+T10's ECO stages repaired against the former views.
+
+- ``signoff run signoff/rdc_top.toml --record``: SIGNOFF PASS, 29 checks (lock, drc, lvs,
+  mutants and levels included). The recorded figures are unchanged: setup +10.5 ps (SS,
+  ``u_chan0/scan_out[4]`` to its port), hold +8.0 ps (FF). The register-to-register setup at func
+  SS is now +12.9 ps, on ``u_pick.rd_slot_q[1]_reg`` into ``u_chan3/fill_ready``, the path that
+  failed flat on N01.
+- ``make flat-timing``: passes in both modes at SS, TT and FF, setup +7.9 ps at SS, hold
+  +5.7 ps at FF, as on T10.
