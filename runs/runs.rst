@@ -557,6 +557,41 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
        to T09 up to placement, then different from its clock tree stage on; its sign-off FAIL on
        clocks alone (3 clock pins up to 63.49 ps at TT against 60), the cause mended in commit
        3d6f323 and not yet run again (:doc:`t10_port_buffers`)
+   * - V01
+     - both
+     - the partition's views written again with grown input checks (commit 8e53bda); the views
+       sessions of the flat timing check on N01's and T10's kept sign-off data
+     - views session at func SS: N01 -30.3 (flat -35.4, former views +17.4)
+     -
+     -
+     -
+     -
+     -
+     - top-to-partition setup at SS within -17.7 to +1.5 ps of flat timing, from -60.7 to -39.6
+       (:doc:`v01_view_checks`)
+   * - T10V
+     - rdc_top
+     - T10's databases, signed off on the views of V01
+     - +10.5 at SS (sign-off), +12.9 on register paths
+     - 0
+     - FF +8.0 (sign-off)
+     - none
+     - 0 router violations
+     - 53.93%
+     - SIGNOFF PASS, 29 checks, and 30 with ``--release``; flat timing passes (+7.9 ps at SS);
+       hand-off ``HANDOFF_RUN=T10V`` reads back 0.0 ps from sign-off (:doc:`v01_view_checks`)
+   * - N02
+     - both
+     - ``make signoff`` on a clean clone at commit 8e53bda, the partition's build seeded from N01
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - the partition's views written anew and its sign-off PASS again; the top built from
+       synthesis to the global route stage, which sat over 80 minutes in its incremental reroute
+       after hold repair; stopped at the working session's end (:doc:`v01_view_checks`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),

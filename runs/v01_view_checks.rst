@@ -122,3 +122,30 @@ T10's ECO stages repaired against the former views.
   failed flat on N01.
 - ``make flat-timing``: passes in both modes at SS, TT and FF, setup +7.9 ps at SS, hold
   +5.7 ps at FF, as on T10.
+- ``make handoff HANDOFF_RUN=T10V``: 27 files, built at commit ``a82c919`` with the README
+  edited and not committed. The readback equals sign-off at every level, mode and corner
+  (0.0 ps apart). The owner's reading passes at SS, TT and FF, and ``make handoff-damaged``
+  fails on its three damaged copies. At FF, the owner's reading of the worst setup input
+  through the top's grown views, ``rsp_ready``, is now 1.7 ps from the netlist's figure
+  (226.8 against 228.5 ps; 26.9 ps on the former views). Its worst hold port is 2.8 ps from it
+  (``ahb_haddr[9]``, 20.8 against 18.0 ps; on the former views ``ahb_haddr[3]``, 16.6 ps).
+
+N02: a make from an empty top build on the new views
+----------------------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` ran on a clean clone at commit ``8e53bda``. Its partition
+build was seeded from N01's, which is byte for byte K07E2's, to save the partition's 82
+minutes; the top's build started empty.
+
+- ``make`` wrote the partition's views anew, since their script had changed, and they came out
+  equal to T10V's. The partition's sign-off gave SIGNOFF PASS (27 checks), and its own checks
+  gave what they give on K07E2 (clock tree check 0.1 ps over at SS, the rest passing).
+- The top was built from synthesis. After placement, with ideal clocks, clk_core read +8.1 ps,
+  against +18.3 ps on N01. The tree stage inserted 6,023 hold buffers, against N01's 5,434.
+  The new views' hold checks into the partitions read up to 17.6 ps above flat timing, mostly
+  through the channel port clock's latency (above).
+- The global route stage routed without overflow, after 20 extra iterations (N01 9). After
+  its hold repair the incremental reroute then ran for more than 80 minutes in the maze router
+  (read from a stack trace of the process); N01's whole stage took 14 minutes.
+- N02 could not reach sign-off within the working session and was stopped in that stage. It
+  gives no sign-off figures. The cause of the slow reroute was not found.

@@ -14,22 +14,31 @@ final DEF without fillers, decaps and taps: the four partitions along the south 
 bank SRAMs over the crossbar band, and the tag memory with the clk_core trunk in the north
 centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
 
-**Status: both levels are signed off.** `signoff run` gives SIGNOFF PASS on the partition (K07E2) and on the top (T10). The own clock tree checks of both levels still miss at SS, as listed below.
+**Status: both levels are signed off.** `signoff run` gives SIGNOFF PASS on the partition (K07E2) and on the top (T10V: T10's layout, timed on the partition's corrected views). The own clock tree checks of both levels still miss at SS, as listed below.
 
 - Partition (K07E2, flow of commit `6da8f66`, whose partition stages this flow still runs
   unchanged): `signoff run signoff/rdc_chan.toml --release` gives SIGNOFF PASS, 28 checks,
   lock included. Setup +1.4 ps at SS, hold +5.6 ps at FF, IR drop 0.27%, 15.58 mW, clock slew
   57.2 ps at TT. Its own checks pass but one: the clock tree check reads clk_ch 272.2 to
   350.1 ps at SS, 0.1 ps over 350.
+- The partition's views, through which sign-off and the top's flow time the top, gave every
+  input check without the partition's derates and at an ideal edge on the data pin. The top's
+  setup into the partitions read about 50 ps short at SS; on N01 flat timing failed by 35.4 ps
+  where the views read +17.4 ps. Commit `8e53bda` grows each check by the partition's own
+  timing with derates, over clock and data pin slews; the views now read that path at
+  -30.3 ps, and the top-to-partition setup at SS within -17.7 to +1.5 ps of flat timing
+  (run record `runs/v01_view_checks.rst`). T10 was signed off again on these views (T10V).
 - Top (T10: T09's stages from synthesis to the second ECO stage, built by one
   `make final-rdc_top` on K07E2's views, then the third ECO stage of commit `8c3cd2b`, which
   places the far port buffers itself; see `runs/t10_port_buffers.rst` and
-  `runs/t08e3_top_eco3.rst`): `signoff run signoff/rdc_top.toml --record` gives SIGNOFF PASS,
-  29 checks, lock, drc, lvs, mutants and levels included. Setup +10.5 ps at SS, hold +8.0 ps at
-  FF, clock slew 47.6 ps, IR drop 1.70% (11.9 mV, VSS) against 2.5%, 146.7 mW over the
-  workload (see the power row below for its parts).
+  `runs/t08e3_top_eco3.rst`; its stages repaired against the former views): on the new views
+  (T10V) `signoff run signoff/rdc_top.toml --record` gives SIGNOFF PASS, 29 checks, lock, drc,
+  lvs, mutants and levels included. Setup +10.5 ps at SS (+12.9 ps on register paths, from the
+  picker into partition 3's `fill_ready`), hold +8.0 ps at FF, clock slew 47.6 ps, IR drop
+  1.70% (11.9 mV, VSS) against 2.5%, 146.7 mW over the workload (see the power row below for
+  its parts). On the former views T10 gave the same recorded figures.
 - The top's own checks on T10: flat timing over both levels passes in both modes at SS, TT and
-  FF (setup +7.9 ps at SS, hold +5.7 ps at FF); the SLVT share is 0.7%; the layout check passes
+  FF (setup +7.9 ps at SS, hold +5.7 ps at FF; run again on the new views, T10V); the SLVT share is 0.7%; the layout check passes
   (every port buffer within 6.09 um of its pin, against 6.24); scan shift passes through all 28
   chains of the routed netlist. The clock tree check fails at SS: clk_core 565.6 to 678.5 ps
   with 112.9 ps of skew against 595 and 100, and clk_chN 359.5 to 437.8 ps against 350 (TT and
@@ -42,22 +51,28 @@ centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
 Every miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give
 the diagnosis. The RTL is frozen.
 
-## Release 1.1
+## Release 1.2
 
 Both levels pass `signoff run --release`: the partition on K07E2 (28 checks) and the top on
-T10 (30 checks), each from this repository's root with the locked limits compared. The top's
-run read commit `af462e5`; the partition's release run read `4846b0e`, whose partition flow,
-constraints and sign-off configuration are those of today's flow. Release 1.0 was the same
-partition with the top of T09, which differs from T10 only in the third ECO stage's placing of
-the port buffers (see `runs/t10_port_buffers.rst`). The third stage was changed once more after
-T10 (commit `3d6f323`, clock pins between 55 and 60 ps); by T10's stage log, which lists no
-register clock pin in that range, the change would leave T10's decisions as they were. T10 was
-not built again with it.
+T10V (30 checks), each from this repository's root with the locked limits compared. T10V is
+T10's layout timed on the partition's views as commit `8e53bda` writes them (see
+`runs/v01_view_checks.rst`); the top's release run read commit `167c710`, with edits to two
+documents not yet committed. The partition's release run read `4846b0e`, whose partition
+flow, constraints and sign-off configuration are those of today's flow; the views are not part
+of the partition's own sign-off.
+
+Release 1.1 was the same two databases on the former views, which read the top's setup into
+the partitions about 50 ps short at SS; T10 met those paths flat (+7.9 ps), and passes on the
+new views with the same recorded figures. Release 1.0 had the top of T09, which differs from
+T10 only in the third ECO stage's placing of the port buffers (see
+`runs/t10_port_buffers.rst`). The third stage was changed once more after T10 (commit
+`3d6f323`, clock pins between 55 and 60 ps); by T10's stage log, which lists no register clock
+pin in that range, the change would leave T10's decisions as they were.
 
 | level | database | flow | verdict |
 |---|---|---|---|
-| rdc_chan | K07E2 | partition stages of commit `6da8f66`, which the present flow runs unchanged (N01 rebuilt it bit for bit) | SIGNOFF PASS |
-| rdc_top | T10 | T09's `make final-rdc_top` (commits `4846b0e` to `1eda972`) through the second ECO stage, then `make final-rdc_top` at `8c3cd2b`, which reran the third ECO stage, final and GDS | SIGNOFF PASS |
+| rdc_chan | K07E2 | partition stages of commit `6da8f66`, which the present flow runs unchanged (N01 rebuilt it bit for bit); views of commit `8e53bda` | SIGNOFF PASS |
+| rdc_top | T10V | T09's `make final-rdc_top` (commits `4846b0e` to `1eda972`) through the second ECO stage, then `make final-rdc_top` at `8c3cd2b`, which reran the third ECO stage, final and GDS; signed off on the views of `8e53bda` | SIGNOFF PASS |
 
 Open at the release, each in `signoff/pending` with its figure and cause:
 
@@ -66,12 +81,17 @@ Open at the release, each in `signoff/pending` with its figure and cause:
 - the partition's own clock tree check at SS (clk_ch 0.1 ps over 350), after three attempts
   (K01E, K04E, K08E2).
 
-The hand-off package is built from these databases by `make handoff HANDOFF_RUN=T10` after both
-sign-off runs (see *Hand-off package* in the integration notes). For T10 it holds 27 files
-(1.1 GB) with their checksums, at commit `af462e5`. It was read back in fresh timer sessions on
-its own netlists, parasitics and constraints. Its worst setup and hold slack equal sign-off's at
-every level, mode and corner (0.0 ps apart), the owner's reading of the top's views passes at SS,
-TT and FF, and `make handoff-damaged` fails on each of its three damaged copies.
+The hand-off package is built from these databases by `make handoff HANDOFF_RUN=T10V` after
+both sign-off runs (see *Hand-off package* in the integration notes). For T10V it holds 27
+files (1.1 GB) with their checksums, at commit `a82c919` with the README edited and not yet
+committed (the manifest says so). Its Liberty views of both levels carry the grown input
+checks. It was read back in fresh timer sessions on its own netlists, parasitics and
+constraints: its worst setup and hold slack equal sign-off's at every level, mode and corner
+(0.0 ps apart). The owner's reading of the top's views passes at SS, TT and FF. At FF its
+worst setup input through the views now reads 1.7 ps from the netlist's (`rsp_ready`, 226.8
+against 228.5 ps; 26.9 ps on the former views), and its worst hold port 2.8 ps
+(`ahb_haddr[9]`, 20.8 against 18.0 ps; `ahb_haddr[3]` 16.6 ps on the former views).
+`make handoff-damaged` fails on each of its three damaged copies.
 
 ## Make from an empty build
 
@@ -101,12 +121,27 @@ the two commits differ only in `flow/top_eco3.tcl`, which the partition does not
 
 - Flat timing over N01's two sign-off netlists fails at func SS: -35.4 ps on 206 endpoints,
   from `u_pick.rd_slot_q[1]_reg` into partition 3's `u_done.fill_data` registers, where the
-  views read +17.4 ps (52.8 ps apart). The other five mode and corner sessions pass, and the
-  damaged inputs fail. On T10 the same check passes (+7.9 ps). The gap has not been diagnosed.
+  views read +17.4 ps. The other five mode and corner sessions pass, and the damaged inputs
+  fail. The cause is in the partition's views: their input checks left out the partition's
+  derates and the data pin's slew (`runs/v01_view_checks.rst`). With the views of commit
+  `8e53bda` the views session reads -30.3 ps on that path, so sign-off would now fail N01's
+  top on setup too; N01's flow repaired against the former views. On T10 the check passes
+  (+7.9 ps).
 
 N01's `make signoff` ended on "16 passed, 4 failed". The four that failed are the top's sign-off,
 flat timing, and the two clock tree checks. So `make signoff` from an empty build is not yet
 shown to give SIGNOFF PASS for the top, nor clean flat timing. The partition's sign-off is shown.
+
+A second make from an empty top build (run N02) was started on a clean clone at commit
+`8e53bda`, with the corrected views. Its partition build was seeded from N01's, which is
+identical to K07E2's. `make` then wrote the new views and ran the partition's sign-off again
+(SIGNOFF PASS, 27 checks), and its own checks gave the same results as on K07E2. The top was
+built from synthesis. At the tree stage it took 6,023 hold buffers, against N01's 5,434. The new
+views' hold checks into the partitions read up to 17.6 ps above flat timing's (run record
+*V01*). Its global route stage then spent more than 80 minutes in the incremental reroute after
+its hold repair; N01's whole stage took 14 minutes. N02 could not finish within this working
+session, so it was stopped there and has no sign-off figures. A make from an empty build on the
+corrected views is therefore still to be shown.
 
 ## RTL freeze
 
@@ -119,8 +154,8 @@ given in its commit message and in a run record under `runs/`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan +1.4 ps (TT and FF met); rdc_top +10.5 ps (T08E2 -2.4 ps on a regional clock-gate enable); flat over both levels +7.9 ps (T09 +13.5 ps) | K07E2, T10 |
-| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan met (FF +5.6 ps); rdc_top met at every corner in both modes (FF +8.0 ps); flat over both levels +5.7 ps at FF | K07E2, T10 |
+| setup at SS, func, sign-off extraction | WNS >= 0 | rdc_chan +1.4 ps (TT and FF met); rdc_top +10.5 ps on the corrected views, +12.9 ps on register paths (T08E2 -2.4 ps on a regional clock-gate enable); flat over both levels +7.9 ps (T09 +13.5 ps); N01 -35.4 ps flat | K07E2, T10V, N01 |
+| hold at SS, TT and FF, func and shift | >= 0 | rdc_chan met (FF +5.6 ps); rdc_top met at every corner in both modes (FF +8.0 ps); flat over both levels +5.7 ps at FF | K07E2, T10V |
 | clk_core insertion and skew at every sink | 595 ps, 100 ps | rdc_chan alone 244.7 to 295.1 ps, 50.4 ps at SS; over the top 565.6 to 678.5 ps, skew 112.9 ps at SS (missed; TT and FF met; T09 564.2 to 677.9 ps, 113.7 ps), see `runs/t08_top_trunk.rst`, `runs/t08e3_top_eco3.rst` and `runs/t10_port_buffers.rst` | K07E2, T10 |
 | clk_chN insertion and skew | 350 ps, 80 ps | the partition's own tree 272.2 to 350.1 ps, skew 77.8 ps at SS (0.1 ps over); with the top's port buffer, scan mux and pin buffer 359.5 to 437.8 ps at SS (missed; TT and FF met) | K07E2, T10 |
 | clock slew | 60 ps (sign-off) | rdc_chan 57.2 ps at TT; rdc_top 47.6 ps (T08E2 69.4 ps on 2 splitter flop clock pins); port skew met | K07E2, T10 |
