@@ -32,17 +32,10 @@ proc partition_register_arrival {clock corner} {
 }
 
 # arrival of a clock's rising edge at a pin in ps, midway between early and late, as the sign-off
-# latency is; the latest corner when several are loaded. Where the partition is linked as its
-# netlist (flat timing), its clock pin is hierarchical and has no arrival of its own, so the mean
-# over the cells that the pin drives inside stands for it.
+# latency is; the latest corner when several are loaded
 proc clock_pin_arrival {clock pin} {
   sta::worst_slack_cmd max
   set vertices [[get_pins $pin] vertices]
-  if {![llength $vertices]} {
-    foreach load [get_pins -of_objects [get_nets $pin] -filter "direction == input"] {
-      lappend vertices [lindex [$load vertices] 0]
-    }
-  }
   if {![llength $vertices]} {
     error "no clock arrival at $pin"
   }
@@ -59,10 +52,31 @@ proc clock_pin_arrival {clock pin} {
 
 # The virtual clock of channel N's ports, named CLOCK_phy, with the mean arrival of clk_chN at the
 # partition's registers as its latency. Returns its name.
+# Where the partition is linked as its netlist (flat timing), its registers are in the session and
+# the mean is measured on them directly. (The mean over the cells that its clock pin drives, plus
+# the view's mean from the pin, read 16.1 ps late at FF on T10V: one of the two cells sits far
+# along the pin's net.)
+proc channel_port_latency {clock channel} {
+  set instance u_chan$channel
+  if {[get_property [get_cells $instance] is_hierarchical]} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] != 1} {
+      error "channel_port_latency: $clock is measured at [dict size $means] corners, not one"
+    }
+    foreach pin [dict keys $pins] {
+      if {![string match $instance/* [get_full_name $pin]]} {
+        error "channel_port_latency: $clock reaches [get_full_name $pin], outside $instance"
+      }
+    }
+    return [sta::time_sta_ui [lindex [dict values $means] 0]]
+  }
+  return [expr {[clock_pin_arrival $clock $instance/clk_ch] \
+    + [partition_register_arrival clk_ch [channel_view_corner]]}]
+}
+
 proc channel_port_clock {clock period setup_uncertainty hold_uncertainty} {
   set channel [string index $clock end]
-  set latency [expr {[clock_pin_arrival $clock u_chan$channel/clk_ch] \
-    + [partition_register_arrival clk_ch [channel_view_corner]]}]
+  set latency [channel_port_latency $clock $channel]
   set name ${clock}_phy
   create_clock -name $name -period $period
   set_clock_uncertainty -setup $setup_uncertainty [get_clocks $name]
