@@ -355,3 +355,10 @@ each is listed with what follows from it.
   before the input's own. The next ``make`` in the same build then ran the partition's second
   ECO stage again and, through its new views, the whole top. The stage's output is now touched at
   its end.
+- **Flat timing took the channel port clocks' latency 16 ps late.** With the partitions linked
+  as netlists, the flat check took each channel port clock's latency as the arrival at the two
+  cells that the partition's clock pin drives, plus the views' mean from the pin. One of them
+  sits far along the pin's net, so the latency read 246.3 ps at FF on T10, against a mean of
+  230.2 ps measured on the partition's registers. Flat timing read every channel port's hold
+  16 ps better than the constraints define it. The flat check now measures the mean on the
+  registers (run record *V01*); T10V still passes.

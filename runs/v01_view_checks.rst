@@ -58,54 +58,70 @@ Agreement with flat timing
 
 The views sessions of the flat timing check were run again with the new views, on N01's kept
 sign-off netlists and extraction and on T10's, and collated with the flat sessions of the same
-run. The figures are difference = flat WNS less views WNS over the four partitions, for paths
-from the top into a partition; a negative figure means the views read more slack than flat.
+data. The figures are difference = flat WNS less views WNS over the four partitions; a negative
+figure means the views read more slack than flat.
+
+While reading these, a fault of the flat check itself was found. With the partitions linked as
+netlists, the check took a channel port clock's latency as the arrival at the two cells that
+the partition's ``clk_ch`` pin drives, plus the views' mean from the pin. One of those cells
+sits far along the pin's net, so the figure read 246.3 ps at FF on T10, where the mean arrival
+measured on partition 0's 14,595 registers is 230.2 ps. Flat timing therefore read every
+channel port's hold 16 ps better, and its setup 16 ps worse, than the constraints define them.
+Commit ``31a1521`` measures the mean on the partition's registers in flat sessions; sessions
+with the views keep the pin's arrival plus the views' mean (232.4 ps there). The last column is
+T10V's flat timing with both changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - path class
+   * - path class, func
      - N01, former views
      - N01, new views
-     - T10, new views
-   * - func SS setup
+     - T10V, new views and flat latency
+   * - SS setup, top into partition
      - -60.7 to -42.1 ps
      - -17.7 to -2.5 ps
-     - -17.7 to +1.5 ps
-   * - func TT setup
+     - -5.5 to +1.5 ps
+   * - TT setup, top into partition
      - -50.6 to -39.5 ps
      - -17.5 to -17.4 ps
-     - -17.4 to -17.1 ps
-   * - func FF setup
+     - -5.5 to -1.9 ps
+   * - FF setup, top into partition
      - -35.4 to -34.7 ps
      - -17.5 to -16.9 ps
-     - -17.4 to -16.9 ps
-   * - func SS hold
+     - -1.4 to -0.8 ps
+   * - SS hold, top into partition
      - -10.8 to +1.0 ps
      - +3.8 to +17.6 ps
-     - +4.1 to +17.6 ps
-   * - func FF hold
+     - +3.0 to +4.1 ps
+   * - FF hold, top into partition
      - not kept
      - +2.5 to +2.8 ps
-     - +2.5 to +14.9 ps
+     - +0.9 to +8.4 ps
+   * - setup, partition to top, every corner
+     - -2.4 to +15.9 ps
+     - as before
+     - -4.7 to +5.5 ps
+   * - hold, partition to top, every corner
+     - -10.8 to -2.3 ps
+     - as before
+     - -5.2 to -2.3 ps
 
-Paths from a partition to the top are unchanged by the change, between -10.8 and +15.9 ps on
-both runs. On N01 the views session at func SS now reads -30.3 ps, on
+The N01 columns carry the flat check's former latency, about 17 ps on the channel paths, which
+were the worst at TT and FF. On N01 the views session at func SS now reads -30.3 ps, on
 ``u_pick.rd_slot_q[1]_reg`` into ``u_chan3/fill_ready``, against -35.4 ps flat (former views
-+17.4 ps). On T10 every flat session passes, as before.
++17.4 ps). That path is on clk_core, so the latency fix does not touch it. On T10V every flat
+session passes, with +7.9 ps of setup at SS and +5.7 ps of hold at FF, as before.
 
 What remains, and is not removed here:
 
-- At TT and FF the worst top-to-partition setup paths are channel read inputs, with over
-  180 ps of slack. The views read them about 17 ps better, mostly because the channel port clock
-  ``clk_chN_phy`` gets a latency 13.9 ps lower through the views (232.4 against 246.3 ps at FF
-  on ``ch0_rd_data[61]``). That latency is the mean arrival at the partition's registers from
-  the views' arrival files. The cause of the gap was not traced further.
-- At SS, ``fill_ready`` into partition 3 reads 5.0 ps better through the views than flat. The
-  remaining gap on that pin was not traced.
+- At SS, ``fill_ready`` into partition 3 reads 5.0 ps better through the views than flat,
+  and a partition's outputs read up to 5.2 ps better for hold. Neither gap was traced.
 - In shift mode the views read top-to-partition setup 183 to 279 ps better than flat, and
-  partition-to-top setup 103 to 281 ps worse, as before this change. The views
-  are written from the func constraints. Every such path has more than 230 ps of slack flat.
+  partition-to-top setup 103 to 281 ps worse, as before this change. Shift hold from the top
+  into a partition reads 7.8 ps better through the views. The views are written from the func
+  constraints. Flat, the shift crossings keep at least 17.1 ps of hold (FF) and 234.6 ps of
+  setup (SS).
 
 T10V: T10 signed off on the new views
 -------------------------------------
@@ -121,7 +137,9 @@ T10's ECO stages repaired against the former views.
   SS is now +12.9 ps, on ``u_pick.rd_slot_q[1]_reg`` into ``u_chan3/fill_ready``, the path that
   failed flat on N01.
 - ``make flat-timing``: passes in both modes at SS, TT and FF, setup +7.9 ps at SS, hold
-  +5.7 ps at FF, as on T10.
+  +5.7 ps at FF, as on T10; run again at commit ``31a1521`` with the flat check's channel clock
+  latency measured on the registers, with the same verdict and worst figures.
+  ``make flat-timing-damaged`` fails on both damaged inputs, as it must.
 - ``make handoff HANDOFF_RUN=T10V``: 27 files, built at commit ``a82c919`` with the README
   edited and not committed. The readback equals sign-off at every level, mode and corner
   (0.0 ps apart). The owner's reading passes at SS, TT and FF, and ``make handoff-damaged``
