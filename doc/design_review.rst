@@ -362,3 +362,10 @@ each is listed with what follows from it.
   230.2 ps measured on the partition's registers. Flat timing read every channel port's hold
   16 ps better than the constraints define it. The flat check now measures the mean on the
   registers (run record *V01*); T10V still passes.
+- **The global router can lengthen the top's clock nets.** On N02 the tree stage's estimate
+  gave clk_core 567.3 to 603.6 ps at SS, as on N01; after global routing the crossbar's first
+  pair gate reached 739.3 ps. Its write data registers then missed hold by up to 123.3 ps,
+  which the hold repair could not mend, and the stage closed at setup -264.1 ps with
+  congestion (run record *V01*). The clock nets route among the signals, with no priority and
+  no layers of their own, so a congested crossbar band detours them. Routing the clock nets
+  first, or on reserved upper layers, would hold the tree that the tree stage built.

@@ -583,15 +583,16 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
    * - N02
      - both
      - ``make signoff`` on a clean clone at commit 8e53bda, the partition's build seeded from N01
-     - not reached
+     - rdc_top -264.1 at global route
      -
      -
      -
      -
      -
      - the partition's views written anew and its sign-off PASS again; the top built from
-       synthesis to the global route stage, which sat over 80 minutes in its incremental reroute
-       after hold repair; stopped at the working session's end (:doc:`v01_view_checks`)
+       synthesis through global route, which left setup -264.1 ps, hold -97.6 ps and congestion
+       after its hold repair stopped (RSZ-0064); stopped before detailed routing
+       (:doc:`v01_view_checks`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),

@@ -162,8 +162,24 @@ minutes; the top's build started empty.
   against +18.3 ps on N01. The tree stage inserted 6,023 hold buffers, against N01's 5,434.
   The new views' hold checks into the partitions read up to 17.6 ps above flat timing, mostly
   through the channel port clock's latency (above).
-- The global route stage routed without overflow, after 20 extra iterations (N01 9). After
-  its hold repair the incremental reroute then ran for more than 80 minutes in the maze router
-  (read from a stack trace of the process); N01's whole stage took 14 minutes.
-- N02 could not reach sign-off within the working session and was stopped in that stage. It
-  gives no sign-off figures. The cause of the slow reroute was not found.
+- The global route stage routed without overflow, after 20 extra iterations (N01 9), and then
+  read setup -91.2 ps and hold -123.3 ps on 729 endpoints (N01 -79.8 and -71.8 ps on 298).
+  Setup repair reached +0.1 ps. The hold repair stopped after 5 buffers with RSZ-0064 and left
+  -57.3 ps (N01: 357 buffers, +10.0 ps). The worst hold endpoints were the crossbar's write data
+  registers (``u_xbar.wr_data[274]_reg/D``).
+- The incremental reroute after the repair spent 40 minutes in the maze router (read from a
+  stack trace of the process) and ended with congestion. The stage closed at setup -264.1 ps
+  and hold -97.6 ps (N01 -13.2 and -2.9 ps) and took 70 minutes, against N01's 14.
+- The stage's clock branch report (``grt_branches.rpt``) shows where the tree went. At the
+  tree stage, on the placement estimate, N02's clk_core sinks ran 567.3 to 603.6 ps at SS, as
+  N01's did (567.5 to 603.5 ps). After global routing they ran 576.7 to 739.3 ps. The first
+  crossbar pair gate's 528 registers reached up to 739.3 ps (N01 629.6 ps at the same stage),
+  the second pair's 610.8 to 672.0 ps (N01 594.5 to 618.0 ps). A corner report on N02's
+  database reads clk_core at SS from 345.1 to 735.5 ps over the top's 6,482 register sinks. So
+  the global router lengthened the crossbar's clock nets, and their registers then clock late.
+  That fits the hold misses at the crossbar's write data registers and the setup misses after.
+  The router's 20 extra iterations point to congestion in the crossbar band. One change
+  between the two builds is N02's 589 more hold buffers at the tree stage. Whether those
+  buffers sit in that band was not read.
+- Detailed routing from that database would not have converged, so N02 was stopped at the
+  start of detailed routing. It gives no sign-off figures.

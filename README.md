@@ -140,10 +140,14 @@ identical to K07E2's. `make` then wrote the new views and ran the partition's si
 (SIGNOFF PASS, 27 checks), and its own checks gave the same results as on K07E2. The top was
 built from synthesis. At the tree stage it took 6,023 hold buffers, against N01's 5,434. The new
 views' hold checks into the partitions read up to 17.6 ps above flat timing's (run record
-*V01*). Its global route stage then spent more than 80 minutes in the incremental reroute after
-its hold repair; N01's whole stage took 14 minutes. N02 could not finish within this working
-session, so it was stopped there and has no sign-off figures. A make from an empty build on the
-corrected views is therefore still to be shown.
+*V01*). Its global route stage then went wrong. After routing, hold read -123.3 ps on 729 endpoints
+(N01 -71.8 ps on 298), and the hold repair stopped after 5 buffers (RSZ-0064). The
+incremental reroute took 40 minutes and ended with congestion, and the stage closed at setup
+-264.1 ps and hold -97.6 ps (N01 -13.2 and -2.9 ps). The stage took 70 minutes; N01's took 14.
+Its branch report shows the cause in the clock routing: the crossbar's first pair gate
+reached 739.3 ps at SS after global routing, against 629.6 ps on N01, while the tree stage's
+estimate had matched N01's. Detailed routing on that database would not have converged, so
+N02 was stopped there, with no sign-off figures. A make from an empty build on the corrected views is still to be shown.
 
 ## RTL freeze
 
