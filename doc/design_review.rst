@@ -367,5 +367,10 @@ each is listed with what follows from it.
   pair gate reached 739.3 ps. Its write data registers then missed hold by up to 123.3 ps,
   which the hold repair could not mend, and the stage closed at setup -264.1 ps with
   congestion (run record *V01*). The clock nets route among the signals, with no priority and
-  no layers of their own, so a congested crossbar band detours them. Routing the clock nets
-  first, or on reserved upper layers, would hold the tree that the tree stage built.
+  no layers of their own, so a congested crossbar band detours them. The congestion came from
+  hold buffers: 2,935 of them in one 50 um bin beside banks 2 and 3, most on the SRAMs' write
+  data pins (2,419 there on N01). Hold at the SRAM inputs is mended by buffer chains at the
+  pins, and how many depends on where the tree puts the SRAM clock pins against their write
+  data registers, which differs from build to build. Balancing the SRAM clock pins to their
+  write data registers, or mending the hold with delay cells at the registers, would keep that
+  bin routable; routing the clock nets first, or on reserved layers, would hold the tree.

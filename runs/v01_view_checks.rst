@@ -178,8 +178,15 @@ minutes; the top's build started empty.
   database reads clk_core at SS from 345.1 to 735.5 ps over the top's 6,482 register sinks. So
   the global router lengthened the crossbar's clock nets, and their registers then clock late.
   That fits the hold misses at the crossbar's write data registers and the setup misses after.
-  The router's 20 extra iterations point to congestion in the crossbar band. One change
-  between the two builds is N02's 589 more hold buffers at the tree stage. Whether those
-  buffers sit in that band was not read.
+  The router's 20 extra iterations point to congestion in the crossbar band, and its
+  congestion report places the overflow at x = 222 to 247 um, y = 151 to 186 um.
+- Counted on the tree stage's databases in bins of 50 um, N02 holds 10,422 hold buffers against
+  N01's 9,789. 516 of the 633 more fall in the one bin at x = 200 to 250 um, y = 150 to 200 um
+  (2,935 against 2,419), which holds the overflow. Followed to their first load, that bin's hold
+  buffers serve the write data pins of SRAM banks 2 and 3 (``wd_in``): 1,377 of them on N02,
+  898 on N01. So N02's tree set those banks' clock pins further from their write data registers'
+  clock than N01's did, and the hold repair filled the gap with buffer chains at the SRAMs'
+  pins. The partition views play no part in those paths. The difference between the two trees
+  is the top flow's own lack of repeatability (design review).
 - Detailed routing from that database would not have converged, so N02 was stopped at the
   start of detailed routing. It gives no sign-off figures.

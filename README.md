@@ -146,7 +146,9 @@ incremental reroute took 40 minutes and ended with congestion, and the stage clo
 -264.1 ps and hold -97.6 ps (N01 -13.2 and -2.9 ps). The stage took 70 minutes; N01's took 14.
 Its branch report shows the cause in the clock routing: the crossbar's first pair gate
 reached 739.3 ps at SS after global routing, against 629.6 ps on N01, while the tree stage's
-estimate had matched N01's. Detailed routing on that database would not have converged, so
+estimate had matched N01's. The clock nets detoured round an overflow beside SRAM banks 2 and
+3, where N02's tree stage had put 2,935 hold buffers in one 50 um bin (N01 2,419), most on the
+banks' write data pins. Detailed routing on that database would not have converged, so
 N02 was stopped there, with no sign-off figures. A make from an empty build on the corrected views is still to be shown.
 
 ## RTL freeze
