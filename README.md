@@ -27,9 +27,10 @@ centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
   where the views read +17.4 ps. Commit `8e53bda` grows each check by the partition's own
   timing with derates, over clock and data pin slews; the views now read that path at
   -30.3 ps. On T10 the views' paths across the partitions' edges now agree with flat timing
-  within -5.5 to +8.4 ps in func at every corner (formerly -60.7 ps), once the flat check's own
-  channel clock latency, 16 ps late, was also corrected (commit `31a1521`; run record
-  `runs/v01_view_checks.rst`). T10 was signed off again on these views (T10V).
+  within -5.5 to +8.4 ps in func at every corner (formerly down to -56.7 ps on T10 and
+  -60.7 ps on N01), once the flat check's own channel clock latency, 16 ps late, was also
+  corrected (commit `31a1521`; run record `runs/v01_view_checks.rst`). T10 was signed off
+  again on these views (T10V).
 - Top (T10: T09's stages from synthesis to the second ECO stage, built by one
   `make final-rdc_top` on K07E2's views, then the third ECO stage of commit `8c3cd2b`, which
   places the far port buffers itself; see `runs/t10_port_buffers.rst` and
