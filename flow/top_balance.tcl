@@ -63,7 +63,21 @@ if {$balance_round < $balance_branch_rounds} {
     puts [format "balance %d: %-44s %7.1f ps latest" $balance_round [$root getName] $time]
   }
 
-  # An SRAM branch hangs below its region's gate, so it lacks what its gate takes less.
+  # An SRAM branch hangs below its region's gate, so it lacks what its gate takes less. A pad
+  # ahead of the gate delays its SRAM branch as well, so a gate takes no more pads than leave its
+  # SRAM branch within the tolerance of the target; the later rounds bring its registers up. (On
+  # N02 one pad on the second pair gate put banks 2 and 3 16 ps past the target, 21 ps after their
+  # write data registers, and their write data pins then took 516 more hold buffers.)
+  set headroom [dict create]
+  dict for {root time} $latest {
+    if {[regexp {_sram$} [$root getName]]} {
+      set gate [upstream_gate $root]
+      set room [expr {$target + $balance_tolerance - $time}]
+      if {![dict exists $headroom $gate] || $room < [dict get $headroom $gate]} {
+        dict set headroom $gate $room
+      }
+    }
+  }
   set added [dict create]
   foreach phase {gates srams} {
     dict for {root time} $latest {
@@ -78,6 +92,14 @@ if {$balance_round < $balance_branch_rounds} {
       }
       if {$deficit < $balance_tolerance} continue
       set count [expr {max(1, int($deficit / $balance_unit))}]
+      if {!$sram && [dict exists $headroom $root]} {
+        set count [expr {min($count, int(floor([dict get $headroom $root] / $balance_unit)))}]
+        if {$count < 1} {
+          puts [format "balance %d: %s left unpadded, its SRAM branch %.1f ps inside the target and tolerance" \
+            $balance_round [$root getName] [dict get $headroom $root]]
+          continue
+        }
+      }
       pad_branch $root $count
       dict set added $root [expr {$count * $balance_unit}]
     }
