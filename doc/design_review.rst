@@ -374,3 +374,5 @@ each is listed with what follows from it.
   data registers, which differs from build to build. Balancing the SRAM clock pins to their
   write data registers, or mending the hold with delay cells at the registers, would keep that
   bin routable; routing the clock nets first, or on reserved layers, would hold the tree.
+  On N02 the SRAM branch went late through a balance pad on its regional gate, which the
+  balance now caps by the SRAM branch's room (run N02B); the other remedies are not made.

@@ -593,6 +593,18 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
        synthesis through global route, which left setup -264.1 ps, hold -97.6 ps and congestion
        after its hold repair stopped (RSZ-0064); stopped before detailed routing
        (:doc:`v01_view_checks`)
+   * - N02B
+     - rdc_top
+     - N02's placed database, the tree and global route stages again with the clock balance of
+       commit 2463c27
+     - -40.5 at global route
+     -
+     - -25.9 at global route
+     - none
+     -
+     -
+     - banks 2 and 3 clocked at 579.9 ps at SS (N02 596.0), 5,523 hold buffers at the tree (N02
+       6,023); stopped after global route (:doc:`v01_view_checks`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),

@@ -190,3 +190,71 @@ minutes; the top's build started empty.
   is the top flow's own lack of repeatability (design review).
 - Detailed routing from that database would not have converged, so N02 was stopped at the
   start of detailed routing. It gives no sign-off figures.
+
+N02B: the clock balance change, judged at global route
+------------------------------------------------------
+
+The tree stage's balance logs of N01 and N02 show where the SRAM branch went late. In the second
+round both read ``clk_pair_1_sram`` (banks 2 and 3) at 582.6 ps against a target of about
+579 ps. N02 read the second pair gate's registers at 563.8 ps (N01 575.1 ps), so it padded that
+gate by one 16 ps unit. The pad sits ahead of the gate, so it delayed the SRAM branch under it
+as well, to 596.0 ps. ``flow/top_balance.tcl`` (commit ``2463c27``) now gives a gate no more pads
+than leave its SRAM branch within the tolerance (6 ps) of the target. The later rounds, which
+pad register leaves, then bring the gate's registers up.
+
+N02B reran N02's top from its placed database (the same synthesis, floorplan, placement and
+scan, at the flow of 8e53bda with this change alone), through the tree and global route stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - N01
+     - N02
+     - N02B
+   * - banks 2 and 3 clock at SS, tree stage
+     - 580.3 ps
+     - 596.0 ps
+     - 579.9 ps
+   * - second pair gate's registers at SS, tree stage
+     - 570.7 to 587.2 ps
+     - 571.6 to 583.5 ps
+     - 569.3 to 584.1 ps
+   * - hold buffers inserted at the tree stage
+     - 5,434
+     - 6,023
+     - 5,523
+   * - hold buffers in the bin beside banks 2 and 3
+     - 2,419
+     - 2,935
+     - 2,496
+   * - after global route: setup, hold at the flow's corners
+     - -79.8, -71.8 ps
+     - -91.2, -123.3 ps
+     - -107.1, -57.7 ps
+   * - hold endpoints the stage's repair found
+     - 298
+     - 729
+     - 253
+   * - stage's end: setup, hold
+     - -13.2, -2.9 ps
+     - -264.1, -97.6 ps
+     - -40.5, -25.9 ps
+   * - congestion at the stage's end
+     - none
+     - yes
+     - none
+   * - clk_core sinks at SS after global route
+     - 578.3 to 674.2 ps
+     - 576.7 to 739.3 ps
+     - 578.5 to 667.9 ps
+   * - stage time
+     - 14 min
+     - 70 min
+     - 24 min
+
+The failure mode of N02 is gone. N02B still ends the stage 27 ps of setup and 23 ps of hold
+worse than N01: its hold repair stopped again with RSZ-0064, at -11.8 ps, and the first pair
+gate's registers reach 667.9 ps (N01 629.6 ps). N02B was stopped after global route, since its
+remaining stages (about 2.5 hours) and sign-off did not fit in the working session. It gives no
+sign-off figures.

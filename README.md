@@ -150,7 +150,13 @@ reached 739.3 ps at SS after global routing, against 629.6 ps on N01, while the 
 estimate had matched N01's. The clock nets detoured round an overflow beside SRAM banks 2 and
 3, where N02's tree stage had put 2,935 hold buffers in one 50 um bin (N01 2,419), most on the
 banks' write data pins. Detailed routing on that database would not have converged, so
-N02 was stopped there, with no sign-off figures. A make from an empty build on the corrected views is still to be shown.
+N02 was stopped there, with no sign-off figures. The cause was one 16 ps balance pad on the
+second pair gate, which also delayed the SRAM branch below it (banks 2 and 3 at 596.0 ps
+against N01's 580.3 ps). Commit `2463c27` caps a gate's pads by its SRAM branch's room. Rerun
+from N02's placed database through global route (N02B), banks 2 and 3 came to 579.9 ps, the
+tree stage took 5,523 hold buffers, and global route ended without congestion at setup
+-40.5 ps and hold -25.9 ps (N01 -13.2 and -2.9 ps). N02B was stopped there too. A make from
+an empty build on the corrected views is still to be shown.
 
 ## RTL freeze
 
