@@ -49,7 +49,10 @@ centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
 - `make signoff` from an empty build (run N01, see *Make from an empty build* below) rebuilt the
   partition identical to K07E2, which passed sign-off again. Its top came out different from
   T09 from the clock tree stage on, and its sign-off failed on 3 clock pins over the clock slew
-  limit, which commit `3d6f323` now buffers; that top has not been built again.
+  limit, which commit `3d6f323` now buffers; its flat timing failed through the views' fault
+  above. The second such make (N02, on the corrected views) failed at global route through an
+  SRAM clock branch balanced late, which commit `2463c27` mends (N02B, judged at global route).
+  No make from an empty build has yet reached sign-off on the present flow.
 
 Every miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give
 the diagnosis. The RTL is frozen.
