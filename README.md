@@ -62,8 +62,8 @@ the diagnosis. The RTL is frozen.
 Both levels pass `signoff run --release`: the partition on K07E2 (28 checks) and the top on
 T10V (30 checks), each from this repository's root with the locked limits compared. T10V is
 T10's layout timed on the partition's views as commit `8e53bda` writes them (see
-`runs/v01_view_checks.rst`); the top's release run read commit `167c710`, with edits to two
-documents not yet committed. The partition's release run read `4846b0e`, whose partition
+`runs/v01_view_checks.rst`); the top's release run read commit `167c710`, while two documents
+were being edited in the work tree. The partition's release run read `4846b0e`, whose partition
 flow, constraints and sign-off configuration are those of today's flow; the views are not part
 of the partition's own sign-off.
 
