@@ -14,7 +14,7 @@ $(FLOW_BUILD)/$(1)/eco.sum: flow_force
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.sum $(FLOW_BUILD)/$(1)/route.odb $$($(1).views)
 	LEVEL=$(1) LEVEL_DIR=$$(@D) SDC_FILE=$$($(1).func_sdc) FLOW_THREADS=$$($(1).eco_threads) ECO_STAGE=eco \
 	  openroad -no_init -no_splash -threads $$($(1).eco_threads) -exit -log $$(@D)/eco.log flow/eco.tcl
-	touch $@
+	touch $$@
 
 # A stage with nothing to repair copies its input, and Tcl's file copy keeps the input's date
 # to the whole second, which falls before the input's own: touch gives the output the stage's
@@ -27,7 +27,7 @@ $(FLOW_BUILD)/$(1)/eco2.sum: flow_force
 $(FLOW_BUILD)/$(1)/eco2.odb: $(FLOW_BUILD)/$(1)/eco2.sum $(FLOW_BUILD)/$(1)/eco.odb $$($(1).views)
 	LEVEL=$(1) LEVEL_DIR=$$(@D) SDC_FILE=$$($(1).func_sdc) FLOW_THREADS=$$($(1).eco_threads) ECO_STAGE=eco2 \
 	  openroad -no_init -no_splash -threads $$($(1).eco_threads) -exit -log $$(@D)/eco2.log flow/eco.tcl
-	touch $@
+	touch $$@
 
 .PHONY: eco-$(1)
 eco-$(1): $(FLOW_BUILD)/$(1)/eco2.odb
