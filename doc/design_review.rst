@@ -354,7 +354,10 @@ each is listed with what follows from it.
   its input database, and Tcl's ``file copy`` keeps the date to the whole second, which falls
   before the input's own. The next ``make`` in the same build then ran the partition's second
   ECO stage again and, through its new views, the whole top. The stage's output is now touched at
-  its end.
+  its end. The rule's first form of that touch named no file, since the make template left its
+  target unescaped, so every first and second ECO stage failed at its end after writing its
+  database; N03's first ECO stage was the first to meet it (run record *N03*), and the rule now
+  names its target.
 - **Flat timing took the channel port clocks' latency 16 ps late.** With the partitions linked
   as netlists, the flat check took each channel port clock's latency as the arrival at the two
   cells that the partition's clock pin drives, plus the views' mean from the pin. One of them
@@ -366,8 +369,9 @@ each is listed with what follows from it.
   gave clk_core 567.3 to 603.6 ps at SS, as on N01; after global routing the crossbar's first
   pair gate reached 739.3 ps. Its write data registers then missed hold by up to 123.3 ps,
   which the hold repair could not mend, and the stage closed at setup -264.1 ps with
-  congestion (run record *V01*). The clock nets route among the signals, with no priority and
-  no layers of their own, so a congested crossbar band detours them. The congestion came from
+  congestion (run record *V01*). The clock nets that drive registers route among the signals,
+  with no priority and no layers of their own (see the next entry), so a congested crossbar band
+  detours them. The congestion came from
   hold buffers: 2,935 of them in one 50 um bin beside banks 2 and 3, most on the SRAMs' write
   data pins (2,419 there on N01). Hold at the SRAM inputs is mended by buffer chains at the
   pins, and how many depends on where the tree puts the SRAM clock pins against their write
@@ -376,3 +380,15 @@ each is listed with what follows from it.
   bin routable; routing the clock nets first, or on reserved layers, would hold the tree.
   On N02 the SRAM branch went late through a balance pad on its regional gate, which the
   balance now caps by the SRAM branch's room (run N02B); the other remedies are not made.
+- **The tree stage times the clock leaves on a layer that they are not routed on.** The tree
+  stage, its balance and its hold repair estimate every clock net with M6's resistance
+  (11.9 ohm/um). The global router keeps to the clock layers (M6 and M7) only the clock nets
+  that drive no register, and routes the leaf nets on the signal layers, mostly the lowest: on
+  N02B's global route database 96% of the leaf nets' guide length lies on M1 to M3 (M2 has
+  46.2 ohm/um), against 51% of the other clock nets' on M6 and M7. The crossbar's write data
+  registers stand in rows along the SRAMs' pin edges, so their leaves run long: one of 20
+  registers spans 61 um on M2 and M3, with 187.5 ps of slew and 62.5 ps of wire at SS. The two
+  outer pair gates' latest registers read 590.4 and 588.6 ps at the tree stage and 667.9 and
+  667.5 ps after global route; the inner two move by 9 ps. Two tree settings were tried on
+  N02B's placement (E01, E02; run record *N03*), and neither kept the leaves short. Remedies not
+  made: a leaf estimate on the signal layers at the tree stage, or leaf clusters sized for M2.
