@@ -3,10 +3,16 @@
 # a second stage on eco2's database.
 
 set eco3_slew_split 250
-set eco3_clock_slew 55
-# A register pin over 55 ps at SS with no nearer leaf is buffered too: N01 left two at 58.3 ps
-# under a threshold of 60, and after the stage's reroute sign-off read 63.5 ps at TT on them.
-set eco3_clock_buffer_slew 55
+# The input of a buffer that drives a port is split from 200 ps: on N03 scan_out[14]'s port
+# buffer read 249.4 ps at SS ahead of the stage, just under the general threshold, and 340.8 ps
+# after its reroute, over the 320 ps limit (+37%).
+set eco3_port_slew_split 200
+# A register clock pin over 45 ps at SS moves to a nearer leaf, or is buffered where it has
+# none. N01 left two pins at 58.3 ps under a threshold of 60, and sign-off read 63.5 ps at TT on
+# them after the stage's reroute; on N03 u_split.iv_addr[117]_reg/CLK read 53.6 ps under the
+# next threshold of 55, then 66.6 ps at SS after the reroute and 60.8 ps at TT in sign-off (+24%).
+set eco3_clock_slew 45
+set eco3_clock_buffer_slew 45
 set eco3_clock_buffer_cell BUFx4f_ASAP7_75t_L
 set eco3_hold_cell HB1xp67_ASAP7_75t_L
 set eco3_pin_slew 150
@@ -84,8 +90,9 @@ proc eco3_partition_pin_buffers {} {
   }
 }
 
-# 2. Wire-dominated slew: on a net with a load over eco3_slew_split at any corner, the slow loads
-# get a buffer of their own, half way between the driver and their centre.
+# 2. Wire-dominated slew: on a net with a load over eco3_slew_split at any corner (a port
+# buffer's input over eco3_port_slew_split), the slow loads get a buffer of their own, half way
+# between the driver and their centre.
 proc eco3_slow_pins {limit} {
   set_max_transition $limit [current_design]
   set pins [dict create]
@@ -105,7 +112,24 @@ proc eco3_slow_pins {limit} {
 }
 proc eco3_split_slow_nets {} {
   set nets [dict create]
-  foreach name [eco3_slow_pins $::eco3_slew_split] {
+  set slow [eco3_slow_pins $::eco3_slew_split]
+  set port_inputs 0
+  foreach name [eco3_slow_pins $::eco3_port_slew_split] {
+    if {$name in $slow} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]]} {
+        lappend slow $name
+        incr port_inputs
+        break
+      }
+    }
+  }
+  puts "eco3: $port_inputs port buffer inputs between $::eco3_port_slew_split and $::eco3_slew_split ps"
+  foreach name $slow {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set iterm [sta::sta_to_db_pin $pin]
