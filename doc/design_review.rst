@@ -320,6 +320,10 @@ each is listed with what follows from it.
   split threshold ahead of a full reroute holds every pin under 320 ps. T09 came out within the
   limit, but another build of the same flow need not. A final stage that routes only its own
   nets, or a lower fanout on the scan enable tree at placement, would remove the dependence.
+  On N03 the third ECO stage's own reroute took one register clock pin from 53.6 to 66.6 ps at
+  SS and one port buffer input from 249.4 to 340.8 ps, each from under the stage's threshold to
+  over sign-off's limit (run record *N03*); commit ``6ea3c72`` lowers both thresholds, which
+  leaves the dependence in place.
 - **A register clock pin buffered for slew arrives later.** The third ECO stage buffers a clock
   pin that has no nearer leaf of its tree, and on T09 three splitter registers then clock at up
   to 677.9 ps at SS, 16 ps after the latest partition register, which widens the own clock tree

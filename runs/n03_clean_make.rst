@@ -41,8 +41,10 @@ What ran
 
   Figures in ps, failing endpoints in brackets.
 - The first ECO stage wrote its database and then failed on the touch at its end, which named
-  no file (commit ``c84ba7a`` mends the make rule; see the design review). The make was
-  stopped, the clone moved on to ``c84ba7a``, which changes only that rule, and
+  no file (commit ``c84ba7a`` mends the make rule; see the design review). The fault was seen
+  on N02B first, so the sign-off script was stopped while N03's stage still ran, and no
+  sign-off ran on the failed build. Then the clone moved on to ``c84ba7a``, which changes only
+  that rule, and
   ``SIGNOFF_RECORD=1 make signoff`` started again in the same build. It took the first ECO
   stage's database as made and went on from the second ECO stage; the partition's sign-off and
   own checks ran again and gave the same verdicts.
@@ -51,6 +53,63 @@ What ran
   TT, and -4.3 ps (12 endpoints) and +9.7 ps at FF, with the flow's parasitics. The FF setup
   misses are port paths: ``rsp_ready`` into ``u_pick.rsp_q`` (-4.3 ps) and one output,
   ``req_ready`` (-2.6 ps).
+- The third ECO stage ended at setup +23.0 ps and hold +8.4 ps at SS, +46.3 and +9.3 ps at TT,
+  and +9.6 and +0.3 ps at FF, with 3 slew pins a corner in the flow's own report.
+- The top's stages took 4 h 24 min from synthesis to GDS (2 h 50 min to the first ECO stage's
+  end, then 1 h 34 min after the restart). Detailed routing (73 min) and the first ECO stage
+  (44 min) ran beside N02B's same two stages, continued in N02B's own build from its global
+  route database; N02B's make ended when its first ECO stage failed on the same touch, and was
+  not run again.
+
+``img/rdc_top_n03.png`` is N03's final top, drawn by ``flow/image.py`` from its final DEF.
+
+Sign-off
+--------
+
+``signoff run signoff/rdc_top.toml --record`` in the make: **SIGNOFF FAIL** on two checks,
+27 passed (drc, lvs, levels, mutants, ir and slack among them).
+
+- clocks: 2 of 7,103 register clock pins over the limit at TT, the worst
+  ``u_split.iv_addr[117]_reg/CLK`` at 60.822 ps against 60. Ahead of the third ECO stage that
+  pin read 53.6 ps at SS, under the stage's threshold of 55 ps, and after the stage's full
+  reroute 66.6 ps.
+- electrical: one pin over the slew limit in both modes at every corner,
+  ``output12520/A`` at 340.8 ps at SS against 320. It is the input of ``scan_out[14]``'s port
+  buffer on the east edge, driven from a repair buffer 154 um west along the south edge. Ahead
+  of the third ECO stage it read 249.4 ps, just under the stage's split threshold of 250 ps.
+- The rest: setup +23.0 ps at SS (``u_pick.rd_slot_q[0]_reg`` into the pair gate enable
+  ``_35979_/ENA``), hold +0.3 ps at FF (``u_slots.done1[96]_reg`` into the scan input of
+  ``u_xbar.wr_data[1034]_reg``), +8.4 ps at SS; IR drop 1.56% on VDD and 1.73% on VSS;
+  146.65 mW; drc, lvs and levels pass.
+
+So both misses are the kind that the design review names under the full reroute: the stage
+judges its pins on the database ahead of its own reroute, and the reroute lengthened these two
+nets by 24% and 37%. Commit ``6ea3c72`` gives the stage more margin: register clock pins from
+45 ps at SS, and port buffer inputs from 200 ps. A session of the stage's fixes alone, without
+routing, on N03's second ECO database moves 33 clock pins (2 in N03) and splits 289 nets (287),
+``scan_out[14]``'s among them. The stage has not run with these thresholds, so N03 gives no
+sign-off; its figures above are the run's own and were not taken into ``runs/signoff.csv``,
+which keeps T10V's.
+
+Own checks
+----------
+
+In the same make, on N03's final databases and sign-off extraction:
+
+- clock tree check (``make check-clock-tree-rdc_top``): fails at SS as in the pending list, and
+  passes at TT and FF. clk_core 562.5 to 657.7 ps at SS with 95.2 ps of skew, against 595 and
+  100 (T10 565.6 to 678.5 ps with 112.9 ps, so the skew now meets its target); clk_chN 359.7 to
+  437.8 ps against 350, skew 77.9 ps. At TT clk_core reads 412.6 to 491.9 ps (79.3 ps).
+- SLVT share, layout (utilization 53.94% against 54%, channels 9.97 to 10.02 um, every port
+  with its buffer, the farthest 6.09 um from its pin) and the layout check's damaged copy:
+  pass, and the damaged copy fails as it must.
+- scan shift on the routed netlist: SCAN-SHIFT PASS through 28 chains, 73,063 flops, 2,983
+  shift cycles.
+- flat timing over both sign-off netlists (``make flat-timing``): PASS in both modes at SS, TT
+  and FF. clk_core setup +23.1 ps at SS flat (+23.0 ps on the views) and hold +0.3 ps at FF
+  (+0.3 ps); func hold at SS +3.4 ps flat against +8.4 ps on the views, the largest difference
+  on clk_core (-5.0 ps).
+- the partition's own checks, run again after the restart: as listed above.
 
 Clock leaves at global route
 ----------------------------

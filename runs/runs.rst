@@ -605,9 +605,36 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      -
      - banks 2 and 3 clocked at 579.9 ps at SS (N02 596.0), 5,523 hold buffers at the tree (N02
        6,023); stopped after global route (:doc:`v01_view_checks`)
+   * - E01, E02
+     - rdc_top
+     - N02B's placed database, the tree and global route stages with a tree clustering option
+       each (E01 ``-sink_clustering_max_diameter 25``; E02 also ``-sink_clustering_size 10`` at
+       20 um)
+     - E01 -4.7 at global route
+     -
+     - E01 -17.9 at global route
+     - none
+     -
+     -
+     - neither kept the crossbar's clock leaves short; 10,424 and 10,172 hold buffers at the
+       tree (N02B 5,523); not taken into the flow (:doc:`n03_clean_make`)
+   * - N03
+     - both
+     - ``make signoff`` on a clean clone at commit ``103eced``, the partition's build seeded
+       from N02; restarted at ``c84ba7a`` after the first top ECO stage's make rule failed
+     - rdc_top +23.0 at SS (sign-off)
+     - 0
+     - rdc_top FF +0.3 (sign-off)
+     - none
+     - 0 router violations
+     - 53.94% (top)
+     - the partition's sign-off PASS again; the top identical to N02B through global route; its
+       sign-off FAIL on clocks (2 pins, 60.8 ps at TT against 60) and electrical (1 pin,
+       340.8 ps against 320), both lengthened by the third ECO stage's reroute; thresholds of
+       commit ``6ea3c72`` not yet run (:doc:`n03_clean_make`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
-``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09) and ``img/rdc_top_t10.png`` (T10), drawn by
+``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09), ``img/rdc_top_t10.png`` (T10) and ``img/rdc_top_n03.png`` (N03), drawn by
 ``flow/image.py`` from the placed and final DEFs. The pictures from A01 on leave fillers, decaps
 and taps out; the earlier ones show them.

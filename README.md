@@ -52,7 +52,15 @@ centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
   limit, which commit `3d6f323` now buffers; its flat timing failed through the views' fault
   above. The second such make (N02, on the corrected views) failed at global route through an
   SRAM clock branch balanced late, which commit `2463c27` mends (N02B, judged at global route).
-  No make from an empty build has yet reached sign-off on the present flow.
+  The third (N03, at `103eced`, the partition's build seeded; `runs/n03_clean_make.rst`) built
+  the top from synthesis to GDS and reached sign-off, which gives SIGNOFF FAIL on two checks
+  alone: clocks (2 register clock pins at 60.8 ps at TT against 60) and electrical (one port
+  buffer input at 340.8 ps against 320). Setup +23.0 ps at SS, hold +0.3 ps at FF, and drc,
+  lvs, levels and IR pass. Both misses were under the third ECO stage's thresholds ahead of its
+  full reroute and over the limits after it; commit `6ea3c72` lowers the thresholds, and has
+  not yet run. The make met a fault of its own on the way: the make rule's touch at the end of
+  each first and second ECO stage named no file (mended in `c84ba7a`, after which the make went
+  on in the same build).
 
 Every miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give
 the diagnosis. The RTL is frozen.
@@ -158,8 +166,21 @@ second pair gate, which also delayed the SRAM branch below it (banks 2 and 3 at 
 against N01's 580.3 ps). Commit `2463c27` caps a gate's pads by its SRAM branch's room. Rerun
 from N02's placed database through global route (N02B), banks 2 and 3 came to 579.9 ps, the
 tree stage took 5,523 hold buffers, and global route ended without congestion at setup
--40.5 ps and hold -25.9 ps (N01 -13.2 and -2.9 ps). N02B was stopped there too. A make from
-an empty build on the corrected views is still to be shown.
+-40.5 ps and hold -25.9 ps (N01 -13.2 and -2.9 ps). N02B was stopped there too.
+
+A third make (run N03, `runs/n03_clean_make.rst`) started on a clean clone at commit `103eced`,
+its partition build seeded from N02's. The top's databases came out identical to N02B's through
+global route. The make stopped at the end of the top's first ECO stage on a fault of its own
+make rule (mended in `c84ba7a`), and went on in the same build from the second ECO stage. The
+top took 4 h 24 min from synthesis to GDS. Its sign-off gives SIGNOFF FAIL on clocks (2 register
+clock pins at 60.8 ps at TT, against 60) and electrical (`scan_out[14]`'s port buffer input at
+340.8 ps, against 320), with 27 checks passing: setup +23.0 ps at SS, hold +0.3 ps at FF, IR
+1.73%, 146.65 mW, drc, lvs and levels. Flat timing passes in both modes at every corner (setup
++23.1 ps at SS, hold +0.3 ps at FF). The own clock tree check fails at SS as listed
+(clk_core 562.5 to 657.7 ps, skew 95.2 ps, now within 100), and the SLVT share, layout and
+scan shift checks pass. Commit `6ea3c72` lowers the third ECO stage's thresholds for both misses;
+the stage has not run with them. So `make signoff` from an empty build has still not given
+SIGNOFF PASS for the top.
 
 ## RTL freeze
 
