@@ -110,6 +110,9 @@ In the same make, on N03's final databases and sign-off extraction:
   (+0.3 ps); func hold at SS +3.4 ps flat against +8.4 ps on the views, the largest difference
   on clk_core (-5.0 ps).
 - the partition's own checks, run again after the restart: as listed above.
+- flat timing's damaged inputs fail, as they must.
+
+The make ended on "17 passed, 3 failed": the top's sign-off and the two clock tree checks.
 
 Clock leaves at global route
 ----------------------------
