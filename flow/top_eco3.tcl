@@ -2,22 +2,31 @@
 # of its own. This stage mends the top's kinds at their cause, then runs flow/eco.tcl unchanged as
 # a second stage on eco2's database.
 
-set eco3_slew_split 250
-# The input of a buffer that drives a port is split from 200 ps: on N03 scan_out[14]'s port
-# buffer read 249.4 ps at SS ahead of the stage, just under the general threshold, and 340.8 ps
-# after its reroute, over the 320 ps limit (+37%).
+# A net's slow loads are split from 230 ps (250 up to N03B), and the input of a buffer that drives
+# a port from 200 ps: on N03 scan_out[14]'s port buffer read 249.4 ps at SS ahead of the stage,
+# just under the general threshold, and 340.8 ps after its reroute, over the 320 ps limit (+37%),
+# and 230 ps grown by as much stays under it.
+set eco3_slew_split 230
 set eco3_port_slew_split 200
 # A register clock pin over 45 ps at SS moves to a nearer leaf, or is buffered where it has
 # none. N01 left two pins at 58.3 ps under a threshold of 60, and sign-off read 63.5 ps at TT on
 # them after the stage's reroute; on N03 u_split.iv_addr[117]_reg/CLK read 53.6 ps under the
 # next threshold of 55, then 66.6 ps at SS after the reroute and 60.8 ps at TT in sign-off (+24%).
 set eco3_clock_slew 45
+# Ahead of that, a leaf with a register clock pin over eco3_clock_slew at SS is split in two by the
+# stage's own leaf split (flow/eco.tcl splits from 75 ps). On N03B one BUFx16f drove 19 of the
+# splitter's iv_addr registers from 23 to 38 um away; the stage buffered the six over 45 ps on
+# that leaf, and after its reroute u_split.iv_addr[25]_reg/CLK, under 45 ps ahead of it, read
+# 63.7 ps at TT in sign-off, with 3 more pins over 60.
 set eco3_clock_buffer_slew 45
 set eco3_clock_buffer_cell BUFx4f_ASAP7_75t_L
 set eco3_hold_cell HB1xp67_ASAP7_75t_L
 set eco3_pin_slew 150
 set eco3_pin_buffer_cell BUFx6f_ASAP7_75t_L
 set eco3_split_cell BUFx12f_ASAP7_75t_L
+# the longest link of a split's chain, and the distance from the driver to its first link, in um
+set eco3_chain_span 100
+set eco3_chain_first 20
 set eco3_port_buffer_cell BUFx4f_ASAP7_75t_L
 set eco3_setup_window 25
 set eco3_port_near 5.5
@@ -174,27 +183,113 @@ proc eco3_split_slow_nets {} {
       puts "eco3: slow net $net_name has no driving cell; left"
       continue
     }
-    lassign [eco3_pin_xy $driver] dx dy
+    eco3_chain $net_name $driver $loads
+  }
+}
+
+# A split buffer's loads that lie far from the driver, or far from one another, get a chain: the
+# loads are grouped in clusters no wider than eco3_chain_span, taken in order of their distance
+# from the driver, and a buffer at each cluster's centre drives its loads and the next link, with
+# repeaters so that no link is longer than eco3_chain_span. On N03B a single buffer half way
+# to the centre of the three western partitions' scan_en pins drove about 375 um, and its
+# reroute read 516.2 ps at u_chan0/scan_en (N03 had read it under 320 ps on the same split).
+# The chain's first link stands eco3_chain_first from the driver: on N03B issue_valid[0]'s AND3x1
+# drove 80 um to its split buffer, half way to the partition pin, and read 321.3 ps at its output
+# and 327.2 ps at the buffer. A net whose slow loads sit within one cluster and within twice that
+# distance of the driver keeps the single buffer half way to their centre.
+proc eco3_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc eco3_chain {net_name driver loads} {
+  set span [expr {$::eco3_chain_span * $::microns}]
+  set near [expr {$::eco3_chain_first * $::microns}]
+  set origin [eco3_pin_xy $driver]
+  set order {}
+  foreach load $loads {
+    lappend order [list [eco3_distance $origin [eco3_pin_xy $load]] $load]
+  }
+  set clusters {}
+  set cluster {}
+  set first {}
+  foreach entry [lsort -integer -index 0 $order] {
+    set load [lindex $entry 1]
+    set xy [eco3_pin_xy $load]
+    if {[llength $cluster] && [eco3_distance $first $xy] > $span} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    if {![llength $cluster]} {
+      set first $xy
+    }
+    lappend cluster $load
+  }
+  lappend clusters $cluster
+  # the links from the driver outward: {x y loads}
+  set links {}
+  set from $origin
+  foreach cluster $clusters {
     set sx 0
     set sy 0
-    set pins {}
-    foreach load $loads {
+    foreach load $cluster {
       lassign [eco3_pin_xy $load] x y
       incr sx $x
       incr sy $y
+    }
+    set centre [list [expr {$sx / [llength $cluster]}] [expr {$sy / [llength $cluster]}]]
+    set leg [eco3_distance $from $centre]
+    if {[llength $clusters] == 1 && $leg <= 2 * $near} {
+      set centre [list [expr {([lindex $from 0] + [lindex $centre 0]) / 2}] \
+        [expr {([lindex $from 1] + [lindex $centre 1]) / 2}]]
+    } else {
+      if {$from eq $origin && $leg > 2 * $near} {
+        # the first link stands by the driver, which may be a weak gate
+        set f [expr {double($near) / $leg}]
+        set from [list [expr {round([lindex $from 0] + $f * ([lindex $centre 0] - [lindex $from 0]))}] \
+          [expr {round([lindex $from 1] + $f * ([lindex $centre 1] - [lindex $from 1]))}]]
+        lappend links [list {*}$from {}]
+        set leg [eco3_distance $from $centre]
+      }
+      set repeaters [expr {max(0, int(ceil(double($leg) / $span)) - 1)}]
+      for {set j 1} {$j <= $repeaters} {incr j} {
+        set f [expr {double($j) / ($repeaters + 1)}]
+        lappend links [list [expr {round([lindex $from 0] + $f * ([lindex $centre 0] - [lindex $from 0]))}] \
+          [expr {round([lindex $from 1] + $f * ([lindex $centre 1] - [lindex $from 1]))}] {}]
+      }
+    }
+    lappend links [list {*}$centre $cluster]
+    set from $centre
+  }
+  # built from the far end, each link taking its loads and the next link's input off the net
+  set next ""
+  set names {}
+  foreach link [lreverse $links] {
+    lassign $link x y cluster
+    set pins {}
+    foreach load $cluster {
       lappend pins [eco3_pin $load]
     }
-    set cx [expr {$sx / [llength $loads]}]
-    set cy [expr {$sy / [llength $loads]}]
+    if {$next ne ""} {
+      lappend pins [eco3_pin [$next findITerm A]]
+    }
+    set moved [expr {[llength $cluster] ? [lindex $cluster 0] : [$next findITerm A]}]
     set name [eco3_name]
     insert_buffer -buffer_cell $::eco3_split_cell -load_pins $pins \
-      -location [list [eco3_um [expr {($dx + $cx) / 2}]] [eco3_um [expr {($dy + $cy) / 2}]]] \
-      -buffer_name $name -net_name ${name}_net
-    set new_net [[lindex $loads 0] getNet]
-    if {$new_net eq $net || [llength [$new_net getITerms]] != [llength $loads] + 1} {
-      error "eco3: the split of $net_name moved [expr {[llength [$new_net getITerms]] - 1}] of [llength $loads] loads"
+      -location [list [eco3_um $x] [eco3_um $y]] -buffer_name $name -net_name ${name}_net
+    set new_net [$moved getNet]
+    if {$new_net eq "NULL" || [$new_net getName] eq $net_name \
+        || [llength [$new_net getITerms]] != [llength $pins] + 1} {
+      error "eco3: the split of $net_name at $name did not take its [llength $pins] loads"
     }
-    puts "eco3: [[net_driver $new_net] getName] drives [llength $loads] slow loads of $net_name"
+    set next [net_driver $new_net]
+    set names [linsert $names 0 [$next getName]]
+  }
+  if {[[[$next findITerm A] getNet] getName] ne $net_name} {
+    error "eco3: the chain on $net_name does not start on it"
+  }
+  if {[llength $names] == 1} {
+    puts "eco3: $names drives [llength $loads] slow loads of $net_name"
+  } else {
+    puts "eco3: chain [join $names { }] drives [llength $loads] slow loads of $net_name in [llength $clusters] clusters"
   }
 }
 
@@ -549,6 +644,7 @@ proc eco3_fixes {} {
   eco3_port_buffers
   eco3_partition_pin_buffers
   eco3_split_slow_nets
+  puts "eco3: [split_slow_clock_leaves $::eco3_clock_slew] clock leaf nets split at $::eco3_clock_slew ps"
   puts "eco3: [eco3_move_slow_clock_pins] slow register clock pins moved to nearer leaves or buffered"
 }
 
@@ -558,11 +654,136 @@ proc eco3_fixes {} {
 # 438 ps at SS (T08E3A).
 rename repair_design eco3_repair_design
 proc repair_design {args} {
+  est::set_parasitics_src placement
   eco3_fixes
+  eco3_hold_cells_through_fixes
 }
+
+# Parasitics of the changed nets
+# The session times its nets on the extracted wires, and a net that a fix or a repair changed kept
+# its old extraction: a split left the driver with the whole former net's load. On N03's second
+# ECO database u_slots.done1[96]_reg/QN kept 17.6 fF after its split, and 57.8 ps of delay at FF,
+# where sign-off read 30.8 ps after the reroute; the scan link into u_xbar.wr_data[1034]_reg/SI
+# read 11.1 ps of hold ahead of the stage's hold repair and -1.1 ps after the reroute (N03B).
+# With the placement source set, the estimator times each changed net from placement and leaves
+# the extracted ones as they are, until legalisation: in a session of the fixes alone on the same
+# database the link then reads -0.5 ps ahead of the repair.
+
+# The fixes' own nets are timed from placement until the reroute, which then draws them anew. So
+# once the stage's hold repair is done, the timing endpoints that the fixes' cells drive, directly
+# or through up to two gates, are held to eco3_fix_hold_margin at every corner, with the stage's
+# setup guard. N03 and N03B both met their worst hold after the reroute on the same scan link,
+# u_slots.done1[96]_reg into u_xbar.wr_data[1034]_reg/SI through a split buffer of this stage:
+# +0.3 and -1.1 ps at FF, after the stage's repair to +15 ps on the old extraction.
+set eco3_fix_hold_margin 30
+proc eco3_endpoint_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(S?DF|DHL|ICG)} [$master getName]]}]
+}
+proc eco3_fix_endpoints {} {
+  set ends [dict create]
+  set seen [dict create]
+  set frontier {}
+  foreach inst [$::block getInsts] {
+    if {[string match eco3_* [$inst getName]]} {
+      lappend frontier [list $inst 0]
+    }
+  }
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier item]
+    lassign $item inst depth
+    foreach out [$inst getITerms] {
+      set net [$out getNet]
+      if {![$out isOutputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set key [[$load getInst] getName]/[[$load getMTerm] getName]
+        if {[dict exists $seen $key]} continue
+        dict set seen $key 1
+        if {[eco3_endpoint_cell [$load getInst]]} {
+          set pin [eco3_pin $load 1]
+          if {[llength $pin] == 1} {
+            dict set ends $key $pin
+          }
+        } elseif {$depth < 2 && ![string match eco3_* [[$load getInst] getName]]} {
+          lappend frontier [list [$load getInst] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $ends
+}
+proc eco3_hold_slack {pin} {
+  set worst 1e6
+  foreach corner $::corners {
+    foreach end [find_timing_paths -path_delay min -to $pin -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+    }
+  }
+  return $worst
+}
+proc eco3_setup_slack {pin} {
+  set worst 1e6
+  foreach end [find_timing_paths -path_delay max -to $pin -scenes [lindex $::corners 0] -group_path_count 1 \
+      -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+  }
+  return $worst
+}
+proc eco3_fix_hold_cells {} {
+  set ends [eco3_fix_endpoints]
+  set inserted 0
+  set short 0
+  set skipped {}
+  dict for {name pin} $ends {
+    set slack [eco3_hold_slack $pin]
+    if {$slack >= $::eco3_fix_hold_margin} continue
+    incr short
+    set need [expr {$::eco3_fix_hold_margin - $slack}]
+    set cell [lindex $::hold_delay_cells [expr {$need > 40 ? 3 : $need > 25 ? 2 : $need > 12 ? 1 : 0}]]
+    if {[eco3_setup_slack $pin] < 2.5 * $need + $::eco_setup_margin} {
+      lappend skipped $name
+      continue
+    }
+    lassign [eco3_pin_xy [sta::sta_to_db_pin $pin]] x y
+    incr ::hold_inserted
+    incr inserted
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list [eco3_um $x] [eco3_um $y]] \
+      -buffer_name eco_hold_$::hold_inserted -net_name eco_hold_net_$::hold_inserted
+  }
+  puts "eco3: [dict size $ends] endpoints behind the fixes' cells, $short under $::eco3_fix_hold_margin ps of hold;\
+    $inserted delay cells, [llength $skipped] left for lack of setup slack [lrange $skipped 0 9]"
+}
+# flow/eco.tcl defines its insert_hold_cells after the slew repair that calls the fixes, and frees
+# its delay cells just ahead of its first call; the wrapper goes in there, and runs the pass above
+# at the first call after the stage's repair_timing, whose pattern is every pin.
+proc eco3_hold_cells_through_fixes {} {
+  rename unset_dont_use eco3_unset_dont_use
+  proc unset_dont_use {args} {
+    eco3_unset_dont_use {*}$args
+    if {[info procs insert_hold_cells] ne "" && [info procs eco3_insert_hold_cells] eq ""} {
+      rename insert_hold_cells eco3_insert_hold_cells
+      proc insert_hold_cells {pattern margin} {
+        set skipped [eco3_insert_hold_cells $pattern $margin]
+        if {$pattern eq "*" && !$::eco3_fix_hold_done} {
+          set ::eco3_fix_hold_done 1
+          eco3_fix_hold_cells
+        }
+        return $skipped
+      }
+    }
+  }
+}
+set eco3_fix_hold_done 0
 # The far port buffers stay where the fixes put them through legalisation, and are free again after.
 rename detailed_placement eco3_detailed_placement
 proc detailed_placement {args} {
+  # ECO3_TRIAL=1 stops a trial session here, after the fixes and the repairs, ahead of legalisation
+  if {[info exists ::env(ECO3_TRIAL)] && $::env(ECO3_TRIAL)} {
+    puts "eco3: trial ends ahead of legalisation"
+    exit
+  }
+  est::set_parasitics_src none
   eco3_detailed_placement {*}$args
   foreach inst $::eco3_locked_port_buffers {
     unset_dont_touch [get_cells [string map {\\[ [ \\] ]} [$inst getName]]]
