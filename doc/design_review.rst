@@ -323,7 +323,16 @@ each is listed with what follows from it.
   On N03 the third ECO stage's own reroute took one register clock pin from 53.6 to 66.6 ps at
   SS and one port buffer input from 249.4 to 340.8 ps, each from under the stage's threshold to
   over sign-off's limit (run record *N03*); commit ``6ea3c72`` lowers both thresholds, which
-  leaves the dependence in place.
+  leaves the dependence in place. On N03B, the same stage at those thresholds on N03's build,
+  the misses after the reroute came from the stage's own fixes (run record *N03*, section
+  *N03B*): one split buffer drove the three western partitions' ``scan_en`` pins over about
+  375 um (516.2 ps at ``u_chan0/scan_en``); a split buffer stood 80 um from its driver, an
+  AND3x1 (327.2 ps at its input); a leaf of 19 splitter registers, driven from 23 to 38 um away,
+  had six of its pins buffered and the rest left, one of which read 63.7 ps at TT; and a scan
+  link missed hold by 1.1 ps at FF, since the stage timed the driver of a net it had split on
+  that net's former extraction. Commit ``fe25e74`` chains the splits, times every changed net
+  from placement until legalisation, splits a slow leaf before it moves pins, and holds the
+  endpoints behind its cells to 30 ps. The dependence on the reroute stays.
 - **A register clock pin buffered for slew arrives later.** The third ECO stage buffers a clock
   pin that has no nearer leaf of its tree, and on T09 three splitter registers then clock at up
   to 677.9 ps at SS, 16 ps after the latest partition register, which widens the own clock tree

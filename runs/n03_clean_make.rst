@@ -114,6 +114,55 @@ In the same make, on N03's final databases and sign-off extraction:
 
 The make ended on "17 passed, 3 failed": the top's sign-off and the two clock tree checks.
 
+N03B: the third ECO stage of 6ea3c72 on N03's build
+---------------------------------------------------
+
+The clone moved on to ``cd6bd0e`` (the stage of ``6ea3c72``, and records) and
+``SIGNOFF_RECORD=1 make signoff`` ran again in N03's build. Only the third ECO stage's inputs
+had changed, so the make ran that stage, final and GDS, and the top's sign-off and own checks;
+the partition lane gave the same verdicts as before.
+
+- The stage buffered 9 register clock pins and moved 24 to nearer leaves, split 289 nets, and
+  ended at setup +22.8 ps and hold +7.4 ps at SS, +42.1 and +8.1 ps at TT, +0.6 ps and
+  -1.1 ps (1 endpoint) at FF, with 4, 2 and 2 slew pins.
+- Sign-off (``--record``): **SIGNOFF FAIL** on three checks, 26 passed (drc, lvs, levels, ir
+  among them); setup +22.8 ps at SS, 146.65 mW.
+
+  - slack: hold -1.1 ps at FF in both modes, ``u_slots.done1[96]_reg/QN`` into
+    ``u_xbar.wr_data[1034]_reg/SI``, the same link as N03's worst (+0.3 ps). The link runs
+    through a split buffer of the stage. Ahead of the stage's hold repair the session read it at
+    11.1 ps, with ``u_slots.done1[96]_reg/QN`` still carrying the 17.6 fF of its pre-split
+    extraction and 57.8 ps of delay at FF; after the reroute that pin reads 30.8 ps. So the
+    repair's 15 ps of margin were taken against a delay that the split had already removed.
+  - clocks: 4 of 7,103 register clock pins over 60 ps at TT, the worst
+    ``u_split.iv_addr[25]_reg/CLK`` at 63.7 ps. One BUFx16f drives 19 of the splitter's
+    ``iv_addr`` registers from 23 to 38 um away; the stage buffered the six of them over 45 ps
+    at SS, and the others, under 45 ps ahead of the stage, came out over the limit after its
+    reroute.
+  - electrical: ``eco3_827074/A`` at 327.2 ps at SS, the input of the split buffer on
+    ``issue_valid[0]``. Its driver, an AND3x1, drives 80 um to the buffer, which the stage put
+    half way to the partition pin. The flow's own report also reads ``u_chan0/scan_en`` at
+    516.2 ps and ``u_chan1/scan_en`` at 417.7 ps (sign-off does not list partition pins): one
+    split buffer drove the three western partitions' ``scan_en`` pins over about 375 um. On N03
+    the same split had read under the limit.
+- Own checks in the same make: the clock tree check fails at SS (clk_core 561.9 to 653.6 ps,
+  skew 91.7 ps, within 100; clk_chN 359.7 to 437.8 ps) and passes at TT and FF; layout (port
+  buffers within 6.09 um) and scan shift pass. The make was stopped during flat timing, since
+  sign-off had already failed, so N03B has no flat timing figures.
+
+The three misses come from the stage's own fixes, not from its thresholds: a split that drives
+far-apart loads from one buffer, a split buffer placed too far from a weak driver, a slow leaf
+left whole while some of its pins were buffered, and fixes timed on the extraction of the nets
+they had just changed. Commit ``fe25e74`` mends each (see the design review's entry on the
+reroute): split loads are clustered and chained with links of at most 100 um and a first link
+20 um from the driver; every net that a fix or repair changes is timed from placement until
+legalisation; a leaf with a register clock pin over 45 ps at SS is split in two before pins are
+moved; the timing endpoints behind the stage's cells are held to 30 ps of hold; and slow loads
+are split from 230 ps. A session of these fixes alone on N03's second ECO database, at the
+former 250 ps split, split 8 leaves, moved 3 clock pins, took 144 hold buffers in the repair
+(88 in the same session without the placement estimate and the leaf split; 95 on N03B) and 8 delay cells behind the fixes, and read that scan link
+at -0.5 ps ahead of the repair.
+
 Clock leaves at global route
 ----------------------------
 
