@@ -666,8 +666,10 @@ proc repair_design {args} {
 # where sign-off read 30.8 ps after the reroute; the scan link into u_xbar.wr_data[1034]_reg/SI
 # read 11.1 ps of hold ahead of the stage's hold repair and -1.1 ps after the reroute (N03B).
 # With the placement source set, the estimator times each changed net from placement and leaves
-# the extracted ones as they are, until legalisation: in a session of the fixes alone on the same
-# database the link then reads -0.5 ps ahead of the repair.
+# the extracted ones as they are: in a session of the fixes alone on the same database the link
+# then reads -0.5 ps ahead of the repair. The source stays set to the stage's end, since the
+# estimator takes no source back to none; after legalisation no repair runs, and the stage's last
+# report reads the new extraction.
 
 # The fixes' own nets are timed from placement until the reroute, which then draws them anew. So
 # once the stage's hold repair is done, the timing endpoints that the fixes' cells drive, directly
@@ -783,7 +785,6 @@ proc detailed_placement {args} {
     puts "eco3: trial ends ahead of legalisation"
     exit
   }
-  est::set_parasitics_src none
   eco3_detailed_placement {*}$args
   foreach inst $::eco3_locked_port_buffers {
     unset_dont_touch [get_cells [string map {\\[ [ \\] ]} [$inst getName]]]

@@ -632,6 +632,19 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
        sign-off FAIL on clocks (2 pins, 60.8 ps at TT against 60) and electrical (1 pin,
        340.8 ps against 320), both lengthened by the third ECO stage's reroute; thresholds of
        commit ``6ea3c72`` not yet run (:doc:`n03_clean_make`)
+   * - N03B
+     - rdc_top
+     - N03's build, ``make signoff`` at ``cd6bd0e``: the third ECO stage of ``6ea3c72``, final,
+       GDS and sign-off
+     - +22.8 at SS (sign-off)
+     - 0
+     - FF -1.1 on 1 endpoint (sign-off)
+     - none
+     - 0 router violations
+     -
+     - sign-off FAIL on slack (hold, a scan link through a split buffer), clocks (4 pins, up to
+       63.7 ps at TT) and electrical (1 pin, 327.2 ps), each from the stage's own fixes, which
+       commit ``fe25e74`` mends; stopped in flat timing (:doc:`n03_clean_make`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
