@@ -27,6 +27,11 @@ set eco3_split_cell BUFx12f_ASAP7_75t_L
 # the longest link of a split's chain, and the distance from the driver to its first link, in um
 set eco3_chain_span 100
 set eco3_chain_first 20
+# A chain's links are BUFx4f, and a link with more than eco3_link_loads loads of its own, or a
+# single split buffer, a BUFx12f. With BUFx12f links N03C took 1,110 of the stage's cells and
+# 229 um2 more than N03B, and the top's utilization came to 54.07% against 54%.
+set eco3_link_cell BUFx4f_ASAP7_75t_L
+set eco3_link_loads 8
 set eco3_port_buffer_cell BUFx4f_ASAP7_75t_L
 set eco3_setup_window 25
 set eco3_port_near 5.5
@@ -273,7 +278,9 @@ proc eco3_chain {net_name driver loads} {
     }
     set moved [expr {[llength $cluster] ? [lindex $cluster 0] : [$next findITerm A]}]
     set name [eco3_name]
-    insert_buffer -buffer_cell $::eco3_split_cell -load_pins $pins \
+    set cell [expr {[llength $links] == 1 || [llength $cluster] > $::eco3_link_loads ? $::eco3_split_cell \
+      : $::eco3_link_cell}]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
       -location [list [eco3_um $x] [eco3_um $y]] -buffer_name $name -net_name ${name}_net
     set new_net [$moved getNet]
     if {$new_net eq "NULL" || [$new_net getName] eq $net_name \
@@ -376,6 +383,77 @@ proc eco3_move_slow_clock_pins {} {
       [get_property $pin slew_max] [$driver getName] [eco3_um $first_distance] [$best getName] [eco3_um $best_distance]]
   }
   return $moved
+}
+
+# The leaf split of flow/eco.tcl feeds the copy from the leaf buffer's own input net, so it is
+# run only on leaves whose buffer is fed by a BUFx12 or stronger (eco3_leaf_parent). On N03C
+# one split leaf of the crossbar hung with its copy from a BUFx4f balance buffer, which then read
+# 85.1 ps of delay at SS, and its registers came to 687.9 ps, 17 ps after the next latest.
+set eco3_leaf_parent {^BUFx(12|16|24)}
+proc eco3_split_slow_leaves {limit} {
+  set slow [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set leaf [[sta::sta_to_db_pin $pin] getNet]
+    dict set slow [$leaf getName] $leaf
+  }
+  set split 0
+  foreach leaf [dict values $slow] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [net_driver [[buffer_input $driver] getNet]]
+    if {$parent eq "NULL" || ![regexp $::eco3_leaf_parent [[$parent getMaster] getName]]} {
+      puts "eco3: leaf [$leaf getName] is fed by a weak driver; not split"
+      continue
+    }
+    incr split [eco3_split_leaf $leaf $driver]
+  }
+  return $split
+}
+# the split of flow/eco.tcl's split_slow_clock_leaves, for one leaf
+proc eco3_split_leaf {net driver} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [eco3_pin_xy $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set name [$driver getName]_split
+  set copies 1
+  while {[$::block findInst $name] ne "NULL" || [$::block findNet ${name}_net] ne "NULL"} {
+    set name [$driver getName]_split[incr copies]
+  }
+  set copy [odb::dbInst_create $::block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $::block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] cell [list $driver $copy] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $cell setPlacementStatus PLACED
+  }
+  foreach sink [lrange $sinks $half end] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  return 1
 }
 
 # 4. Port buffers: a port without a buffer of its own gets one at its pin, and a buffer that
@@ -644,7 +722,7 @@ proc eco3_fixes {} {
   eco3_port_buffers
   eco3_partition_pin_buffers
   eco3_split_slow_nets
-  puts "eco3: [split_slow_clock_leaves $::eco3_clock_slew] clock leaf nets split at $::eco3_clock_slew ps"
+  puts "eco3: [eco3_split_slow_leaves $::eco3_clock_slew] clock leaf nets split at $::eco3_clock_slew ps"
   puts "eco3: [eco3_move_slow_clock_pins] slow register clock pins moved to nearer leaves or buffered"
 }
 
