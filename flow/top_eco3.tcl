@@ -28,7 +28,7 @@ set eco3_split_cell BUFx12f_ASAP7_75t_L
 set eco3_chain_span 100
 set eco3_chain_first 20
 # A chain's links are BUFx4f, and a link with more than eco3_link_loads loads of its own, or a
-# single split buffer, a BUFx12f. With BUFx12f links N03C took 1,110 of the stage's cells and
+# single split buffer, a BUFx12f. With BUFx12f links N03C took 1,131 of them among its cells and
 # 229 um2 more than N03B, and the top's utilization came to 54.07% against 54%.
 set eco3_link_cell BUFx4f_ASAP7_75t_L
 set eco3_link_loads 8

@@ -163,6 +163,76 @@ former 250 ps split, split 8 leaves, moved 3 clock pins, took 144 hold buffers i
 (88 in the same session without the placement estimate and the leaf split; 95 on N03B) and 8 delay cells behind the fixes, and read that scan link
 at -0.5 ps ahead of the repair.
 
+N03C: the third ECO stage of a5e3d9c on N03's build
+---------------------------------------------------
+
+The stage of ``fe25e74`` stopped at legalisation, since the estimator takes no source back to
+none (EST-0019); the make then went on to the top's sign-off on N03B's final database, and was
+stopped there. Commit ``a5e3d9c`` leaves the source on placement, and
+``SIGNOFF_RECORD=1 make signoff`` ran again in N03's build at that commit: the third ECO stage,
+final, GDS, sign-off and the own checks. The partition lane gave SIGNOFF PASS again (27 checks).
+
+- The stage: 528 slow nets split (289 on N03B, at 250 ps), 452 of them as chains of two links
+  or more and 12 of those over two or more clusters (the western partitions' ``scan_en`` pins on
+  a chain of six links); 1 port buffer input between 200 and 230 ps, 26 partition pins over
+  150 ps, 8 clock leaves split at 45 ps and 3 register clock pins buffered; 147 hold buffers in its repair, 36 delay cells at endpoint pins, and of 3,594 endpoints
+  behind its cells, 20 under 30 ps of hold, which took a delay cell each.
+- After its reroute, with the flow's parasitics: setup +16.7 ps and hold +9.8 ps at SS,
+  +42.7 and +12.3 ps at TT, +1.7 and +5.3 ps at FF, and no slew pin at any corner.
+- Sign-off (``signoff run signoff/rdc_top.toml --record``): **SIGNOFF PASS**, 29 checks, lock,
+  drc, lvs, levels, mutants and goals among them. Setup +16.7 ps at SS
+  (``u_pick.rd_slot_q[1]_reg`` into the pair gate enable ``_35972_/ENA``), hold +5.3 ps at FF
+  (``u_regs.u_timeout_sync.stage[1][35]_reg`` into a scan input), clock slew 43.1 ps at TT
+  (``u_split.iv_addr[150]_reg/CLK``), data slew 299.2 ps at FF (``u_slots.done0[91]_reg/SE``),
+  IR drop 1.56% on VDD and 1.73% on VSS, 147.19 mW. Its figures are in ``runs/signoff.csv``.
+- Own checks on N03C:
+
+  - layout: **fails** on utilization, 54.07% against 54% (58,986 standard cells and taps of
+    6,736 um2, 13 macros of 83,851 um2, over 167,524 um2; N03B 53.94%). Channels and port
+    buffers pass (the farthest 6.09 um from its pin).
+  - clock tree: fails at SS and now at TT. clk_core 562.7 to 687.9 ps at SS with 125.2 ps of
+    skew (N03B 561.9 to 653.6 ps, 91.7 ps), 412.4 to 518.8 ps at TT with 106.4 ps (TT had
+    passed), 327.0 to 423.4 ps at FF with 96.4 ps; clk_chN 359.6 to 437.9 ps at SS.
+  - SLVT share 0.8%, scan shift through 28 chains of 73,063 flops: pass.
+
+Both new misses come from the stage's new fixes. The chains' links were all BUFx12f: the stage
+made 1,140 cells of its own against 311 on N03B, 1,131 of them BUFx12f split and chain buffers, and
+sign-off's cell area grew by 229 um2.
+One of the 8 leaf splits, that of ``clkbuf_leaf_9__19591_`` in bank pair 0, moved the leaf
+buffer 45 um west and hung it and its copy from a BUFx4f balance buffer, which reads 85.1 ps of
+delay at SS with 19.4 fF; the leaf's registers came to 670.5 ps, and
+``u_xbar.wr_data[274]_reg``, which the stage also buffered, to 687.9 ps. Commit ``d09a6f3``
+makes the links BUFx4f (a BUFx12f for a link of more than 8 loads, or a single split buffer)
+and splits a leaf only where a BUFx12 or stronger feeds its buffer (run N03D below).
+
+Worst paths of N03C's sign-off (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``
+of the run; the clock trunk's balance buffers and tree buffers left out, times in ns):
+
+.. code-block:: text
+
+   setup, func, SS: u_pick.rd_slot_q[1]_reg to the picker's slot gate _35972_/ENA
+     0.6227 ^ u_pick.rd_slot_q[1]_reg/CLK (SDFHx1_ASAP7_75t_SL)
+     0.6960 v u_pick.rd_slot_q[1]_reg/QN
+     0.7441 v hold25834/Y (BUFx2_ASAP7_75t_R)      a tree-stage hold buffer, 48.1 ps
+     ...      13 gates
+     1.3391 ^ _23448_/Y (AND2x4_ASAP7_75t_L)       fanout 18
+     1.3422 ^ _35972_/ENA (ICGx1_ASAP7_75t_R)      data arrival
+     1.3670   capture clock after 30 ps of uncertainty; 1.3589 required after the gate's setup
+     slack +0.0167 (MET)
+
+   hold, func, FF: a scan link of the timeout synchronizer on hclk
+     0.2272 ^ u_regs.u_timeout_sync.stage[1][35]_reg/CLK
+     0.2727 v u_regs.u_timeout_sync.stage[0][61]_reg/SI
+     0.2674   required (capture clock 0.2814, 8 ps of uncertainty, 28.5 ps of pessimism removed)
+     slack +0.0053 (MET)
+
+Sign-off's drc ran 258 rules (markers in ``drc/violations.txt`` of the run) and passes; the
+routing check passes with 5 items. The layout picture is ``img/rdc_top_n03c.png``.
+
+The partition's ``signoff run signoff/rdc_chan.toml --release`` at ``a5e3d9c`` on the same
+partition build (K07E2's) gives SIGNOFF PASS, 28 checks. N03C is not released: its
+utilization and clock tree figures are worse than T10V's, so Release 1.2 stays.
+
 Clock leaves at global route
 ----------------------------
 

@@ -645,9 +645,23 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - sign-off FAIL on slack (hold, a scan link through a split buffer), clocks (4 pins, up to
        63.7 ps at TT) and electrical (1 pin, 327.2 ps), each from the stage's own fixes, which
        commit ``fe25e74`` mends; stopped in flat timing (:doc:`n03_clean_make`)
+   * - N03C
+     - both
+     - N03's build, ``make signoff`` at ``a5e3d9c``: the third ECO stage, final, GDS, sign-off
+       and own checks
+     - rdc_top +16.7 at SS (sign-off)
+     - 0
+     - rdc_top FF +5.3 (sign-off)
+     - none
+     - 0 router violations
+     - 54.07% (top)
+     - sign-off PASS on both levels (top 29 checks); own checks miss utilization (54%) and the
+       clock tree (clk_core up to 687.9 ps, skew 125.2 ps at SS and 106.4 ps at TT), both from
+       the stage's new fixes; not released (:doc:`n03_clean_make`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
-``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09), ``img/rdc_top_t10.png`` (T10) and ``img/rdc_top_n03.png`` (N03), drawn by
+``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09), ``img/rdc_top_t10.png`` (T10), ``img/rdc_top_n03.png`` (N03) and ``img/rdc_top_n03c.png`` (N03C),
+drawn by
 ``flow/image.py`` from the placed and final DEFs. The pictures from A01 on leave fillers, decaps
 and taps out; the earlier ones show them.

@@ -57,10 +57,19 @@ centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
   alone: clocks (2 register clock pins at 60.8 ps at TT against 60) and electrical (one port
   buffer input at 340.8 ps against 320). Setup +23.0 ps at SS, hold +0.3 ps at FF, and drc,
   lvs, levels and IR pass. Both misses were under the third ECO stage's thresholds ahead of its
-  full reroute and over the limits after it; commit `6ea3c72` lowers the thresholds, and has
-  not yet run. The make met a fault of its own on the way: the make rule's touch at the end of
-  each first and second ECO stage named no file (mended in `c84ba7a`, after which the make went
-  on in the same build).
+  full reroute and over the limits after it. The make met a fault of its own on the way: the
+  make rule's touch at the end of each first and second ECO stage named no file (mended in
+  `c84ba7a`, after which the make went on in the same build).
+- **`make signoff` has now given SIGNOFF PASS for both levels** (run N03C: N03's build, the
+  third ECO stage of commit `a5e3d9c`, then final, GDS and sign-off in the same make). The top's
+  `signoff run --record` passes 29 checks: setup +16.7 ps at SS, hold +5.3 ps at FF, clock slew
+  43.1 ps at TT, IR 1.73%, 147.19 mW. Its own checks do not all pass: the top's utilization is
+  54.07% against 54%, and the clock tree check reads clk_core 562.7 to 687.9 ps at SS with
+  125.2 ps of skew, and 106.4 ps of skew at TT. Both come from that stage's new fixes (chain
+  buffers all BUFx12f, and a clock leaf split behind a weak balance buffer), so N03C is not
+  released. Commit `d09a6f3` mends both; its run, N03D, is the next record
+  (`runs/n03_clean_make.rst`). Before N03C, N03B (the stage of `6ea3c72`) failed sign-off on
+  hold, clock slew and data slew, each from that stage's own fixes.
 
 Every miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give
 the diagnosis. The RTL is frozen.
@@ -178,9 +187,28 @@ clock pins at 60.8 ps at TT, against 60) and electrical (`scan_out[14]`'s port b
 1.73%, 146.65 mW, drc, lvs and levels. Flat timing passes in both modes at every corner (setup
 +23.1 ps at SS, hold +0.3 ps at FF). The own clock tree check fails at SS as listed
 (clk_core 562.5 to 657.7 ps, skew 95.2 ps, now within 100), and the SLVT share, layout and
-scan shift checks pass. Commit `6ea3c72` lowers the third ECO stage's thresholds for both misses;
-the stage has not run with them. So `make signoff` from an empty build has still not given
-SIGNOFF PASS for the top.
+scan shift checks pass. Commit `6ea3c72` lowers the third ECO stage's thresholds for both misses.
+
+N03B ran the third ECO stage of `6ea3c72` in N03's build (`make signoff` at `cd6bd0e`; only
+that stage's inputs had changed). Sign-off gave SIGNOFF FAIL on three checks, each from the
+stage's own fixes rather than its thresholds: hold -1.1 ps at FF on a scan link through a split
+buffer, whose driver the stage had timed on the net's extraction from before the split; 4
+splitter clock pins over 60 ps at TT on a leaf driven from 23 to 38 um away; and 327.2 ps at a
+split buffer's input 80 um from an AND3x1. Commit `fe25e74` chains the splits, times the
+changed nets from placement, splits slow clock leaves and holds the endpoints behind the
+stage's cells to 30 ps; `a5e3d9c` mends a fault of its own (the estimator takes no source back
+to none).
+
+N03C ran that stage in the same build at `a5e3d9c`, and **`make signoff` gave SIGNOFF PASS for
+the top** (29 checks; setup +16.7 ps at SS, hold +5.3 ps at FF, no slew pin over at any
+corner) as it did for the partition. So a make from an empty top build is now shown to reach
+sign-off's PASS on both levels, in one build whose stages ran at three commits: `103eced` to
+the first ECO stage, `c84ba7a` for the second, and `a5e3d9c` for the third and after. The
+top's own checks show two new misses: utilization 54.07% against 54%, and the clock tree at SS
+(clk_core up to 687.9 ps, skew 125.2 ps) and at TT (skew 106.4 ps). The stage's chains took
+1,131 BUFx12f cells (229 um2 more than N03B), and one of its leaf splits hung a crossbar leaf
+and its copy from a BUFx4f balance buffer, 85.1 ps of delay at SS. Commit `d09a6f3` makes the
+chain links BUFx4f and splits a leaf only behind a BUFx12 or stronger; run N03D takes it.
 
 ## RTL freeze
 
