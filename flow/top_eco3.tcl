@@ -385,11 +385,14 @@ proc eco3_move_slow_clock_pins {} {
   return $moved
 }
 
-# The leaf split of flow/eco.tcl feeds the copy from the leaf buffer's own input net, so it is
-# run only on leaves whose buffer is fed by a BUFx12 or stronger (eco3_leaf_parent). On N03C
-# one split leaf of the crossbar hung with its copy from a BUFx4f balance buffer, which then read
-# 85.1 ps of delay at SS, and its registers came to 687.9 ps, 17 ps after the next latest.
+# The leaf split of flow/eco.tcl feeds the copy from the leaf buffer's own input net, so a
+# buffer weaker than a BUFx12 (eco3_leaf_parent) that feeds a split leaf becomes a BUFx12f. On
+# N03C one split leaf of the crossbar hung with its copy from a BUFx4f balance buffer, which then
+# read 85.1 ps of delay at SS, and its registers came to 687.9 ps, 17 ps after the next latest.
+# Leaving such leaves whole does not serve: the splitter's slow leaf is fed the same way, and
+# whole it gave N03B's clock slew misses.
 set eco3_leaf_parent {^BUFx(12|16|24)}
+set eco3_leaf_parent_cell BUFx12f_ASAP7_75t_L
 proc eco3_split_slow_leaves {limit} {
   set slow [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -402,9 +405,11 @@ proc eco3_split_slow_leaves {limit} {
     set driver [net_driver $leaf]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set parent [net_driver [[buffer_input $driver] getNet]]
-    if {$parent eq "NULL" || ![regexp $::eco3_leaf_parent [[$parent getMaster] getName]]} {
-      puts "eco3: leaf [$leaf getName] is fed by a weak driver; not split"
-      continue
+    if {$parent ne "NULL" && [string match BUF* [[$parent getMaster] getName]] \
+        && ![regexp $::eco3_leaf_parent [[$parent getMaster] getName]]} {
+      set weak [[$parent getMaster] getName]
+      $parent swapMaster [[ord::get_db] findMaster $::eco3_leaf_parent_cell]
+      puts "eco3: leaf [$leaf getName] is fed by $weak [$parent getName], now $::eco3_leaf_parent_cell"
     }
     incr split [eco3_split_leaf $leaf $driver]
   }
