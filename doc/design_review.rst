@@ -338,8 +338,8 @@ each is listed with what follows from it.
   1,131 BUFx12f cells, and the top's utilization came to 54.07% against 54%. One of its eight
   leaf splits moved a crossbar leaf buffer 45 um and fed it and its copy from a BUFx4f balance
   buffer (85.1 ps at SS), so the own clock tree check read clk_core up to 687.9 ps with 125.2 ps
-  of skew at SS, and 106.4 ps at TT. Commit ``d09a6f3`` makes the chain links BUFx4f and splits
-  only leaves fed by a BUFx12 or stronger (run N03D).
+  of skew at SS, and 106.4 ps at TT. Commit ``d09a6f3`` makes the chain links BUFx4f, and
+  ``a9b097a`` makes a buffer weaker than a BUFx12 that feeds a split leaf a BUFx12f (run N03D).
 - **A register clock pin buffered for slew arrives later.** The third ECO stage buffers a clock
   pin that has no nearer leaf of its tree, and on T09 three splitter registers then clock at up
   to 677.9 ps at SS, 16 ps after the latest partition register, which widens the own clock tree

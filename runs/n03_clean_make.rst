@@ -203,7 +203,11 @@ buffer 45 um west and hung it and its copy from a BUFx4f balance buffer, which r
 delay at SS with 19.4 fF; the leaf's registers came to 670.5 ps, and
 ``u_xbar.wr_data[274]_reg``, which the stage also buffered, to 687.9 ps. Commit ``d09a6f3``
 makes the links BUFx4f (a BUFx12f for a link of more than 8 loads, or a single split buffer)
-and splits a leaf only where a BUFx12 or stronger feeds its buffer (run N03D below).
+and split a leaf only where a BUFx12 or stronger fed its buffer. Its first session left five
+leaves whole, the splitter's ``iv_addr`` leaf among them, which is fed by a BUFx4f balance
+buffer too and gave N03B's clock slew misses when whole; it was stopped ahead of its reroute.
+Commit ``a9b097a`` splits every slow leaf again and makes a buffer weaker than a BUFx12 that
+feeds one a BUFx12f (run N03D below).
 
 Worst paths of N03C's sign-off (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``
 of the run; the clock trunk's balance buffers and tree buffers left out, times in ns):

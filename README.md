@@ -67,7 +67,7 @@ centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
   54.07% against 54%, and the clock tree check reads clk_core 562.7 to 687.9 ps at SS with
   125.2 ps of skew, and 106.4 ps of skew at TT. Both come from that stage's new fixes (chain
   buffers all BUFx12f, and a clock leaf split behind a weak balance buffer), so N03C is not
-  released. Commit `d09a6f3` mends both; its run, N03D, is the next record
+  released. Commits `d09a6f3` and `a9b097a` mend both; their run, N03D, is the next record
   (`runs/n03_clean_make.rst`). Before N03C, N03B (the stage of `6ea3c72`) failed sign-off on
   hold, clock slew and data slew, each from that stage's own fixes.
 
@@ -208,7 +208,8 @@ top's own checks show two new misses: utilization 54.07% against 54%, and the cl
 (clk_core up to 687.9 ps, skew 125.2 ps) and at TT (skew 106.4 ps). The stage's chains took
 1,131 BUFx12f cells (229 um2 more than N03B), and one of its leaf splits hung a crossbar leaf
 and its copy from a BUFx4f balance buffer, 85.1 ps of delay at SS. Commit `d09a6f3` makes the
-chain links BUFx4f and splits a leaf only behind a BUFx12 or stronger; run N03D takes it.
+chain links BUFx4f, and `a9b097a` makes a buffer weaker than a BUFx12 that feeds a split leaf a
+BUFx12f; run N03D takes both.
 
 ## RTL freeze
 
