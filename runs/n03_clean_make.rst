@@ -194,6 +194,11 @@ final, GDS, sign-off and the own checks. The partition lane gave SIGNOFF PASS ag
     skew (N03B 561.9 to 653.6 ps, 91.7 ps), 412.4 to 518.8 ps at TT with 106.4 ps (TT had
     passed), 327.0 to 423.4 ps at FF with 96.4 ps; clk_chN 359.6 to 437.9 ps at SS.
   - SLVT share 0.8%, scan shift through 28 chains of 73,063 flops: pass.
+  - flat timing over both sign-off netlists: PASS in both modes at SS, TT and FF. clk_core
+    setup +13.4 ps flat at SS (+16.7 ps on the views), clk_core hold at FF +6.1 ps flat
+    (+10.8 ps on the views); flat timing's damaged inputs fail, as they must.
+  - The make ended on "17 passed, 3 failed": the two clock tree checks and the top's layout
+    check.
 
 Both new misses come from the stage's new fixes. The chains' links were all BUFx12f: the stage
 made 1,140 cells of its own against 311 on N03B, 1,131 of them BUFx12f split and chain buffers, and
