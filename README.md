@@ -82,7 +82,8 @@ T10's layout timed on the partition's views as commit `8e53bda` writes them (see
 `runs/v01_view_checks.rst`); the top's release run read commit `167c710`, while two documents
 were being edited in the work tree. The partition's release run read `4846b0e`, whose partition
 flow, constraints and sign-off configuration are those of today's flow; the views are not part
-of the partition's own sign-off.
+of the partition's own sign-off. The partition's release run was made again at `a5e3d9c`, on
+N03's partition build, which is byte for byte K07E2's: SIGNOFF PASS, 28 checks (run N03C).
 
 Release 1.1 was the same two databases on the former views, which read the top's setup into
 the partitions about 50 ps short at SS; T10 met those paths flat (+7.9 ps), and passes on the
