@@ -26,16 +26,16 @@ rdc_top,bench_read_gbps_110_window_end_ns,3817
 rdc_top,bench_read_gbps_110_window_start_ns,1817
 rdc_top,bench_read_gbps_window_end_ns,3817
 rdc_top,bench_read_gbps_window_start_ns,1817
-rdc_top,cell_area_um2,6330.84
+rdc_top,cell_area_um2,6177.58
 rdc_top,core_area_um2,167524
 rdc_top,die_area_um2,171390
 rdc_top,excepted_endpoints,1196
 rdc_top,exceptions,26
-rdc_top,hold_slack_ns,0.005289
+rdc_top,hold_slack_ns,0.006813
 rdc_top,max_delays_ns,0.9
 rdc_top,period_ns,1
-rdc_top,power_mw,147.193
-rdc_top,setup_slack_ns,0.016713
+rdc_top,power_mw,146.816
+rdc_top,setup_slack_ns,0.022174
 rdc_top,synth_cells,24086
 rdc_top,timed_endpoints,36148
-rdc_top,wire_length_um,1.03015e+06
+rdc_top,wire_length_um,1.02992e+06
