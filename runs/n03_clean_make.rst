@@ -242,6 +242,40 @@ The partition's ``signoff run signoff/rdc_chan.toml --release`` at ``a5e3d9c`` o
 partition build (K07E2's) gives SIGNOFF PASS, 28 checks. N03C is not released: its
 utilization and clock tree figures are worse than T10V's, so Release 1.2 stays.
 
+N03D: the third ECO stage of a9b097a on N03's build
+---------------------------------------------------
+
+N03's build was copied to a build of its own, a clean clone at ``a9b097a`` took it, and
+``SIGNOFF_RECORD=1 make signoff`` ran there: the third ECO stage, final, GDS, the top's
+sign-off and the own checks, with the partition lane as before.
+
+- The stage: 528 slow nets split, 1,131 split and chain buffers (BUFx4f links, BUFx12f for the
+  76 single splits); 8 clock leaves split at 45 ps, their 5 BUFx4f balance buffers made
+  BUFx12f; 3 register clock pins buffered; 148 hold buffers, 30 delay cells at endpoint pins,
+  and 14 of 3,594 endpoints behind its cells taken to 30 ps of hold.
+- After its reroute, with the flow's parasitics: setup +22.2 ps and hold +6.8 ps at SS,
+  +39.0 and +9.0 ps at TT, -2.9 ps (9 endpoints) and +7.6 ps at FF, no slew pin at any corner.
+  The FF setup figure is the flow's session with all three corners loaded, which gives the port
+  budgets the slow corner's latency (see the second ECO stage above); sign-off times each corner
+  on its own.
+- Sign-off (``signoff run signoff/rdc_top.toml --record``): **SIGNOFF PASS**, 29 checks. Setup
+  +22.2 ps at SS (``u_pick.rd_slot_q[1]_reg`` into ``_35972_/ENA``), hold +6.8 ps at SS and
+  +7.6 ps at FF (``u_chan2/fill_data`` into the crossbar's write data registers), clock slew
+  38.9 ps at TT, data slew 306.9 ps at FF (``u_split.upper_inc[23]_reg/SE``), IR drop 1.56% on
+  VDD and 1.74% on VSS, 146.82 mW, drc, lvs, levels and goals. Its figures are in
+  ``runs/signoff.csv``.
+- Own checks, run on N03D's final database while the make went on:
+
+  - layout: PASS, utilization 53.98% (58,981 standard cells and taps of 6,583 um2, 13 macros of
+    83,851 um2, over 167,524 um2), channels 9.97 to 10.02 um, port buffers within 6.09 um.
+  - clock tree: fails at SS on insertion alone. clk_core 561.9 to 655.2 ps with 93.3 ps of skew
+    (within 100), the latest a buffered splitter register; bank pair 0 up to 648.2 ps (N03C
+    687.9 ps). TT passes (412.2 to 491.3 ps, skew 79.1 ps) and FF passes (326.8 to 402.6 ps,
+    75.8 ps). clk_chN 359.7 to 437.6 ps at SS, skew 77.9 ps.
+
+N03D's layout picture is ``img/rdc_top_n03d.png``. Its flat timing, scan shift and the make's
+closing count had not come in when this record was written.
+
 Clock leaves at global route
 ----------------------------
 

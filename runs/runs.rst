@@ -658,10 +658,22 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - sign-off PASS on both levels (top 29 checks); own checks miss utilization (54%) and the
        clock tree (clk_core up to 687.9 ps, skew 125.2 ps at SS and 106.4 ps at TT), both from
        the stage's new fixes; not released (:doc:`n03_clean_make`)
+   * - N03D
+     - rdc_top
+     - N03's build copied, ``make signoff`` on a clean clone at ``a9b097a``: the third ECO
+       stage, final, GDS, sign-off and own checks
+     - +22.2 at SS (sign-off)
+     - 0
+     - SS +6.8, FF +7.6 (sign-off)
+     - none
+     - 0 router violations
+     - 53.98% (top)
+     - sign-off PASS (29 checks); layout check passes; clk_core 561.9 to 655.2 ps at SS, skew
+       93.3 ps (TT and FF pass); not yet released (:doc:`n03_clean_make`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
-``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09), ``img/rdc_top_t10.png`` (T10), ``img/rdc_top_n03.png`` (N03) and ``img/rdc_top_n03c.png`` (N03C),
+``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09), ``img/rdc_top_t10.png`` (T10), ``img/rdc_top_n03.png`` (N03), ``img/rdc_top_n03c.png`` (N03C) and ``img/rdc_top_n03d.png`` (N03D),
 drawn by
 ``flow/image.py`` from the placed and final DEFs. The pictures from A01 on leave fillers, decaps
 and taps out; the earlier ones show them.

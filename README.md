@@ -67,7 +67,12 @@ centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
   54.07% against 54%, and the clock tree check reads clk_core 562.7 to 687.9 ps at SS with
   125.2 ps of skew, and 106.4 ps of skew at TT. Both come from that stage's new fixes (chain
   buffers all BUFx12f, and a clock leaf split behind a weak balance buffer), so N03C is not
-  released. Commits `d09a6f3` and `a9b097a` mend both; their run, N03D, is the next record
+  released. Commits `d09a6f3` and `a9b097a` mend both. Their run, **N03D** (the same build,
+  the third ECO stage of `a9b097a`), gives SIGNOFF PASS for the top again (29 checks: setup
+  +22.2 ps at SS, hold +6.8 ps, clock slew 38.9 ps at TT, IR 1.74%, 146.82 mW), with
+  utilization 53.98% and clk_core 561.9 to 655.2 ps at SS with 93.3 ps of skew: its own clock
+  tree check misses only the SS insertion targets (clk_core 595 ps, clk_chN 350 ps), as every
+  build has. N03D is not yet released: its release run, hand-off and records are the next step
   (`runs/n03_clean_make.rst`). Before N03C, N03B (the stage of `6ea3c72`) failed sign-off on
   hold, clock slew and data slew, each from that stage's own fixes.
 
@@ -210,7 +215,12 @@ top's own checks show two new misses: utilization 54.07% against 54%, and the cl
 1,131 BUFx12f cells (229 um2 more than N03B), and one of its leaf splits hung a crossbar leaf
 and its copy from a BUFx4f balance buffer, 85.1 ps of delay at SS. Commit `d09a6f3` makes the
 chain links BUFx4f, and `a9b097a` makes a buffer weaker than a BUFx12 that feeds a split leaf a
-BUFx12f; run N03D takes both.
+BUFx12f. Run N03D took both, in a copy of the same build on a clean clone at `a9b097a`:
+SIGNOFF PASS for the top (29 checks; setup +22.2 ps at SS, hold +6.8 ps at SS and +7.6 ps at
+FF), utilization 53.98%, and clk_core 561.9 to 655.2 ps at SS with 93.3 ps of skew (TT and FF
+pass). So the present flow's `make signoff`, carried through one build, gives SIGNOFF PASS on
+both levels with the layout check passing; the clock tree check still misses the SS insertion
+targets, as listed in `signoff/pending`.
 
 ## RTL freeze
 
