@@ -48,7 +48,7 @@ checkout.
      - The ``clk_core`` trunk plan and the measured latency and skew of
        every region, in the table below.
 
-.. list-table:: Clock regions of T10, min / mean / max (skew) in ps, partitions' registers included
+.. list-table:: Clock regions of N03D, min / mean / max (skew) in ps, partitions' registers included
    :header-rows: 1
 
    * - region
@@ -58,82 +58,84 @@ checkout.
      - FF
    * - splitter
      - ``req_valid``, a request in the skid buffer or line sequencer, or a reset
-     - 567.6 / 591.5 / 678.5 (110.9)
-     - 419.4 / 441.3 / 511.4 (92.0)
-     - 335.0 / 355.4 / 416.6 (81.7)
+     - 561.9 / 577.2 / 655.2 (93.3)
+     - 413.2 / 427.7 / 487.6 (74.4)
+     - 328.6 / 342.4 / 393.2 (64.6)
    * - picker and ``rdc_slots``
      - a slot allocated, a request in the splitter, ``req_valid``, a selected slot, a bank read in flight, a line in the response queue or register, or a reset
-     - 570.8 / 583.6 / 600.1 (29.3)
-     - 419.4 / 429.9 / 441.3 (21.9)
-     - 333.9 / 342.6 / 352.5 (18.6)
+     - 563.3 / 574.8 / 597.7 (34.5)
+     - 412.2 / 422.2 / 439.8 (27.7)
+     - 326.8 / 335.7 / 348.6 (21.8)
    * - bank pair 0
      - a slot of pair 0 allocated, or a reset
-     - 577.1 / 602.2 / 618.5 (41.4)
-     - 429.2 / 452.6 / 461.3 (32.1)
-     - 343.7 / 368.5 / 376.3 (32.6)
+     - 567.4 / 620.0 / 648.2 (80.8)
+     - 423.0 / 468.7 / 489.8 (66.8)
+     - 340.3 / 383.4 / 400.4 (60.1)
    * - bank pair 1
      - a slot of pair 1 allocated, or a reset
-     - 567.3 / 599.9 / 625.2 (57.9)
-     - 418.5 / 447.6 / 471.6 (53.1)
-     - 332.9 / 361.6 / 384.4 (51.5)
+     - 566.8 / 573.6 / 578.6 (11.8)
+     - 417.8 / 424.0 / 429.9 (12.1)
+     - 332.6 / 339.9 / 346.4 (13.8)
    * - bank pair 2
      - a slot of pair 2 allocated, or a reset
-     - 572.9 / 584.8 / 588.6 (15.7)
-     - 422.5 / 429.6 / 432.3 (9.8)
-     - 335.9 / 341.6 / 344.0 (8.0)
+     - 583.3 / 595.8 / 599.4 (16.2)
+     - 431.9 / 439.7 / 442.6 (10.7)
+     - 344.7 / 351.3 / 353.8 (9.0)
    * - bank pair 3
      - a slot of pair 3 allocated, or a reset
-     - 588.5 / 618.1 / 639.4 (50.9)
-     - 440.7 / 466.6 / 485.7 (44.9)
-     - 356.2 / 381.5 / 399.1 (42.9)
+     - 562.2 / 596.3 / 606.3 (44.1)
+     - 415.6 / 445.4 / 454.6 (39.0)
+     - 331.9 / 360.7 / 370.1 (38.3)
    * - partition 0 core side
      - an issue to 0 pending, its ``stat_busy`` or ``wake``, either of its resets, or the channel down
-     - 606.9 / 633.0 / 657.3 (50.4)
-     - 452.1 / 473.9 / 495.7 (43.6)
-     - 365.8 / 385.7 / 407.0 (41.2)
+     - 602.4 / 628.5 / 652.8 (50.4)
+     - 447.7 / 469.5 / 491.3 (43.6)
+     - 361.4 / 381.3 / 402.6 (41.2)
    * - partition 1 core side
      - the same terms of partition 1
-     - 587.5 / 613.6 / 637.9 (50.4)
-     - 430.8 / 452.6 / 474.4 (43.6)
-     - 343.1 / 363.0 / 384.3 (41.2)
+     - 593.1 / 619.2 / 643.5 (50.4)
+     - 435.1 / 456.9 / 478.7 (43.6)
+     - 346.8 / 366.7 / 388.0 (41.2)
    * - partition 2 core side
      - the same terms of partition 2
-     - 592.3 / 618.4 / 642.7 (50.4)
-     - 437.8 / 459.6 / 481.4 (43.6)
-     - 351.4 / 371.3 / 392.6 (41.2)
+     - 585.0 / 611.1 / 635.4 (50.4)
+     - 432.1 / 453.9 / 475.7 (43.6)
+     - 346.5 / 366.4 / 387.7 (41.2)
    * - partition 3 core side
      - the same terms of partition 3
-     - 611.2 / 637.3 / 661.6 (50.4)
-     - 457.7 / 479.5 / 501.3 (43.6)
-     - 372.2 / 392.1 / 413.4 (41.2)
+     - 585.7 / 611.8 / 636.1 (50.4)
+     - 436.2 / 458.0 / 479.8 (43.6)
+     - 353.0 / 372.9 / 394.2 (41.2)
    * - ungated branch (``clk_free``)
      - always running
-     - 565.6 / 571.9 / 575.5 (9.9)
-     - 416.4 / 424.0 / 427.6 (11.2)
-     - 330.4 / 338.8 / 342.5 (12.0)
+     - 567.5 / 574.4 / 578.2 (10.6)
+     - 418.6 / 426.0 / 429.8 (11.2)
+     - 332.7 / 340.6 / 344.6 (11.9)
    * - all ``clk_core`` sinks
      - target at most 595 ps, skew at most 100 ps
-     - 565.6 / 609.1 / 678.5 (112.9)
-     - 416.4 / 452.8 / 511.4 (94.9)
-     - 330.4 / 365.2 / 416.6 (86.2)
+     - 561.9 / 601.2 / 655.2 (93.3)
+     - 412.2 / 445.9 / 491.3 (79.1)
+     - 326.8 / 358.9 / 402.6 (75.8)
    * - ``clk_ch0`` to ``clk_ch3``, each
      - not gated at the top; target at most 350 ps, skew at most 80 ps
      - 359.7 / 398.0 / 437.6 (77.9)
      - 266.2 / 297.3 / 326.3 (60.1)
      - 216.0 / 243.3 / 266.7 (50.7)
 
-The figures come from ``make check-clock-tree-rdc_top`` on the final database of run T10 (T09's
-stages up to its second ECO stage, then the third ECO stage that places the far port buffers),
-with its sign-off extraction and the partition's own report of K07E2.
+The figures come from ``make check-clock-tree-rdc_top`` on the final database of run N03D (the
+top that ``make signoff`` built from synthesis in N03's build, with the third ECO stage of commit
+``a9b097a``), with its sign-off extraction and the partition's own report of its build, which is
+byte for byte K07E2's. The ``clk_ch0`` row is that of ``clk_ch0``; the other three channels
+differ from it by at most 0.3 ps.
 A partition's registers count as the arrival at its clock pin plus the partition's own
 insertion.
-SS misses the targets (see the run records *T07 and T08: the top on the current partition, and
-its clk_core trunk* and *T08E3: the top's third ECO stage*).
-The splitter's latest sinks, at 678.5 ps, are three registers whose clock pins the third ECO
-stage buffered to meet the clock slew limit.
-At SS the regions arrive up to 4.4 ps later than on T09, and partition 3 is unchanged. The only
-change to the tree between the two is that T10's third stage moved 28 of the trunk's balancing
-delay buffers by up to 3.7 um, to make room for port buffers.
+SS misses the insertion targets (see the run records *T07 and T08: the top on the current
+partition, and its clk_core trunk* and *N03*); the clk_core skew, 93.3 ps, meets its target at
+every corner.
+The splitter's latest sink, at 655.2 ps, is a register whose clock pin the third ECO stage
+buffered to meet the clock slew limit.
+Against T10, the released top before N03D, the latest sink at SS is 23.3 ps earlier and the skew
+19.6 ps less.
 
 Hand-off package
 ----------------

@@ -7,14 +7,14 @@ port, one line in and one line out per cycle of its 1.0 GHz core clock. It is im
 as the top `rdc_top` (splitter, slot table, crossbar, picker, tag memory, register block, clock
 gates) with four copies of the hardened channel partition `rdc_chan`.
 
-![rdc_top after detailed routing](runs/img/rdc_top_t10.png)
+![rdc_top after detailed routing](runs/img/rdc_top_n03d.png)
 
-The picture is the routed top of run T10 (see `runs/runs.rst`), drawn by `flow/image.py` from its
-final DEF without fillers, decaps and taps: the four partitions along the south edge, the eight
+The picture is the routed top of run N03D (see `runs/runs.rst`), drawn by `flow/image.py` from
+its final DEF without fillers, decaps and taps: the four partitions along the south edge, the eight
 bank SRAMs over the crossbar band, and the tag memory with the clk_core trunk in the north
 centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
 
-**Status: both levels are signed off.** `signoff run` gives SIGNOFF PASS on the partition (K07E2) and on the top (T10V: T10's layout, timed on the partition's corrected views). The own clock tree checks of both levels still miss at SS, as listed below.
+**Status: both levels are signed off, and the release is 1.3.** `signoff run --release` gives SIGNOFF PASS on the partition (K07E2's database, rebuilt by `make`) and on the top of run N03D, which `make signoff` built from synthesis (see *Release 1.3*). The own clock tree checks of both levels still miss their insertion targets at SS, as listed below. The entries that follow give the history up to N03D.
 
 - Partition (K07E2, flow of commit `6da8f66`, whose partition stages this flow still runs
   unchanged): `signoff run signoff/rdc_chan.toml --release` gives SIGNOFF PASS, 28 checks,
@@ -78,6 +78,38 @@ centre. `runs/img/rdc_chan_k07e2.png` is the signed-off partition of run K07E2.
 
 Every miss is listed with its figure in `signoff/pending`, and the run records in `runs/` give
 the diagnosis. The RTL is frozen.
+
+## Release 1.3
+
+Both levels pass `signoff run --release` from this repository's root with the locked limits
+compared: the top on N03D (30 checks; the run read commit `4073649`, and the record commit
+`aa73bf0` was made while it ran), and the partition on N03's partition build, byte for byte
+K07E2's (28 checks, at commit `a5e3d9c`). N03D is the top that `make signoff` built from
+synthesis in N03's build: the stages up to the first ECO stage at `103eced`, the second at
+`c84ba7a`, and the third ECO stage, final, GDS and sign-off at `a9b097a`, whose flow the present
+one is (`runs/n03_clean_make.rst`).
+
+| target | limit | N03D (top) |
+|---|---|---|
+| setup at SS, func | >= 0 | +22.2 ps (`u_pick.rd_slot_q[1]_reg` into a pair gate enable); flat over both levels +22.2 ps |
+| hold at SS, TT and FF, both modes | >= 0 | +6.8 ps at SS, +9.0 ps at TT, +7.6 ps at FF; flat +2.0 ps at SS and +5.1 ps at FF |
+| clock slew | 60 ps | 38.9 ps at TT |
+| data slew | 320 ps | 306.9 ps at FF, no pin over |
+| static IR drop, top | 2.5% | 1.56% VDD, 1.74% VSS |
+| utilization, top | 54% | 53.98% |
+| clk_core insertion and skew at SS | 595 ps, 100 ps | 561.9 to 655.2 ps, skew 93.3 ps: insertion missed, skew met; TT and FF met |
+| clk_chN insertion and skew at SS | 350 ps, 80 ps | 359.7 to 437.6 ps, skew 77.9 ps: insertion missed |
+| power over the workload | recorded | 146.82 mW |
+
+The hand-off package is built from these databases by `make handoff HANDOFF_RUN=N03D` (27
+files, 1.1 GB, at commit `aa73bf0` with a clean tree). Its readback on its own netlists,
+parasitics and constraints equals sign-off's worst slack at every level, mode and corner (0.0 ps
+apart), the owner's reading of the top's views passes at SS, TT and FF, and
+`make handoff-damaged` fails on all three damaged copies. The integration notes' clock region
+table is N03D's.
+
+Open at the release, each in `signoff/pending`: the top's clock tree insertion at SS (clk_core
+and clk_chN), and the partition's clk_ch insertion at SS (0.1 ps over 350).
 
 ## Release 1.2
 
