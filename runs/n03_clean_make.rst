@@ -273,8 +273,19 @@ sign-off and the own checks, with the partition lane as before.
     687.9 ps). TT passes (412.2 to 491.3 ps, skew 79.1 ps) and FF passes (326.8 to 402.6 ps,
     75.8 ps). clk_chN 359.7 to 437.6 ps at SS, skew 77.9 ps.
 
-N03D's layout picture is ``img/rdc_top_n03d.png``. Its flat timing, scan shift and the make's
-closing count had not come in when this record was written.
+  - flat timing: PASS in both modes at SS, TT and FF; clk_core setup +22.2 ps flat at SS
+    (+22.2 ps on the views), clk_core hold +2.0 ps flat at SS (+6.8 ps) and +5.1 ps at FF
+    (+7.6 ps). Scan shift passes through the 28 chains.
+  - The make ended on "18 passed, 2 failed": the two clock tree checks.
+
+N03D's layout picture is ``img/rdc_top_n03d.png``.
+
+Release runs and hand-off: ``signoff run signoff/rdc_top.toml --release`` from the
+repository's root on N03D's build gives SIGNOFF PASS, 30 checks (commit ``4073649``; the record
+commit ``aa73bf0`` was made while it ran). ``make handoff HANDOFF_RUN=N03D`` at ``aa73bf0``
+built 27 files with a clean tree; their readback equals sign-off's worst slack at every level,
+mode and corner, the owner's reading passes at SS, TT and FF, and ``make handoff-damaged``
+fails on all three damaged copies. This is Release 1.3.
 
 Clock leaves at global route
 ----------------------------
