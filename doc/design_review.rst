@@ -340,6 +340,12 @@ each is listed with what follows from it.
   buffer (85.1 ps at SS), so the own clock tree check read clk_core up to 687.9 ps with 125.2 ps
   of skew at SS, and 106.4 ps at TT. Commit ``d09a6f3`` makes the chain links BUFx4f, and
   ``a9b097a`` makes a buffer weaker than a BUFx12 that feeds a split leaf a BUFx12f (run N03D).
+- **The ECO stages' own delay cell pass finds few endpoints.** In the third ECO stage's trial
+  sessions on N03's second ECO database, ``hold_misses`` in ``flow/eco.tcl`` returned 3
+  endpoints under 30 ps of hold ahead of the stage's hold repair, where the per-pin query of the
+  stage's own pass finds more (14 to 20 behind its fixes alone), so ``insert_hold_cells`` adds
+  few cells and ``repair_timing`` does the stage's hold repair. The cause was not traced, and
+  ``flow/eco.tcl`` is not changed, since it serves the first two ECO stages of both levels.
 - **A register clock pin buffered for slew arrives later.** The third ECO stage buffers a clock
   pin that has no nearer leaf of its tree, and on T09 three splitter registers then clock at up
   to 677.9 ps at SS, 16 ps after the latest partition register, which widens the own clock tree
