@@ -343,7 +343,7 @@ each is listed with what follows from it.
 - **The ECO stages' own delay cell pass finds few endpoints.** In the third ECO stage's trial
   sessions on N03's second ECO database, ``hold_misses`` in ``flow/eco.tcl`` returned 3
   endpoints under 30 ps of hold ahead of the stage's hold repair, where the per-pin query of the
-  stage's own pass finds more (14 to 20 behind its fixes alone), so ``insert_hold_cells`` adds
+  stage's own pass finds 8 to 20 behind its fixes alone, so ``insert_hold_cells`` adds
   few cells and ``repair_timing`` does the stage's hold repair. The cause was not traced, and
   ``flow/eco.tcl`` is not changed, since it serves the first two ECO stages of both levels.
 - **A register clock pin buffered for slew arrives later.** The third ECO stage buffers a clock
