@@ -262,10 +262,41 @@ if {$mode ne "func"} {
   finish
 }
 
-# the partition's own insertion, from its check at the same corner, is added at the top
+# Partition sinks. With PARTITION_FLAT, each partition's registers are timed flat over both
+# netlists from the top's clock ports, by the flat timing session of the same mode and corner
+# (scripts/flat_timing.tcl, insertion.tsv). Without it, the partition's own insertion from its
+# check at the same corner is added to the arrival at the partition's clock pin. That sum counts
+# the partition constraints' input driver as well as the top's driver of the same net: on N03D it
+# read 35 to 40 ps later than flat timing at SS.
 set partition_ranges {}
+set partition_flat {}
 set partition_source "nothing"
-if {$level ne "rdc_chan"} {
+if {$level ne "rdc_chan" && [info exists ::env(PARTITION_FLAT)] && $::env(PARTITION_FLAT) ne ""} {
+  set flat_file $::env(PARTITION_FLAT)/$mode/$corner/insertion.tsv
+  set partition_source "timed flat over both netlists, $flat_file"
+  set rows 0
+  if {[file readable $flat_file]} {
+    set channel [open $flat_file]
+    foreach line [split [string trim [read $channel]] \n] {
+      if {[regexp {^(\S+)\t(clk_core|clk_ch)\t\S+\t(\d+)\t([-0-9.]+)\t([-0-9.]+)\t([-0-9.]+)$} $line -> \
+          instance pin count low mean high]} {
+        dict set partition_flat [list $instance $pin] [list $count $low $high $mean]
+        incr rows
+      } elseif {$line ne ""} {
+        result partition_insertion 0 "unparsed line in $flat_file: $line"
+      }
+    }
+    close $channel
+  }
+  set partition_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "rdc_chan"} {
+      incr partition_count
+    }
+  }
+  result partition_insertion [expr {$rows > 0 && $rows == 2 * $partition_count}] \
+    "$rows of [expr {2 * $partition_count}] partition clocks read from $flat_file"
+} elseif {$level ne "rdc_chan"} {
   set partition_report $::env(PARTITION_REPORTS)/clock_tree_$corner.rpt
   if {[file readable $partition_report]} {
     set channel [open $partition_report]
@@ -301,7 +332,15 @@ foreach iterm $sinks {
   set low $time
   set high $time
   set sum $time
-  if {[[$inst getMaster] getName] eq "rdc_chan"} {
+  if {[[$inst getMaster] getName] eq "rdc_chan" && [dict size $partition_flat]} {
+    set key [list [string map {\\ {}} [$inst getName]] [[$iterm getMTerm] getName]]
+    if {![dict exists $partition_flat $key]} {
+      lappend unread "[$inst getName]/[[$iterm getMTerm] getName] (not in the flat timing)"
+      continue
+    }
+    lassign [dict get $partition_flat $key] count low high mean
+    set sum [expr {$count * $mean}]
+  } elseif {[[$inst getMaster] getName] eq "rdc_chan"} {
     set name [[$iterm getMTerm] getName]
     if {![dict exists $partition_ranges $name]} continue
     lassign [dict get $partition_ranges $name] count inside_low inside_high inside_mean
@@ -326,7 +365,11 @@ set file [open $report_dir/clock_tree_$corner.rpt w]
 puts $file "clock insertion of $level at $corner, $mode mode, [file tail $::env(ODB)], parasitics [file tail $spef]"
 puts $file "nominal latency of the rising edge in ps, midway between early and late arrival"
 if {$level ne "rdc_chan"} {
-  puts $file "partition sinks: the arrival at the partition's clock pin plus the partition's own insertion ($partition_source)"
+  if {[dict size $partition_flat]} {
+    puts $file "partition sinks: $partition_source"
+  } else {
+    puts $file "partition sinks: the arrival at the partition's clock pin plus the partition's own insertion ($partition_source)"
+  }
 }
 puts $file ""
 set header [format "%-10s %-34s %7s %8s %8s %8s %8s %s" clock region sinks min mean max skew limit]

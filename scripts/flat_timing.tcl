@@ -416,6 +416,51 @@ dict for {key figures} $crossings {
 close $summary
 puts [format "boundary paths at %.0f s" [elapsed]]
 
+# Clock insertion at each partition's registers, timed flat from the top's clock ports: the
+# nominal latency of the rising edge, midway between early and late arrival, at the clock pins
+# of the partition's rising-edge flops (the sinks that the partition's own clock tree check
+# counts), by the partition pin that the clock enters by. The top's clock tree check reads it
+# (scripts/clock_tree_check.tcl). Adding the partition's own insertion to the arrival at its
+# pin counts the partition's input driver as well as the top's driver of the same net.
+if {!$view} {
+  set insertion [open $out/insertion.tsv w]
+  foreach instance $partitions {
+    regexp {(\d+)$} $instance -> channel
+    foreach {pin clock} [list clk_core clk_core clk_ch clk_ch$channel] {
+      if {![llength [get_clocks -quiet $clock]]} continue
+      set count 0
+      set low ""
+      set high ""
+      set sum 0.0
+      foreach sink [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name $sink]
+        if {![string match $instance/* $name]} continue
+        if {![regexp {^(DFFH|SDFH)} [get_property [get_cells -of_objects $sink] ref_name]]} continue
+        set early [get_property $sink arrival_min_rise]
+        set late [get_property $sink arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] \
+            || abs($early) > 1e6 || abs($late) > 1e6} {
+          fail "no rising-edge arrival of $clock at $name"
+          continue
+        }
+        set time [expr {($early + $late) / 2.0}]
+        incr count
+        set sum [expr {$sum + $time}]
+        set low [expr {$low eq "" ? $time : min($low, $time)}]
+        set high [expr {$high eq "" ? $time : max($high, $time)}]
+      }
+      if {!$count} {
+        fail "no register of $instance clocked by $clock"
+        continue
+      }
+      puts $insertion [join [list $instance $pin $clock $count [format %.1f $low] [format %.1f [expr {$sum / $count}]] \
+        [format %.1f $high]] \t]
+    }
+  }
+  close $insertion
+  puts [format "partition clock insertion at %.0f s" [elapsed]]
+}
+
 set channel [open $out/seconds w]
 puts $channel [format %.0f [elapsed]]
 close $channel

@@ -12,8 +12,12 @@ LAYOUT_MODES := func shift
 # DB_rdc_top and DB_rdc_chan name one level's database, and SPEF=placement estimates the wires.
 layout_db = $(or $(DB_$(1)),$(DB),build/$(1)/final.odb)
 layout_spef = $(or $(SPEF),$(SPEF_$(2)),build/signoff/$(1)/parasitics/$(2).spef)
-# the top adds the partition's own insertion, from the partition's last run of its check
+# The top's partition sinks are timed flat, by the flat timing sessions over both sign-off
+# netlists (make flat-timing). For a flow stage's database (DB, DB_rdc_top or SPEF given) the top
+# adds the partition's own insertion, from the partition's last run of its check, to the arrival
+# at the partition's pin instead; PARTITION_FLAT= asks for that sum on the routed top too.
 PARTITION_REPORTS ?= $(LAYOUT_OUT)/rdc_chan
+PARTITION_FLAT ?= $(if $(or $(DB),$(DB_rdc_top),$(SPEF)),,build/flat_timing/signoff_signoff/flat)
 
 LAYOUT_LEVELS := rdc_chan rdc_top
 
@@ -34,7 +38,7 @@ $(addprefix check-clock-tree-,$(LAYOUT_LEVELS)): check-clock-tree-%:
 	  for mode in $(LAYOUT_MODES); do \
 	    log=$(LAYOUT_OUT)/$*/clock_tree_$${corner}_$$mode.log; \
 	    LEVEL=$* LEVEL_DIR=build/$* ODB=$(call layout_db,$*) CORNER=$$corner MODE=$$mode SPEF=$$spef \
-	      OUT=$(LAYOUT_OUT)/$* PARTITION_REPORTS=$(PARTITION_REPORTS) \
+	      OUT=$(LAYOUT_OUT)/$* PARTITION_REPORTS=$(PARTITION_REPORTS) PARTITION_FLAT=$(PARTITION_FLAT) \
 	      $(LAYOUT_OPENROAD) scripts/clock_tree_check.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep -E '^(pass|FAIL|note) ' $$log | sed "s/^/$$corner $$mode  /"; \
@@ -67,6 +71,27 @@ check-clock-tree-damaged:
 	grep -q "^FAIL  insertion clk_core" $(LAYOUT_OUT)/damaged/clock_tree.log
 	grep -q "^FAIL  skew clk_core" $(LAYOUT_OUT)/damaged/clock_tree.log
 	@echo "clock tree check failed on the damaged tree, as it must"
+
+# The top's check on flat figures whose third partition's clk_core registers come 100 ps later
+# fails on insertion; one without any flat figures fails on reading them.
+.PHONY: check-clock-tree-top-damaged
+check-clock-tree-top-damaged:
+	@rm -rf $(LAYOUT_OUT)/damaged/top_flat
+	@mkdir -p $(LAYOUT_OUT)/damaged/top_flat/late/func/SS $(LAYOUT_OUT)/damaged/top_flat/none
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "u_chan2" && $$2 == "clk_core" { $$7 = sprintf("%.1f", $$7 + 100) } { print }' \
+	  $(PARTITION_FLAT)/func/SS/insertion.tsv > $(LAYOUT_OUT)/damaged/top_flat/late/func/SS/insertion.tsv
+	cmp -s $(PARTITION_FLAT)/func/SS/insertion.tsv $(LAYOUT_OUT)/damaged/top_flat/late/func/SS/insertion.tsv && \
+	  { echo "the damage changed nothing"; exit 1; } || true
+	@for case in late none; do \
+	  if LEVEL=rdc_top LEVEL_DIR=build/rdc_top ODB=$(call layout_db,rdc_top) CORNER=SS MODE=func \
+	    SPEF=$(call layout_spef,rdc_top,SS) OUT=$(LAYOUT_OUT)/damaged/top_flat/$$case \
+	    PARTITION_FLAT=$(LAYOUT_OUT)/damaged/top_flat/$$case \
+	    $(LAYOUT_OPENROAD) scripts/clock_tree_check.tcl > $(LAYOUT_OUT)/damaged/top_flat/$$case.log 2>&1; then \
+	    echo "the top's clock tree check passed damaged flat figures ($$case)"; exit 1; fi; \
+	done
+	grep -q "^FAIL  insertion clk_core" $(LAYOUT_OUT)/damaged/top_flat/late.log
+	grep -q "^FAIL  partition_insertion" $(LAYOUT_OUT)/damaged/top_flat/none.log
+	@echo "the top's clock tree check failed on both damaged flat figures, as it must"
 
 # every cell of the partition that has an SLVT twin takes it
 check-vt-share-damaged:

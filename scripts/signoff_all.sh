@@ -41,20 +41,23 @@ partition_lane() {
 partition_lane &
 partition_pid=$!
 
-# the top to GDS, its sign-off and own checks, which read the partition's clock tree report
+# the top to GDS, its sign-off and own checks
 step build_top make final-rdc_top
 step signoff_top signoff run signoff/rdc_top.toml $record
 wait $partition_pid
+
+# flat timing over both sign-off netlists and their extraction; the top's clock tree check
+# reads the partitions' registers from its sessions
+step flat_timing make flat-timing
+step flat_timing_damaged make flat-timing-damaged
 step clock_tree_rdc_top make check-clock-tree-rdc_top
+step clock_tree_top_damaged make check-clock-tree-top-damaged
 step vt_share_rdc_top make check-vt-share-rdc_top
 step layout_rdc_top make check-layout-rdc_top
 # the damaged copy is the top's layout with a partition moved
 step layout_damaged make check-layout-damaged
 step scan_rdc_top make sim-scan-rdc_top
 
-# flat timing over both sign-off netlists and their extraction
-step flat_timing make flat-timing
-step flat_timing_damaged make flat-timing-damaged
 
 passed=0
 failed=0
