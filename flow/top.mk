@@ -71,11 +71,22 @@ $(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.sum $(TOP_DIR)/eco2.odb $(rdc_top.views)
 .PHONY: eco3-rdc_top
 eco3-rdc_top: $(TOP_DIR)/eco3.odb
 
-$(TOP_DIR)/final.sum: flow_force
-	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),eco3)
+# The fourth ECO stage gives clock cells their SLVT twins (flow/top_eco4.tcl). It moves no cell
+# and changes no wire, so the third stage's extraction stands.
+$(TOP_DIR)/eco4.sum: flow_force
+	$(call flow_stamp,flow/top_eco4.tcl flow/common.tcl flow/top_common.tcl flow/timing_report.tcl $(TOP_SDC) $(rdc_top.sdc_sources) $(FLOW_COMMON))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum $(TOP_DIR)/eco3.odb
-	$(TOP_RUN) FINAL_SOURCE=eco3 $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+$(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.sum $(TOP_DIR)/eco3.odb $(rdc_top.views)
+	$(TOP_RUN) $(OPENROAD) -log $(@D)/eco4.log flow/top_eco4.tcl
+
+.PHONY: eco4-rdc_top
+eco4-rdc_top: $(TOP_DIR)/eco4.odb
+
+$(TOP_DIR)/final.sum: flow_force
+	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),eco4)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum $(TOP_DIR)/eco4.odb
+	$(TOP_RUN) FINAL_SOURCE=eco4 $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 
 # supply nets of the routed top
 $(TOP_DIR)/final_grid.rpt: $(TOP_DIR)/final.odb flow/top_grid.tcl
