@@ -421,8 +421,10 @@ puts [format "boundary paths at %.0f s" [elapsed]]
 # of the partition's rising-edge flops (the sinks that the partition's own clock tree check
 # counts), by the partition pin that the clock enters by. The top's clock tree check reads it
 # (scripts/clock_tree_check.tcl). Adding the partition's own insertion to the arrival at its
-# pin counts the partition's input driver as well as the top's driver of the same net.
-if {!$view} {
+# pin counts the partition's input driver as well as the top's driver of the same net. Only in
+# func mode: in shift the channel and core clocks reach no register (scan_mode selects scan_clk),
+# and the check reads no insertion there.
+if {!$view && $mode eq "func"} {
   set insertion [open $out/insertion.tsv w]
   foreach instance $partitions {
     regexp {(\d+)$} $instance -> channel
