@@ -22,10 +22,13 @@ step() {
 # SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv
 record=${SIGNOFF_RECORD:+--record}
 
-# partition to GDS and its views, then its sign-off and own checks beside the top's flow
+# partition to GDS and its views, and its sign-off beside the top's flow
 step build_chan make final-rdc_chan
-partition_lane() {
-  step signoff_chan signoff run signoff/rdc_chan.toml $record
+step signoff_chan signoff run signoff/rdc_chan.toml $record &
+chan_signoff_pid=$!
+
+# the partition's own checks, once its sign-off has ended
+partition_checks() {
   step clock_tree_rdc_chan make check-clock-tree-rdc_chan
   step vt_share_rdc_chan make check-vt-share-rdc_chan
   step layout_rdc_chan make check-layout-rdc_chan
@@ -38,11 +41,15 @@ partition_lane() {
   step scan_damaged_rdc_chan make sim-scan-rdc_chan-damaged
   step reset_x_damaged make sim-reset-x-damaged
 }
-partition_lane &
-partition_pid=$!
 
-# the top to GDS, its sign-off and own checks
+# The top's sign-off starts once the partition's has ended: its levels check needs the
+# partition's verdict on the same GDS, and its power counts each partition with the figure of
+# the partition's own run. Started beside it on N03E, the top's run found neither: levels
+# failed, and power read 84.5 mW, where N03D's run, after the partition's, read 146.8 mW.
 step build_top make final-rdc_top
+wait $chan_signoff_pid
+partition_checks &
+partition_pid=$!
 step signoff_top signoff run signoff/rdc_top.toml $record
 wait $partition_pid
 
