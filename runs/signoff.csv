@@ -31,10 +31,10 @@ rdc_top,core_area_um2,167524
 rdc_top,die_area_um2,171390
 rdc_top,excepted_endpoints,1196
 rdc_top,exceptions,26
-rdc_top,hold_slack_ns,0.006813
+rdc_top,hold_slack_ns,0.006842
 rdc_top,max_delays_ns,0.9
 rdc_top,period_ns,1
-rdc_top,power_mw,146.816
+rdc_top,power_mw,146.853
 rdc_top,setup_slack_ns,0.022174
 rdc_top,synth_cells,24086
 rdc_top,timed_endpoints,36148
