@@ -166,11 +166,19 @@ $(FLOW_BUILD)/rdc_chan/route.sum: flow_force
 $(FLOW_BUILD)/rdc_chan/route.odb: $(FLOW_BUILD)/rdc_chan/route.sum $(FLOW_BUILD)/rdc_chan/grt.odb
 	LEVEL=rdc_chan LEVEL_DIR=$(@D) FLOW_THREADS=$(DRT_THREADS) openroad -no_init -no_splash -threads $(DRT_THREADS) -exit -log $(@D)/route.log flow/detail_route.tcl
 
-$(FLOW_BUILD)/rdc_chan/final.sum: flow_force
-	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),eco2)
+# the clk_ch tree in SLVT, on the second ECO stage's database (flow/chan_clock_slvt.tcl); it moves
+# no cell and changes no wire, so that stage's extraction stands
+$(FLOW_BUILD)/rdc_chan/slvt.sum: flow_force
+	$(call flow_stamp,flow/chan_clock_slvt.tcl flow/common.tcl $(rdc_chan.func_sdc) $(rdc_chan.sdc_sources) $(FLOW_COMMON))
 
-$(FLOW_BUILD)/rdc_chan/final.odb: $(FLOW_BUILD)/rdc_chan/final.sum $(FLOW_BUILD)/rdc_chan/eco2.odb
-	LEVEL=rdc_chan LEVEL_DIR=$(@D) FINAL_SOURCE=eco2 $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+$(FLOW_BUILD)/rdc_chan/slvt.odb: $(FLOW_BUILD)/rdc_chan/slvt.sum $(FLOW_BUILD)/rdc_chan/eco2.odb
+	LEVEL=rdc_chan LEVEL_DIR=$(@D) SDC_FILE=$(rdc_chan.func_sdc) $(OPENROAD) -log $(@D)/slvt.log flow/chan_clock_slvt.tcl
+
+$(FLOW_BUILD)/rdc_chan/final.sum: flow_force
+	$(call flow_stamp,flow/final.tcl flow/common.tcl $(FLOW_COMMON),slvt)
+
+$(FLOW_BUILD)/rdc_chan/final.odb: $(FLOW_BUILD)/rdc_chan/final.sum $(FLOW_BUILD)/rdc_chan/slvt.odb
+	LEVEL=rdc_chan LEVEL_DIR=$(@D) FINAL_SOURCE=slvt $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 
 $(FLOW_BUILD)/rdc_chan/final.gds: $(FLOW_BUILD)/rdc_chan/final.odb flow/gds.py
 	klayout -zz -rd design=rdc_chan -rd def_file=$(@D)/final.def -rd lefs="$(FLOW_LEFS)" \
