@@ -418,3 +418,45 @@ each is listed with what follows from it.
   667.5 ps after global route; the inner two move by 9 ps. Two tree settings were tried on
   N02B's placement (E01, E02; run record *N03*), and neither kept the leaves short. Remedies not
   made: a leaf estimate on the signal layers at the tree stage, or leaf clusters sized for M2.
+
+Clock insertion at SS
+---------------------
+
+Found while tracing the clock paths of N03D and K07E2 (run record *N03E*); each entry gives what
+was changed.
+
+- **The top's clock tree check counted the partition's input driver twice.** The check took a
+  partition register's insertion as the arrival at the partition's clock pin plus the
+  partition's own insertion from its check. The arrival at the pin already includes the top's
+  last repeater charging the partition's clock input net (19 to 20 fF, about 50 ps at SS), and
+  the partition's own insertion starts at the BUFx4 driver that its constraints put on the same
+  port, which charges the same net again (43.6 ps early, 51.2 ps late). On N03D the sum read
+  the partitions' clk_core registers at 585.0 to 652.8 ps where flat timing over both netlists
+  reads 544.9 to 612.9 ps, and clk_chN at 359.7 to 437.6 ps where flat timing reads 324.6 to
+  402.9 ps. Commit ``478b51f`` takes the partitions' registers from the flat timing session of
+  the same mode and corner. The partition's own check still counts its constraints' driver, as
+  a block timed alone must.
+- **Every clk_core sink carried an RVT scan mux at the root.** The clock's port buffer, its scan
+  mux (an RVT AO22x2) and the root buffer took 94.4 ps at SS on N03D, before any branch. As
+  SLVT twins, which have the same footprint and pins, they take 21 ps less on every sink alike,
+  so no path between two clk_core registers changes. The top's fourth ECO stage (commit
+  ``3f596d9``) swaps them, and the roots of clk_ch0 to clk_ch3 likewise.
+- **Late sub-branches of the top's tree stayed late after the roots.** After the root swap 416
+  of the top's sinks still came after 595 ps at SS, under two word gates of the crossbar's
+  write data in bank pair 0 (up to 616.1 ps), in the splitter (620.9 ps, behind a BUFx4f balance
+  buffer driving 38 fF with 129 ps of slew), and at two clock pins that the third ECO stage had
+  buffered (627.0 and 613.3 ps). The same stage gives the deepest LVT or RVT cell on the latest
+  sink's clock path its SLVT twin, times the tree again and repeats: 32 more cells took the top's
+  latest sink to 586.4 ps. In sign-off (run N03E against N03D) the worst register setup and hold
+  moved by at most 0.5 ps in func at SS, TT and FF but for setup at TT (+5.8 ps); the host
+  outputs' hold lost 19.1 ps at SS, to +33.8 ps, since their registers now launch 21 ps earlier
+  against the controller's clock; shift setup gained up to 27.9 ps.
+- **The partition's clk_ch tree runs on RVT gates.** Its store gate copies (ICGx3) and synthesis
+  gates (ICGx1) are RVT, behind LVT buffers, and through the top the tree reached the channel
+  registers at up to 381.7 ps at SS on N03E, against 350. Giving all 3,418 of its cells their
+  SLVT twins on K07E2's routed database read 227.7 to 291.1 ps (skew 63.4 ps) in the partition's
+  own check, against 272.2 to 350.1 ps, with the worst setup and hold unchanged in both modes at
+  every corner. The change moves the partition's clk_ch arrival in its views by 49 ps at SS, so
+  the top must be built again on it: the partition's stage is in the flow from commit
+  ``7fc658e``, and the top has not yet been built on it (run record *N03E*, section *K07E3*).
+  Timed flat under N03E's top, the channel registers read 260.6 to 324.6 ps at SS.

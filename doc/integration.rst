@@ -48,7 +48,7 @@ checkout.
      - The ``clk_core`` trunk plan and the measured latency and skew of
        every region, in the table below.
 
-.. list-table:: Clock regions of N03D, min / mean / max (skew) in ps, partitions' registers included
+.. list-table:: Clock regions of N03E, min / mean / max (skew) in ps, partitions' registers included
    :header-rows: 1
 
    * - region
@@ -58,84 +58,83 @@ checkout.
      - FF
    * - splitter
      - ``req_valid``, a request in the skid buffer or line sequencer, or a reset
-     - 561.9 / 577.2 / 655.2 (93.3)
-     - 413.2 / 427.7 / 487.6 (74.4)
-     - 328.6 / 342.4 / 393.2 (64.6)
+     - 528.0 / 549.5 / 580.7 (52.7)
+     - 401.1 / 411.5 / 443.5 (42.4)
+     - 322.0 / 333.5 / 368.6 (46.6)
    * - picker and ``rdc_slots``
      - a slot allocated, a request in the splitter, ``req_valid``, a selected slot, a bank read in flight, a line in the response queue or register, or a reset
-     - 563.3 / 574.8 / 597.7 (34.5)
-     - 412.2 / 422.2 / 439.8 (27.7)
-     - 326.8 / 335.7 / 348.6 (21.8)
+     - 542.1 / 553.6 / 576.5 (34.5)
+     - 400.0 / 410.1 / 427.7 (27.7)
+     - 320.1 / 329.1 / 341.9 (21.8)
    * - bank pair 0
      - a slot of pair 0 allocated, or a reset
-     - 567.4 / 620.0 / 648.2 (80.8)
-     - 423.0 / 468.7 / 489.8 (66.8)
-     - 340.3 / 383.4 / 400.4 (60.1)
+     - 546.2 / 573.6 / 586.4 (40.2)
+     - 410.8 / 442.3 / 453.8 (43.0)
+     - 333.6 / 368.8 / 380.6 (46.9)
    * - bank pair 1
      - a slot of pair 1 allocated, or a reset
-     - 566.8 / 573.6 / 578.6 (11.8)
-     - 417.8 / 424.0 / 429.9 (12.1)
-     - 332.6 / 339.9 / 346.4 (13.8)
+     - 545.6 / 552.4 / 557.4 (11.8)
+     - 405.7 / 411.9 / 417.8 (12.1)
+     - 326.0 / 333.3 / 339.8 (13.8)
    * - bank pair 2
      - a slot of pair 2 allocated, or a reset
-     - 583.3 / 595.8 / 599.4 (16.2)
-     - 431.9 / 439.7 / 442.6 (10.7)
-     - 344.7 / 351.3 / 353.8 (9.0)
+     - 562.1 / 574.6 / 578.2 (16.2)
+     - 419.8 / 427.6 / 430.5 (10.7)
+     - 338.1 / 344.6 / 347.1 (9.0)
    * - bank pair 3
      - a slot of pair 3 allocated, or a reset
-     - 562.2 / 596.3 / 606.3 (44.1)
-     - 415.6 / 445.4 / 454.6 (39.0)
-     - 331.9 / 360.7 / 370.1 (38.3)
+     - 541.0 / 575.1 / 585.1 (44.1)
+     - 403.4 / 433.3 / 442.4 (39.0)
+     - 325.2 / 354.0 / 363.5 (38.3)
    * - partition 0 core side
      - an issue to 0 pending, its ``stat_busy`` or ``wake``, either of its resets, or the channel down
-     - 602.4 / 628.5 / 652.8 (50.4)
-     - 447.7 / 469.5 / 491.3 (43.6)
-     - 361.4 / 381.3 / 402.6 (41.2)
+     - 541.2 / 566.6 / 591.7 (50.5)
+     - 412.3 / 433.9 / 456.0 (43.7)
+     - 339.8 / 359.6 / 381.0 (41.2)
    * - partition 1 core side
      - the same terms of partition 1
-     - 593.1 / 619.2 / 643.5 (50.4)
-     - 435.1 / 456.9 / 478.7 (43.6)
-     - 346.8 / 366.7 / 388.0 (41.2)
+     - 531.8 / 557.1 / 582.2 (50.4)
+     - 399.9 / 421.4 / 443.5 (43.6)
+     - 325.3 / 345.1 / 366.5 (41.2)
    * - partition 2 core side
      - the same terms of partition 2
-     - 585.0 / 611.1 / 635.4 (50.4)
-     - 432.1 / 453.9 / 475.7 (43.6)
-     - 346.5 / 366.4 / 387.7 (41.2)
+     - 523.7 / 549.0 / 574.2 (50.5)
+     - 396.8 / 418.3 / 440.4 (43.6)
+     - 325.1 / 344.9 / 366.3 (41.2)
    * - partition 3 core side
      - the same terms of partition 3
-     - 585.7 / 611.8 / 636.1 (50.4)
-     - 436.2 / 458.0 / 479.8 (43.6)
-     - 353.0 / 372.9 / 394.2 (41.2)
+     - 524.4 / 549.8 / 574.9 (50.5)
+     - 400.9 / 422.4 / 444.5 (43.6)
+     - 331.4 / 351.3 / 372.6 (41.2)
    * - ungated branch (``clk_free``)
      - always running
-     - 567.5 / 574.4 / 578.2 (10.6)
-     - 418.6 / 426.0 / 429.8 (11.2)
-     - 332.7 / 340.6 / 344.6 (11.9)
+     - 546.3 / 553.1 / 556.9 (10.6)
+     - 406.4 / 413.8 / 417.6 (11.2)
+     - 326.0 / 333.9 / 338.0 (11.9)
    * - all ``clk_core`` sinks
      - target at most 595 ps, skew at most 100 ps
-     - 561.9 / 601.2 / 655.2 (93.3)
-     - 412.2 / 445.9 / 491.3 (79.1)
-     - 326.8 / 358.9 / 402.6 (75.8)
+     - 523.7 / 556.9 / 591.7 (68.0)
+     - 396.8 / 420.5 / 456.0 (59.2)
+     - 320.1 / 343.8 / 381.0 (60.9)
    * - ``clk_ch0`` to ``clk_ch3``, each
      - not gated at the top; target at most 350 ps, skew at most 80 ps
-     - 359.7 / 398.0 / 437.6 (77.9)
-     - 266.2 / 297.3 / 326.3 (60.1)
-     - 216.0 / 243.3 / 266.7 (50.7)
+     - 303.7 / 341.9 / 381.7 (78.0)
+     - 234.6 / 265.7 / 294.7 (60.1)
+     - 196.2 / 223.6 / 247.0 (50.8)
 
-The figures come from ``make check-clock-tree-rdc_top`` on the final database of run N03D (the
-top that ``make signoff`` built from synthesis in N03's build, with the third ECO stage of commit
-``a9b097a``), with its sign-off extraction and the partition's own report of its build, which is
-byte for byte K07E2's. The ``clk_ch0`` row is that of ``clk_ch0``; the other three channels
-differ from it by at most 0.3 ps.
-A partition's registers count as the arrival at its clock pin plus the partition's own
-insertion.
-SS misses the insertion targets (see the run records *T07 and T08: the top on the current
-partition, and its clk_core trunk* and *N03*); the clk_core skew, 93.3 ps, meets its target at
-every corner.
-The splitter's latest sink, at 655.2 ps, is a register whose clock pin the third ECO stage
-buffered to meet the clock slew limit.
-Against T10, the released top before N03D, the latest sink at SS is 23.3 ps earlier and the skew
-19.6 ps less.
+The figures come from ``make check-clock-tree-rdc_top`` on the final database of run N03E (N03D,
+the top that ``make signoff`` built from synthesis, with the fourth ECO stage of commit
+``3f596d9``, which gives clock cells their SLVT twins), with its sign-off extraction.
+A partition's registers are timed flat over both sign-off netlists, from the top's clock ports,
+by the flat timing session of the same corner; the partition is K07E2.
+The ``clk_ch0`` row is that of ``clk_ch0``; the other three channels differ from it by at most
+0.6 ps.
+clk_core meets its insertion and skew targets at every corner; clk_chN misses its insertion
+target at SS (see the run record *N03E*).
+Against N03D, the released top before N03E, every clk_core sink is 21 ps earlier through the
+SLVT root, and the latest sinks of bank pair 0 and of the splitter a further 40.6 and 53.3 ps at
+SS through their late sub-branches; timed flat, N03D's sinks read 544.9 to 655.2 ps at SS with
+110.3 ps of skew.
 
 Hand-off package
 ----------------

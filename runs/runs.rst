@@ -669,11 +669,38 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - 0 router violations
      - 53.98% (top)
      - sign-off PASS (29 checks); layout check passes; clk_core 561.9 to 655.2 ps at SS, skew
-       93.3 ps (TT and FF pass); not yet released (:doc:`n03_clean_make`)
+       93.3 ps (TT and FF pass; timed flat 544.9 to 655.2 ps, skew 110.3 ps, run record *N03E*);
+       Release 1.3 (:doc:`n03_clean_make`)
+   * - N03E
+     - both
+     - N03D's build copied, ``make signoff`` at ``d092868``: the top's fourth ECO stage (clock
+       cells in SLVT), final, GDS, sign-off and own checks
+     - rdc_top +22.2 at SS (sign-off)
+     - 0
+     - SS +6.8, TT +8.5, FF +7.7 (sign-off)
+     - none
+     - 0 router violations
+     - 53.98% (top)
+     - sign-off PASS on both levels (top 29 checks, partition 27); clk_core 523.7 to 591.7 ps at
+       SS, skew 68.0 ps, timed flat (met); clk_chN 303.7 to 382.3 ps (missed); Release 1.4
+       (:doc:`n03e_clock_slvt`)
+   * - K07E3
+     - rdc_chan
+     - K07E2's second ECO database in a build of its own: the clk_ch tree in SLVT, final, GDS,
+       views and sign-off
+     - +1.4 at SS (flow's timer)
+     - 0
+     - FF +5.6 (flow's timer)
+     - none
+     - 0 router violations (sign-off's routing check)
+     - 56.47%
+     - own clock tree check passes (clk_ch 227.7 to 291.1 ps at SS, skew 63.4 ps); sign-off
+       passes every check but the record's power (16.97 mW against 15.58); the top not yet
+       built on it (:doc:`n03e_clock_slvt`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
-``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09), ``img/rdc_top_t10.png`` (T10), ``img/rdc_top_n03.png`` (N03), ``img/rdc_top_n03c.png`` (N03C) and ``img/rdc_top_n03d.png`` (N03D),
+``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09), ``img/rdc_top_t10.png`` (T10), ``img/rdc_top_n03.png`` (N03), ``img/rdc_top_n03c.png`` (N03C), ``img/rdc_top_n03d.png`` (N03D) and ``img/rdc_top_n03e.png`` (N03E),
 drawn by
 ``flow/image.py`` from the placed and final DEFs. The pictures from A01 on leave fillers, decaps
 and taps out; the earlier ones show them.
