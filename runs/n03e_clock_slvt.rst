@@ -187,3 +187,25 @@ final, GDS and views were written again. The LEF abstract is byte for byte K07E2
 
 The partition's stage is in the flow from commit ``7fc658e``. Since its views change, ``make``
 builds the top again from its floorplan; that build has not yet been run.
+
+N04: the top built again on K07E3 (stopped in the first ECO stage)
+------------------------------------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean clone at ``e5940ae``, its partition build seeded
+from K07E3's (the partition's flow of ``7fc658e``, which ``make`` then left as it was but for the
+GDS and picture, whose script is a dated input), and the top's build empty. The partition's
+sign-off gave SIGNOFF PASS (26 checks; power 16.973 mW written to the clone's record). The top,
+from synthesis, with the flow's parasitics:
+
+- the tree stage took 5,476 hold buffers (N03 5,523); its branch report gives the partition's
+  clk_core insertion as 232.3 ps at SS from its views, and clk_chN 318.6 to 319.2 ps at SS
+  (pin 89.3 to 89.9 ps plus the partition's 229.3 ps);
+- global route ended with no overflow, at setup -13.5 ps and hold -25.5 ps at SS (N02B and N03
+  -40.5 and -25.9 ps), 1,088,656 um of wire;
+- detailed route ended with 0 violations after about 45 minutes;
+- ahead of the first ECO stage's repair: setup -15.3 ps (2 endpoints) and hold -0.8 ps (1) at
+  SS, -4.0 (9) and -6.7 ps (6) at TT, -52.5 (56) and -16.1 ps (36) at FF, and 147, 74 and 110
+  slew pins (N03: -8.3 and -12.3 ps at SS, -6.2 and -22.6 ps at FF). The FF setup misses were
+  not read: they are the first thing to trace.
+
+The make was stopped in the first ECO stage, so N04 has no sign-off figures.

@@ -697,6 +697,18 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
      - own clock tree check passes (clk_ch 227.7 to 291.1 ps at SS, skew 63.4 ps); sign-off
        passes every check but the record's power (16.97 mW against 15.58); the top not yet
        built on it (:doc:`n03e_clock_slvt`)
+   * - N04
+     - rdc_top
+     - ``make signoff`` on a clean clone at ``e5940ae``, the partition seeded from K07E3: the
+       top from synthesis; stopped in the first ECO stage
+     - -15.3 at SS after detailed route (flow's parasitics); FF -52.5 (56 endpoints)
+     -
+     - SS -0.8, FF -16.1 (flow's parasitics)
+     - none at global route
+     - 0 router violations
+     -
+     - no sign-off; the FF setup misses after detailed route not yet read
+       (:doc:`n03e_clock_slvt`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
