@@ -90,8 +90,11 @@ with `SIGNOFF_RECORD=1`. Timed flat under N03E's top, which was not built again,
 registers read 260.6 to 324.6 ps at SS with 63.6 ps of skew, within 350 and 80, and flat timing
 passes in func at SS, TT and FF (setup +22.2 ps and hold +2.1 ps at SS, as on N03E). The
 partition's views change with it (its clk_ch arrival 49 ps earlier at SS), so `make` builds the
-top again on them. That build has not yet been run; `make signoff` from an empty build at this
-flow is the next step.
+top again on them. A first such build (run N04: `make signoff` on a clean clone at `e5940ae`,
+the partition's build seeded from K07E3's) reached detailed route with no overflow and no router
+violation, and was stopped in the first ECO stage without sign-off figures. Ahead of that
+stage's repair its FF setup read -52.5 ps on 56 endpoints with the flow's parasitics; those paths
+are the first to read.
 
 Earlier releases, the closure passes up to N03D, the makes from an empty build (N01 to N03D) and
 T10's targets table are kept in `runs/releases.rst`.
