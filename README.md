@@ -24,7 +24,8 @@ clock tree checks at SS: clk_chN reaches the channel registers at up to 382.3 ps
 and the partition's own check reads clk_ch 0.1 ps over 350. clk_core now meets its insertion and
 skew targets at every corner. A partition stage after the release closes both clk_ch misses
 (in the partition's own check, and timed flat under N03E's top), and its partition passes
-sign-off but for the record's power; the top is not yet built on it (see *After the release*).
+sign-off but for the record's power; no top built on it has reached sign-off yet (see *After
+the release*).
 
 ## Release 1.4
 
