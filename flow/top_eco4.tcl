@@ -14,14 +14,21 @@
 #   takes the latest sink, walks up its clock path and gives the deepest LVT or RVT buffer or gate
 #   on it its SLVT twin, times the tree again, and repeats until the latest sink of the top is at
 #   most eco4_target. The deepest cell first, since it moves the fewest other sinks.
-# The partitions' sinks are timed through the partitions' views here and are not touched; the
-# project's clock tree check times them flat.
+# - a partition's clk_core registers come after its clk_core pin by its own tree. On N04, built on
+#   the partition with its clk_ch tree in SLVT, the top's sinks met the target after this stage,
+#   but the registers of partitions 0 and 3, timed flat, reached 601.1 and 607.1 ps at SS, at the
+#   ends of the two longest repeater chains from the partition gates. Each partition's clk_core
+#   pin is therefore a sink here as well, at its arrival plus the partition's latest register
+#   (partition_latest). Its repeater chain serves that partition alone, so a swap there moves
+#   only that partition's clk_core registers.
+# The project's clock tree check times the partitions' registers flat.
 
 source flow/common.tcl
 source flow/timing_report.tcl
 source flow/top_common.tcl
 
-# the top's latest clk_core sink at SS, in ps, with the flow's extraction. The limit is 595.
+# the latest clk_core sink at SS, in ps, with the flow's extraction, the partitions' registers included
+# by partition_latest. The limit is 595.
 set eco4_target 588
 set eco4_rounds 400
 
@@ -34,13 +41,49 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The partition's latest clk_core register after its pin at SS, in ps, by the pin's slew: the
+# view's max_clock_tree_path of clk_core, read at the slew and divided by the constraints' late
+# derate of 1.05, since the stage's insertion is midway between early and late. On N04 the view
+# gave 266.6 ps at the pins' 30 ps, and flat timing 255.4 ps from the pin's midway arrival to the
+# latest register of partitions 0 and 3; 266.6 / 1.05 is 253.9.
+proc partition_latest {slew} {
+  set channel [open [lindex [block_libs ss] 0]]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("clk_core")} $text]
+  if {$start < 0} {
+    error "no clk_core pin in the ss view"
+  }
+  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(clock_transition\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)}
+  if {![regexp $pattern [string range $text $start end] -> index values]} {
+    error "no clk_core max clock tree path in the ss view"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  set i 0
+  while {$i < [llength $index] - 2 && [lindex $index [expr {$i + 1}]] < $slew} {
+    incr i
+  }
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  return [expr {($y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)) / 1.05}]
+}
+
+# the partitions' clk_core pins, each with the partition's latest register after it
+set eco4_partition_pins {}
 proc eco4_insertion {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late]} {
     return ""
   }
-  return [expr {($early + $late) / 2.0}]
+  set insertion [expr {($early + $late) / 2.0}]
+  if {[lsearch -exact $::eco4_partition_pins [get_full_name $pin]] >= 0} {
+    set insertion [expr {$insertion + [partition_latest [get_property $pin slew_max_rise]]}]
+  }
+  return $insertion
 }
 
 # the database escapes bus brackets, the timer's names don't
@@ -89,6 +132,12 @@ proc eco4_sinks {} {
       }
     }
   }
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm clk_core] eq "NULL"} continue
+    set pin [get_pins [eco4_sta_name [$inst getName]]/clk_core]
+    lappend ::eco4_partition_pins [get_full_name $pin]
+    lappend sinks $pin
+  }
   return $sinks
 }
 
@@ -109,8 +158,17 @@ set sinks [eco4_sinks]
 lassign [eco4_latest $sinks] latest time
 set report [open $out/eco4.rpt w]
 puts $report "fourth ECO stage on eco3.odb, SS with the flow's extraction (eco3.spef)"
-puts $report [format "before: %d clk_core sinks of the top, latest %.1f ps at %s; %s" [llength $sinks] $time \
+puts $report [format "before: %d clk_core sinks of the top and %d partition pins, latest %.1f ps at %s; %s" \
+  [expr {[llength $sinks] - [llength $eco4_partition_pins]}] [llength $eco4_partition_pins] $time \
   [get_full_name $latest] [eco4_worst]]
+proc eco4_partitions {report} {
+  foreach name $::eco4_partition_pins {
+    set pin [get_pins $name]
+    puts $report [format "  %s: %.1f ps, the partition's latest register %.1f ps after it" $name \
+      [eco4_insertion $pin] [partition_latest [get_property $pin slew_max_rise]]]
+  }
+}
+eco4_partitions $report
 
 # 1. clock roots: from each clock port through its port buffer and scan mux to the root buffer, the
 # cell that drives the first net with more than one load, or a partition's clock pin
@@ -164,12 +222,13 @@ for {set round 0} {$round < $eco4_rounds} {incr round} {
 lassign [eco4_latest $sinks] latest time
 puts $report [format "after: %d cells take SLVT; latest %.1f ps at %s; %s" [llength $eco4_swaps] $time \
   [get_full_name $latest] [eco4_worst]]
+eco4_partitions $report
 puts $report ""
 foreach swap $eco4_swaps {
   puts $report [join $swap \t]
 }
 close $report
-puts "eco4: [llength $eco4_swaps] clock cells take SLVT; the top's latest clk_core sink [format %.1f $time] ps at SS"
+puts "eco4: [llength $eco4_swaps] clock cells take SLVT; the latest clk_core sink [format %.1f $time] ps at SS"
 if {$time > $eco4_target} {
   puts "eco4: the latest sink stays over the stage's target of $eco4_target ps"
 }
