@@ -458,5 +458,26 @@ was changed.
   own check, against 272.2 to 350.1 ps, with the worst setup and hold unchanged in both modes at
   every corner. The change moves the partition's clk_ch arrival in its views by 49 ps at SS, so
   the top must be built again on it: the partition's stage is in the flow from commit
-  ``7fc658e``, and the top has not yet been built on it (run record *N03E*, section *K07E3*).
-  Timed flat under N03E's top, the channel registers read 260.6 to 324.6 ps at SS.
+  ``7fc658e``, and the top built on it (run N04, run record *N04*) reaches the channel
+  registers at 260.4 to 324.2 ps at SS, timed flat, with 63.6 ps of skew. Timed flat under
+  N03E's top, the channel registers had read 260.6 to 324.6 ps.
+- **The fourth ECO stage judged the top's own clk_core sinks alone.** On N04, the top built
+  again on that partition, the stage brought the top's latest sink to 587.8 ps at SS, but the
+  partitions' clk_core registers, timed flat, reached 601.1 ps (partition 0) and 607.1 ps
+  (partition 3): each partition's clk_core pin is reached through its partition gate (an RVT
+  ICGx5) and a chain of 5 to 7 BUFx12f repeaters of its own, and the new build's chains to the
+  outer partitions came out late. Commit ``d93944a`` makes each partition's pin a sink of the
+  stage, at its arrival plus the partition's latest register, read from its view (the latest
+  clock tree path at the pin's slew, over the late derate). Five repeaters of the two outer
+  chains then took SLVT, and on N04B every clk_core sink reads 529.5 to 589.3 ps at SS with
+  59.8 ps of skew. A swap on a chain moves only that partition's clk_core registers: the worst
+  hold from partition 3 to the top fell from +18.4 to +12.4 ps at FF with the flow's
+  extraction, and sign-off's worst setup rose from +9.1 to +18.9 ps, as the enable path from
+  partition 3 now launches earlier. The stage reads a partition's latest register 1.5 ps early
+  against flat timing (253.9 against 255.4 ps on N04).
+- **The flow's FF setup figure is not sign-off's.** The flow's sessions load SS and FF together,
+  and the constraints give the host's virtual clock its slow latency (595 ps) in such a session.
+  At FF, where clk_core reaches the picker at about 308 ps, the input ``rsp_ready`` then reads
+  -52.5 ps into ``u_pick.rsp_q`` after detailed route on N04, and every stage repairs it; sign-off
+  times FF alone with the host's FF latency (333 ps) and passes the same path by +188.1 ps. The
+  cells added for these paths were not counted.

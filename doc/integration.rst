@@ -48,7 +48,7 @@ checkout.
      - The ``clk_core`` trunk plan and the measured latency and skew of
        every region, in the table below.
 
-.. list-table:: Clock regions of N03E, min / mean / max (skew) in ps, partitions' registers included
+.. list-table:: Clock regions of N04B, min / mean / max (skew) in ps, partitions' registers included
    :header-rows: 1
 
    * - region
@@ -58,83 +58,82 @@ checkout.
      - FF
    * - splitter
      - ``req_valid``, a request in the skid buffer or line sequencer, or a reset
-     - 528.0 / 549.5 / 580.7 (52.7)
-     - 401.1 / 411.5 / 443.5 (42.4)
-     - 322.0 / 333.5 / 368.6 (46.6)
+     - 536.0 / 554.9 / 587.3 (51.3)
+     - 396.2 / 413.9 / 446.0 (49.8)
+     - 317.3 / 334.0 / 367.6 (50.3)
    * - picker and ``rdc_slots``
      - a slot allocated, a request in the splitter, ``req_valid``, a selected slot, a bank read in flight, a line in the response queue or register, or a reset
-     - 542.1 / 553.6 / 576.5 (34.5)
-     - 400.0 / 410.1 / 427.7 (27.7)
-     - 320.1 / 329.1 / 341.9 (21.8)
+     - 539.4 / 551.6 / 575.3 (35.9)
+     - 398.8 / 408.3 / 426.8 (28.0)
+     - 318.9 / 327.5 / 341.1 (22.2)
    * - bank pair 0
      - a slot of pair 0 allocated, or a reset
-     - 546.2 / 573.6 / 586.4 (40.2)
-     - 410.8 / 442.3 / 453.8 (43.0)
-     - 333.6 / 368.8 / 380.6 (46.9)
+     - 544.5 / 579.2 / 587.8 (43.2)
+     - 409.5 / 441.9 / 449.7 (40.1)
+     - 332.6 / 365.3 / 373.3 (40.7)
    * - bank pair 1
      - a slot of pair 1 allocated, or a reset
-     - 545.6 / 552.4 / 557.4 (11.8)
-     - 405.7 / 411.9 / 417.8 (12.1)
-     - 326.0 / 333.3 / 339.8 (13.8)
+     - 547.9 / 563.5 / 579.3 (31.4)
+     - 408.9 / 421.3 / 435.4 (26.5)
+     - 331.1 / 341.7 / 354.7 (23.6)
    * - bank pair 2
      - a slot of pair 2 allocated, or a reset
-     - 562.1 / 574.6 / 578.2 (16.2)
-     - 419.8 / 427.6 / 430.5 (10.7)
-     - 338.1 / 344.6 / 347.1 (9.0)
+     - 550.6 / 561.9 / 565.8 (15.2)
+     - 409.6 / 416.8 / 420.4 (10.8)
+     - 328.7 / 335.0 / 338.6 (9.8)
    * - bank pair 3
      - a slot of pair 3 allocated, or a reset
-     - 541.0 / 575.1 / 585.1 (44.1)
-     - 403.4 / 433.3 / 442.4 (39.0)
-     - 325.2 / 354.0 / 363.5 (38.3)
+     - 556.7 / 580.6 / 586.0 (29.3)
+     - 418.4 / 446.7 / 454.4 (36.0)
+     - 339.6 / 372.9 / 383.3 (43.6)
    * - partition 0 core side
      - an issue to 0 pending, its ``stat_busy`` or ``wake``, either of its resets, or the channel down
-     - 541.2 / 566.6 / 591.7 (50.5)
-     - 412.3 / 433.9 / 456.0 (43.7)
-     - 339.8 / 359.6 / 381.0 (41.2)
+     - 538.5 / 563.8 / 589.0 (50.5)
+     - 412.6 / 434.2 / 456.2 (43.6)
+     - 342.4 / 362.4 / 383.6 (41.2)
    * - partition 1 core side
      - the same terms of partition 1
-     - 531.8 / 557.1 / 582.2 (50.4)
-     - 399.9 / 421.4 / 443.5 (43.6)
-     - 325.3 / 345.1 / 366.5 (41.2)
+     - 529.5 / 554.7 / 579.9 (50.4)
+     - 398.2 / 419.7 / 441.8 (43.6)
+     - 323.9 / 343.7 / 365.1 (41.2)
    * - partition 2 core side
      - the same terms of partition 2
-     - 523.7 / 549.0 / 574.2 (50.5)
-     - 396.8 / 418.3 / 440.4 (43.6)
-     - 325.1 / 344.9 / 366.3 (41.2)
+     - 532.6 / 557.8 / 583.0 (50.4)
+     - 403.7 / 425.2 / 447.3 (43.6)
+     - 330.8 / 350.6 / 372.0 (41.2)
    * - partition 3 core side
      - the same terms of partition 3
-     - 524.4 / 549.8 / 574.9 (50.5)
-     - 400.9 / 422.4 / 444.5 (43.6)
-     - 331.4 / 351.3 / 372.6 (41.2)
+     - 538.9 / 564.2 / 589.3 (50.4)
+     - 417.1 / 438.7 / 460.7 (43.6)
+     - 349.5 / 369.5 / 390.7 (41.2)
    * - ungated branch (``clk_free``)
      - always running
-     - 546.3 / 553.1 / 556.9 (10.6)
-     - 406.4 / 413.8 / 417.6 (11.2)
-     - 326.0 / 333.9 / 338.0 (11.9)
+     - 551.2 / 555.7 / 560.6 (9.3)
+     - 410.5 / 416.2 / 421.1 (10.6)
+     - 329.8 / 336.2 / 341.2 (11.4)
    * - all ``clk_core`` sinks
      - target at most 595 ps, skew at most 100 ps
-     - 523.7 / 556.9 / 591.7 (68.0)
-     - 396.8 / 420.5 / 456.0 (59.2)
-     - 320.1 / 343.8 / 381.0 (60.9)
+     - 529.5 / 559.3 / 589.3 (59.8)
+     - 396.2 / 423.5 / 460.7 (64.5)
+     - 317.3 / 347.4 / 390.7 (73.4)
    * - ``clk_ch0`` to ``clk_ch3``, each
      - not gated at the top; target at most 350 ps, skew at most 80 ps
-     - 303.7 / 341.9 / 381.7 (78.0)
-     - 234.6 / 265.7 / 294.7 (60.1)
-     - 196.2 / 223.6 / 247.0 (50.8)
+     - 260.6 / 293.5 / 324.2 (63.6)
+     - 208.7 / 236.7 / 261.1 (52.4)
+     - 182.1 / 207.8 / 229.7 (47.6)
 
-The figures come from ``make check-clock-tree-rdc_top`` on the final database of run N03E (N03D,
-the top that ``make signoff`` built from synthesis, with the fourth ECO stage of commit
-``3f596d9``, which gives clock cells their SLVT twins), with its sign-off extraction.
+The figures come from ``make check-clock-tree-rdc_top`` on the final database of run N04B (the
+top that ``make signoff`` built from synthesis on the partition of K07E3, with the fourth ECO
+stage of commit ``d93944a``, which gives clock cells their SLVT twins and counts the partitions'
+clk_core registers), with its sign-off extraction.
 A partition's registers are timed flat over both sign-off netlists, from the top's clock ports,
-by the flat timing session of the same corner; the partition is K07E2.
+by the flat timing session of the same corner; the partition is K07E3, whose clk_ch tree is
+SLVT.
 The ``clk_ch0`` row is that of ``clk_ch0``; the other three channels differ from it by at most
-0.6 ps.
-clk_core meets its insertion and skew targets at every corner; clk_chN misses its insertion
-target at SS (see the run record *N03E*).
-Against N03D, the released top before N03E, every clk_core sink is 21 ps earlier through the
-SLVT root, and the latest sinks of bank pair 0 and of the splitter a further 40.6 and 53.3 ps at
-SS through their late sub-branches; timed flat, N03D's sinks read 544.9 to 655.2 ps at SS with
-110.3 ps of skew.
+0.3 ps.
+Both clocks meet their insertion and skew targets at every corner (run record *N04*).
+Against N03E, the released top before N04B, the channel registers are reached up to 58.1 ps
+earlier at SS through the partition's SLVT clk_ch tree.
 
 Hand-off package
 ----------------

@@ -384,14 +384,16 @@ starts at the partition's clock pin.
 
 The partition's measured trees are in run K01 and the top's in run T05
 (``runs/runs.rst``).
-Neither side keeps its share of the clk_core budget: on N03D partition 3's clock pin was
-reached at 366.1 ps at SS and partition 0's at 384.3 ps (late arrival), and their registers,
-timed flat, 180 to 230 and 178 to 229 ps after their pins.
-The sum still meets the target, since the fourth ECO stage runs the root and the late
-sub-branches in SLVT: on N03E every clk_core sink, timed flat, is reached at 523.7 to 591.7 ps
-with 68.0 ps of skew (run record *N03E*).
-clk_chN misses: its registers are reached at up to 382.3 ps on N03E, with the top's root in
-SLVT, and the partition's tree is over its 290 ps share.
+Neither side keeps its share of the clk_core budget: on N04B partition 3's clock pin is reached
+at a midway arrival of 333.9 ps at SS and partition 0's at 333.6 ps (the fourth ECO stage's
+report, with the flow's extraction), and their registers, timed flat, about 205 to 255 ps after
+their pins.
+The sum still meets the target, since the fourth ECO stage runs the root, the late sub-branches
+and the outer partitions' repeater chains in SLVT: on N04B every clk_core sink, timed flat, is
+reached at 529.5 to 589.3 ps with 59.8 ps of skew (run record *N04*).
+clk_chN meets its target since the partition's clk_ch tree is SLVT (the partition of K07E3):
+its registers are reached at 260.4 to 324.2 ps on N04B with 63.6 ps of skew, the partition's
+tree giving 227.7 to 291.1 ps in its own check, within its 290 ps share but for 1.1 ps.
 
 ``clk_chN`` enters on the south edge under partition N and passes its scan
 mux in the top's south strip.

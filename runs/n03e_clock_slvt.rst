@@ -208,4 +208,7 @@ from synthesis, with the flow's parasitics:
   slew pins (N03: -8.3 and -12.3 ps at SS, -6.2 and -22.6 ps at FF). The FF setup misses were
   not read: they are the first thing to trace.
 
-The make was stopped in the first ECO stage, so N04 has no sign-off figures.
+The make was stopped in the first ECO stage, so N04 had no sign-off figures at the end of that
+session. It was resumed in the same build, and it and N04B are recorded in the run record *N04:
+the top built again on K07E3's partition*: the FF setup misses are the host clock's slow latency in the flow's
+two-corner sessions, and sign-off passes them.

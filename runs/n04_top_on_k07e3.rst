@@ -167,3 +167,21 @@ failed".
 
 The picture of the routed top is ``img/rdc_top_n04b.png`` and that of the partition
 ``img/rdc_chan_k07e3.png``.
+
+Release 1.5
+-----------
+
+Both release runs read commit ``a1b8560`` (N04B's records), from this repository's root with the
+locked limits compared and ``build`` pointing to N04's build: ``signoff run
+signoff/rdc_chan.toml --release`` gave SIGNOFF PASS (28 checks; not applicable: frozen, macros,
+antenna, rebuilt, levels, faults), then ``signoff run signoff/rdc_top.toml --release`` gave
+SIGNOFF PASS (30 checks; not applicable: frozen, antenna, rebuilt, faults), both with the record
+compared (22 of 22 items). After them, ``make handoff HANDOFF_RUN=N04B`` in a clean clone at the
+same commit, on the same build: 27 files, 1.1 GB; the readback on the package's netlists,
+parasitics and constraints equals the release runs' worst slack at every level, mode and corner
+(0.0 ps apart); the owner's reading of the top's views passes at SS, TT and FF; and
+``make handoff-damaged`` fails on all three damaged copies (checksum, setup budget, missing pin).
+
+In the partition's release run its worst setup at FF read +100.5 ps, against +106.9 ps in
+N04B's sign-off of the same database; SS and the hold figures are equal. The cause was not
+traced.

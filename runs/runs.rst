@@ -698,21 +698,38 @@ Hold, overflow and DRC are blank where the stage reached has no clock tree or ro
        passes every check but the record's power (16.97 mW against 15.58); the top not yet
        built on it (:doc:`n03e_clock_slvt`)
    * - N04
-     - rdc_top
+     - both
      - ``make signoff`` on a clean clone at ``e5940ae``, the partition seeded from K07E3: the
-       top from synthesis; stopped in the first ECO stage
-     - -15.3 at SS after detailed route (flow's parasitics); FF -52.5 (56 endpoints)
-     -
-     - SS -0.8, FF -16.1 (flow's parasitics)
+       top from synthesis to GDS, both sign-offs and own checks (stopped once in the first ECO
+       stage and resumed in the same build)
+     - rdc_top +9.1 at SS (sign-off); the flow's FF -52.5 after detailed route, the host's
+       slow latency in a two-corner session
+     - 0
+     - SS +17.6, TT +13.4, FF +5.1 (sign-off)
      - none at global route
      - 0 router violations
-     -
-     - no sign-off; the FF setup misses after detailed route not yet read
-       (:doc:`n03e_clock_slvt`)
+     - 53.97% (top)
+     - sign-off PASS on both levels (top 28 checks, partition 26); own checks 20 passed, 1
+       failed: clk_core 529.5 to 607.1 ps at SS on partition 3's registers; clk_chN 260.4 to
+       324.2 ps (met) (:doc:`n04_top_on_k07e3`)
+   * - N04B
+     - both
+     - N04's build, ``make signoff`` at ``d93944a``: the fourth ECO stage again with the
+       partitions' clk_core registers counted, final, GDS, sign-off and own checks
+     - rdc_top +18.9 at SS (sign-off), flat +19.0
+     - 0
+     - SS +12.4, TT +13.1, FF +5.1 (sign-off); flat +8.4, +10.0, +5.1
+     - none
+     - 0 router violations
+     - 53.97% (top)
+     - sign-off PASS on both levels; own checks 21 passed, 0 failed: clk_core 529.5 to 589.3 ps
+       at SS (skew 59.8), clk_chN 260.4 to 324.2 ps (skew 63.6); Release 1.5
+       (:doc:`n04_top_on_k07e3`)
 
 Pictures: ``img/rdc_top_place.png`` (P04), ``img/rdc_chan_place.png`` (P03),
 ``img/rdc_top_t00.png`` (T00), ``img/rdc_top_a01.png`` and ``img/rdc_chan_final.png`` (A01),
-``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09), ``img/rdc_top_t10.png`` (T10), ``img/rdc_top_n03.png`` (N03), ``img/rdc_top_n03c.png`` (N03C), ``img/rdc_top_n03d.png`` (N03D) and ``img/rdc_top_n03e.png`` (N03E),
+``img/rdc_chan_k07e2.png`` (K07E2), ``img/rdc_top_t08e2.png`` (T08E2), ``img/rdc_top_t09.png`` (T09), ``img/rdc_top_t10.png`` (T10), ``img/rdc_top_n03.png`` (N03), ``img/rdc_top_n03c.png`` (N03C), ``img/rdc_top_n03d.png`` (N03D), ``img/rdc_top_n03e.png`` (N03E),
+``img/rdc_chan_k07e3.png`` (K07E3) and ``img/rdc_top_n04b.png`` (N04B),
 drawn by
 ``flow/image.py`` from the placed and final DEFs. The pictures from A01 on leave fillers, decaps
 and taps out; the earlier ones show them.
