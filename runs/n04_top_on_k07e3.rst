@@ -182,6 +182,6 @@ parasitics and constraints equals the release runs' worst slack at every level, 
 (0.0 ps apart); the owner's reading of the top's views passes at SS, TT and FF; and
 ``make handoff-damaged`` fails on all three damaged copies (checksum, setup budget, missing pin).
 
-In the partition's release run its worst setup at FF read +100.5 ps, against +106.9 ps in
-N04B's sign-off of the same database; SS and the hold figures are equal. The cause was not
-traced.
+The readback's partition setup at FF, +100.5 ps, is the output check (``u_cmd.stat_down_reg`` to
+``stat_down``); sign-off gives the register setup as +106.9 ps and the output setup as +100.5 ps
+in the same run.
