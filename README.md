@@ -41,7 +41,7 @@ partition (28 checks) and on the top (30 checks).
 | clk_chN insertion and skew from the top pin | 350 ps, 80 ps at SS | 260.4 to 324.2 ps, skew 63.6 ps (TT and FF met); the partition alone 227.7 to 291.1 ps, skew 63.4 ps | N04B, K07E3 |
 | clock slew | 60 ps (sign-off) | rdc_top 41.4 ps at TT; rdc_chan 56.3 ps; port skew met | N04B, K07E3 |
 | data slew | Liberty's 320 ps | rdc_top 293.1 ps at SS, no pin over; rdc_chan met | N04B, K07E3 |
-| clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01 |
+| clk_core flops behind a regional gate | >= 85% | 99.5% (13,973 of 14,049, partitions included) | G01; N04's placement (`make check-gated-share`) |
 | SLVT share of cells | <= 32% | rdc_top 1.1%, rdc_chan 8.9% | N04B, K07E3 |
 | utilization, top (cells, SRAMs, partitions over the core) | 54% | 53.97% of 167,524 um2 | N04B |
 | utilization, partition (cells and taps over the core) | 58% | 56.47% of 17,492 um2 | K07E3 |
