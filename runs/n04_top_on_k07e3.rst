@@ -165,6 +165,42 @@ failed".
   pin), scan shift on both routed netlists (the top: 28 chains, 73,063 flops, 2,983 shift
   cycles), the four-state reset check, and every damaged input fails.
 
+Worst paths of N04B's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from the top's sign-off timing reports (``setup.rpt`` at SS and ``hold.rpt`` at FF of the
+func mode, in the sign-off run's timing folder), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - path
+     - launch clock at the register
+     - data arrival
+     - capture clock at the register
+     - uncertainty, reconvergence, library
+     - slack
+   * - setup, func, SS
+     - ``u_pick.rd_slot_q[1]_reg`` to ``u_slots.poison_q[169]_reg/D``: two hold buffers, then
+       20 cells of slot selection logic, 7 of them buffers
+     - 594.7 (behind the picker gate and a word gate)
+     - 1,496.1
+     - 1,513.2 (the next edge, through the picker gate's register branch)
+     - -30.0, +55.1, -23.4
+     - +18.9
+   * - hold, func, FF
+     - ``u_xbar.wr_addr[36]_reg/QN`` to ``u_xbar.wr_addr[40]_reg/SI``, a scan link without a
+       cell between
+     - 346.5
+     - 376.3
+     - 407.3 (the same word gate ``_35974_``, a later leaf)
+     - +8.0, -51.1, +7.0
+     - +5.1
+
+The hold path is the scan link of the shift chains within one word gate's registers: its
+capture register's clock comes 60.8 ps after its launch register's.
+
 The picture of the routed top is ``img/rdc_top_n04b.png`` and that of the partition
 ``img/rdc_chan_k07e3.png``.
 
