@@ -71,7 +71,9 @@ and `make handoff-damaged` fails on all three damaged copies.
 
 ## Known weaknesses
 
-Each is in a run record or the design review; none is a missed target.
+Each is in a run record or the design review, whose sections *Weaknesses found in the second
+closure pass* and *Clock insertion at SS* list the rest (among them the ECO stages' delay cell
+pass, which finds few endpoints); none is a missed target.
 
 - The flow's FF setup figure is not sign-off's: its sessions load SS and FF together, so the
   host's virtual clock keeps its slow latency at FF and the host input `rsp_ready` reads up to
