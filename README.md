@@ -89,8 +89,9 @@ pass, which finds few endpoints); none is a missed target.
   pass*).
 - `make signoff` from an empty build in a single pass at the present flow has not been run: it
   takes about 7 hours. N04 and N04B ran it in one build across two sessions, with the partition
-  seeded from K07E3, which `make` found up to date by content; N01 showed that the partition's
-  flow rebuilds K07E2 bit for bit.
+  seeded from K07E3, which `make` found up to date by content. K07E3 is K07E2's build with the
+  partition's SLVT stage run on it; N01 showed that the partition's flow rebuilds K07E2 bit for
+  bit.
 
 Earlier releases (1.4 and before, with what followed Release 1.4 up to N04), the closure passes
 up to N03D, the makes from an empty build and T10's targets table are kept in
