@@ -146,6 +146,8 @@ cycles after the first cycle in which ``fill_valid`` of its last fragment is
 high at the top.
 The clock edge that first samples that ``fill_valid`` is cycle 0, and the
 transfer happens at an edge numbered 8 or less.
+Seen at the ports, such a line is transferred at most 22 ``clk_core``
+cycles after the edge that samples beat 1 of its last fragment.
 
 One line can enter and one line can leave in every core cycle.
 
@@ -241,11 +243,12 @@ The channel side keeps an age timer per outstanding tag, counted in ticks of
 16 ``clk_chN`` cycles.
 With TIMEOUT = T (1 to 255), a fragment whose beat 1 has not arrived when its
 tag's age reaches T ticks completes with status timeout.
-The age is counted from the cycle its command is sent.
-The timeout is reported between 16(T-1)+1 and 16(T+1) cycles after that,
-depending on the phase of the tick.
-A beat 1 that arrives in the cycle in which its tag times out completes the
-fragment as good with its data, and no timeout is reported.
+Counted at the ports, from the edge that samples the command to the edge
+that samples the beat, a tag times out between 16(T-1) and 16T-1 cycles
+after its command, depending on the phase of the tick.
+A beat 1 sampled in the cycle in which its tag times out, counted in the
+same way, completes the fragment as good with its data, and no timeout is
+reported.
 T = 0 disables every timer and the down detection.
 
 A timed-out tag stays allocated until both its late beat 1 has arrived and
@@ -292,8 +295,8 @@ Resets
        Each channel side sees the reset at most 12 ns after the pin falls
        and can send commands from its request FIFO until then.
        Tags whose beat 1 had arrived by then are freed.
-       Tags still waiting for beat 1, those just sent included, become
-       orphans.
+       Tags still waiting for beat 1, timed-out tags and those just sent
+       included, become orphans.
        An orphan has no timer and never completes.
        Its beats are dropped and counted in no register, and its beat 1
        frees the tag.
@@ -307,8 +310,10 @@ Resets
        at once as flushed.
        Other channels and the host ports keep running.
    * - ``hresetn``
-     - Registers return to their reset values and the configuration is sent
-       again to every clock domain.
+     - CH_ENABLE, TIMEOUT and DOWN_EVENTS return to their reset values,
+       and STATUS and the counters of each channel keep following the
+       channel.
+       The configuration is sent again to every clock domain.
        Traffic continues and uses the reset values once they arrive.
 
 A reset takes effect at most 8 cycles after its pin falls, counted in each
@@ -317,6 +322,8 @@ A line transferred on the response port before ``rst_core_n`` has taken
 effect counts as returned.
 After any reset ends, the configuration held in every clock domain equals
 the register block within 200 ns.
+Until then a clock domain may use its previous configuration or the reset
+values, and a channel side may have its timeouts off.
 No port accepts a transfer while the logic behind it is in reset.
 A request presented in the first cycle after ``rst_core_n`` rises is
 accepted once the design raises ``req_ready``.
@@ -382,6 +389,7 @@ word.
 Read data is driven in the data phase.
 Writes to read-only or unmapped addresses are ignored.
 Reads of unmapped addresses return 0.
+Bits outside the fields read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +456,9 @@ A read during that reset or in the 200 ns after it may return any value.
 DOWN_EVENTS is cleared by ``hresetn``.
 A write of CH_ENABLE or TIMEOUT takes effect in every clock domain within
 200 ns.
+A new TIMEOUT applies to every outstanding tag and to the waiting request,
+by the age that each already has.
+STATUS, DOWN_EVENTS and the counters show an event within 200 ns.
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +544,14 @@ Where requests meet on one resource
        flushed, and the line is returned with ``rsp_poison`` high.
    * - fill and flush of one fragment in one cycle
      - The fragment is completed once, as flushed, and the fill is dropped.
-   * - beat 1 and the timeout of its tag in one cycle
+   * - beat 1 sampled in the cycle in which its tag times out, counted as
+       in section Timeouts, late and unexpected beats
      - The fragment completes as good.
-   * - beat 0 and the timeout of its tag in one cycle
+   * - beat 0 sampled in the cycle in which its tag times out, counted in
+       the same way
      - The fragment completes as timeout.
        The beat 0 is not a late beat, and the tag's beat 1 is.
-   * - beat for a tag in the cycle in which its command is sent
+   * - beat for a tag sampled by the edge that samples its command
      - The beat is unexpected, because the tag is not outstanding before its
        command.
        The new command is unaffected.
@@ -590,6 +603,8 @@ Every port is registered inside the partition next to its pin.
      - in, out
      - clk_core
      - Fragment issue.
+       A fragment is transferred in a cycle where ``issue_valid`` and
+       ``issue_ready`` are both high.
        ``issue_ready`` is a flop, high when the request FIFO has two free
        entries.
    * - ``issue_slot[7:0]``, ``issue_half``, ``issue_addr[38:0]``, ``issue_kind[1:0]``
@@ -600,6 +615,7 @@ Every port is registered inside the partition next to its pin.
      - out, in
      - clk_core
      - Completed fragment, from a two-entry skid buffer.
+       The fields hold while ``fill_valid`` is high and ``fill_ready`` is low.
        ``fill_ready`` reaches only flops.
    * - ``fill_slot[7:0]``, ``fill_half``, ``fill_status[1:0]``, ``fill_data[255:0]``
      - out
