@@ -164,12 +164,17 @@ which is 94% of its rate.
 The four channels together can deliver 68.3 GB/s against the host side's
 64 GB/s, so the core rate binds whenever the channels keep up.
 
-A tag is held for the loaded latency (command to beat 1) plus about 8 ns of
-completion queue, fill and read pointer return.
+A tag is held for the loaded latency (command to beat 1 at the pins) plus
+its return path: beat 1 queued behind the beats of other commands, and the
+return loop through the read port register, the completion queue, the fill
+and the pointer return to the next command with the tag.
+The return loop takes 11 ``clk_chN`` cycles (10.31 ns) at the least and
+11.16 ns on average, and with the queueing the return path adds 12.4 ns at
+110 ns (Verification plan, section Throughput at 110 ns).
 The tags needed are the fragment rate times this lifetime, and a channel
 with OUTSTANDING tags delivers at most OUTSTANDING x 32 bytes per lifetime.
 
-.. list-table:: Tags needed and rate per channel
+.. list-table:: Tags needed and rate per channel, with a return path of 12.4 ns
    :header-rows: 1
 
    * - loaded latency
@@ -177,30 +182,25 @@ with OUTSTANDING tags delivers at most OUTSTANDING x 32 bytes per lifetime.
      - tags at 0.5 per ns
      - tags at 0.533 per ns
      - rate with 48 tags
-     - rate with 64 tags
    * - 80 ns
-     - 88 ns
-     - 44
+     - 92.4 ns
      - 47
-     - 17.06 GB/s (17.45 available)
-     - 17.06 GB/s (23.3 available)
+     - 50
+     - 16.6 GB/s
    * - 110 ns
-     - 118 ns
-     - 59
-     - 63
-     - 13.0 GB/s
-     - 17.06 GB/s (17.36 available)
+     - 122.4 ns
+     - 62
+     - 66
+     - 12.53 GB/s, measured
 
-At 80 ns every allowed OUTSTANDING (48 to 96) sustains the channel rate, so
-the workload run measures the core's own rate whatever the setting.
-At 110 ns, 64 tags sustain the channel rate with one tag to spare, while 48
-give 13.0 GB/s a channel and 52 GB/s in total.
-Counted over the loaded latency alone, 64 tags would carry 18.6 GB/s.
-The return path of a tag (completion queue, fill and pointer return) must
-therefore stay within 10 ns at OUTSTANDING 64, which leaves 2 ns over the
-8 ns planned.
-OUTSTANDING is planned at 64 and is fixed once, at the first synthesis, as
-the default of ``rdc_chan``.
+At 80 ns the 48 tags carry 16.6 GB/s a channel, above the 16 GB/s that
+the host's full rate of one line per ns places on it, so the workload run
+measures the core's own rate.
+At 110 ns they carry 12.53 GB/s a channel and 50.14 GB/s in total,
+measured by test=workload_110 (Verification plan, section Throughput at
+110 ns).
+OUTSTANDING is 48, fixed at the first synthesis as the default of
+``rdc_chan``.
 
 Slots
 ~~~~~
