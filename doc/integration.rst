@@ -27,8 +27,13 @@ checkout.
        The top's GDS contains the four partitions.
    * - LEF
      - ``rdc_top``, ``rdc_chan``
-     - Abstract with pins and obstructions, M1 to M7 for the top and M1 to
-       M5 for the partition.
+     - Abstract with pins and obstructions.
+       The top's signal pins are on M4 and M5 and its supply pins are its
+       M9 straps, with obstructions on M1 to M9.
+       The partition's signal pins are on M4 and M5 and its supply pins are
+       its M5 straps, with obstructions on M1 to M5.
+       Both also hold obstructions on the cells' threshold-voltage implant
+       layers.
    * - Liberty
      - ``rdc_top``, ``rdc_chan``
      - One timing model per corner (SS, FF and TT), each written in a
@@ -267,7 +272,7 @@ Outline and pins
 ----------------
 
 The die is 624.78 x 274.32 um (171,390 um2, 2.28:1), with a core of
-620.5 x 270.0 um (run T05); the first full pass had 618.35 x 271.08 um.
+620.5 x 270.0 um (N04B).
 Each partition is 145.7 x 122.0 um, with its pins on M5 (north and south
 edges) and M4 (east edge), placed from its pin map (``flow/rdc_chan/pin_map.tcl``).
 The top's own pins are on M4 (east and west edges) and M5 (north and south
@@ -298,18 +303,19 @@ The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and
 The block's supply is reached on its M8 and M9 mesh: straps 2 um wide on
 an 8 um pitch on both layers, VDD and VSS alternating.
 Its static IR drop is analysed with 16 um bump pads on a 40 um
-checkerboard of VDD and VSS sites (45 of each on the T05 die), each pad
+checkerboard of VDD and VSS sites (45 of each on the die), each pad
 feeding the M9 straps of its rail beneath it (``scripts/bump_sources.tcl``).
-On T05 the drop was 1.67% (11.67 mV) from the bumps to any cell, against the
-specification's 2.5% for the top; inside a partition it was 0.31% from its
-M5 supply pins (K04E), against 0.5%.
+The drop from the bumps to any cell is 1.69% on VDD and 1.73% (12.1 mV) on
+VSS (N04B), against the specification's 2.5% for the top; inside a partition
+it is 0.33% on VDD and 0.28% on VSS from its M5 supply pins (K07E3), against
+0.5%.
 The chip must feed the mesh at that pitch or denser, with pads of at least
 that size.
 
-Power over the bench's workload was 136.17 mW for the whole block (A01) and
-16.84 mW for one partition (K04E), both at the typical corner, the only
-corner that the sign-off command's power check reads; no figure at SS or FF
-has been measured. The configuration registers and their map are in the
+Power over the bench's workload is 152.51 mW for the whole block (N04B),
+with each partition counted at the 16.97 mW of its own run (K07E3), both at
+the typical corner, the only corner that the sign-off command's power check
+reads; no figure at SS or FF has been measured. The configuration registers and their map are in the
 interface specification, section *Configuration registers (AHB-Lite)*.
 
 Clocks
