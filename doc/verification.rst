@@ -70,6 +70,13 @@ Scoreboard rules
   channel reset, or was never sent.
   It may be high inside the timeout window and for fragments issued while a
   channel reset, a channel down or a change of CH_ENABLE takes effect.
+  The channel model counts a beat from the cycle in which it takes the
+  command to the cycle after it drives the beat, one more than the count at
+  the ports, and judges the window in that count without margin: a beat 1 at
+  16(T-1)+1 cycles or fewer completes good, and one at 16T+1 or more times
+  out.
+  ``make sim-timeout-damaged`` builds the bench on a copy of the partition
+  whose timeouts strike one tick late, and test=timeout must fail on it.
   Runs without injected faults allow no poison at all.
 * While ``rsp_valid`` is high and ``rsp_ready`` low, every response field
   holds.

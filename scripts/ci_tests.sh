@@ -26,6 +26,7 @@ bench_lane() {
   step bench_chan signoff run signoff/rdc_chan.toml --only lock,design,bench,coverage --out build/ci/signoff_chan
   step latency_bound make sim-monitors
   step latency_bound_damaged make sim-monitors-damaged
+  step timeout_damaged make sim-timeout-damaged
 }
 
 # the flow through global placement of the partition, the top's netlist, constraints and floorplan
@@ -52,7 +53,7 @@ wait $bench_pid $flow_pid
 
 passed=0
 failed=0
-names=(lock bench_top bench_chan latency_bound latency_bound_damaged place_chan reset_x reset_x_damaged early_chan floorplan_chan floorplan_damaged synth_top early_top floorplan_top gated_share gated_share_damaged)
+names=(lock bench_top bench_chan latency_bound latency_bound_damaged timeout_damaged place_chan reset_x reset_x_damaged early_chan floorplan_chan floorplan_damaged synth_top early_top floorplan_top gated_share gated_share_damaged)
 for name in "${names[@]}"; do
   result=$(cat "build/ci/$name.result" 2>/dev/null || echo "FAILED 0 (no result)")
   echo "== $name: $result"

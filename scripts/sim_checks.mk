@@ -115,6 +115,25 @@ sim-monitors-damaged: $(MONITOR_DIR)/bench
 	grep -q '^BENCH FAIL' $(MONITOR_DIR)/damaged.log
 	grep -q 'transferred 7 cycles after fill_valid' $(MONITOR_DIR)/damaged.log
 
+# the bench's timeout window must fail on a partition whose timeouts strike one tick late, from a
+# copy of rdc_chan_track under build/ with its age compare moved; rtl/ is not changed
+TIMEOUT_DAMAGED_DIR := $(SIM_DIR)/timeout_damaged
+TIMEOUT_DAMAGED_FILES = $(patsubst rtl/rdc_chan_track.sv,$(TIMEOUT_DAMAGED_DIR)/rdc_chan_track.sv,$(MONITOR_FILES))
+
+.PHONY: sim-timeout-damaged
+
+sim-timeout-damaged: $(SIM_CELLS) $(MONITOR_FILES)
+	@mkdir -p $(TIMEOUT_DAMAGED_DIR)
+	sed 's/(age\[i\] >= timeout)/(age[i] > timeout)/' rtl/rdc_chan_track.sv > $(TIMEOUT_DAMAGED_DIR)/rdc_chan_track.sv
+	@grep -q '(age\[i\] > timeout)' $(TIMEOUT_DAMAGED_DIR)/rdc_chan_track.sv || { echo "age compare not moved in the copy"; exit 1; }
+	verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  --timescale 1ns/1ps --top-module rdc_tb -Mdir $(TIMEOUT_DAMAGED_DIR) -o bench $(SIM_CELLS) $(SIM_MACROS) \
+	  $(TIMEOUT_DAMAGED_FILES) > $(TIMEOUT_DAMAGED_DIR)/build.log 2>&1
+	timeout 300 $(TIMEOUT_DAMAGED_DIR)/bench +test=timeout +period_ns=1 > $(TIMEOUT_DAMAGED_DIR)/timeout.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(TIMEOUT_DAMAGED_DIR)/timeout.log
+	grep -q 'good, expected poisoned' $(TIMEOUT_DAMAGED_DIR)/timeout.log
+	@echo "test=timeout failed on timeouts one tick late, as it must"
+
 # tag turnaround in test=workload_110, seen by the monitors
 # OUTSTANDING=N builds the partition from a copy under build/ with that default, and rtl/ is not changed
 TURNAROUND_DIR = $(SIM_DIR)/turnaround_$(OUTSTANDING)

@@ -25,9 +25,22 @@ package rdc_ref_pkg;
     end
   endfunction
 
-  // timeout detection is reported within this many channel cycles of the
-  // specified window, to cover the input and command output registers
-  localparam int TIMEOUT_MARGIN = 4;
+  // The channel model counts a beat d cycles after its command, from the
+  // cycle in which it takes the command to the cycle after it drives the
+  // beat, which is one more than the count at the ports of the Interface
+  // chapter (section Timeouts, late and unexpected beats): there a tag times
+  // out between 16(T-1) and 16T-1 cycles after its command, and a beat
+  // sampled in the cycle of the timeout comes before it. A beat at d below
+  // timeout_low(T) therefore comes before every possible timeout and one at
+  // d above timeout_high(T) after every one.
+  function automatic int timeout_low(int t);
+    return 16 * (t - 1) + 2;
+  endfunction
+
+  function automatic int timeout_high(int t);
+    return 16 * t;
+  endfunction
+
   localparam int TIMEOUT_RESET_VALUE = 64;
   localparam int CONFIG_SETTLE_NS = 200;
 
@@ -540,8 +553,8 @@ package rdc_ref_pkg;
         if (values[i] == 0) begin
           good++;
         end else begin
-          low = 16 * (values[i] - 1) + 1 - TIMEOUT_MARGIN;
-          high = 16 * (values[i] + 1) + TIMEOUT_MARGIN;
+          low = timeout_low(values[i]);
+          high = timeout_high(values[i]);
           if (delay < low) begin
             good++;
           end else if (delay > high) begin

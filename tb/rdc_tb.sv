@@ -775,10 +775,10 @@ module rdc_tb;
   function automatic int beat_late(command_record command, int beat, int timeout);
     int delay;
     delay = int'(command.sent_cycle[beat] - command.recv_cycle);
-    if (delay < 16 * (timeout - 1) + 1 - TIMEOUT_MARGIN) begin
+    if (delay < timeout_low(timeout)) begin
       return 0;
     end
-    if (delay > 16 * (timeout + 1) + TIMEOUT_MARGIN) begin
+    if (delay > timeout_high(timeout)) begin
       return 1;
     end
     return -1;

@@ -133,7 +133,7 @@ The protocol models need rumur (`make model-tools` installs it).
 
 | command | does |
 |---|---|
-| `make test` | the landing checks, as CI runs them (bench, coverage, mutants, the latency bound, the four-state reset check, the partition through global placement, early sign-off of both levels, floorplan and scan check) |
+| `make test` | the landing checks, as CI runs them (bench, coverage, mutants, the latency bound, the timeout window on a damaged partition, the four-state reset check, the partition through global placement, early sign-off of both levels, floorplan and scan check) |
 | `make signoff` | every level to GDS, `signoff run` on each, then every own check above; `SIGNOFF_RECORD=1` records the figures |
 | `make flow-rdc_chan`, `make flow-rdc_top` | synthesis through detailed placement of one level |
 | `make scan-LEVEL`, `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL` | scan stitch, clock tree, global and detailed route of one level, with corner reports |
@@ -143,6 +143,7 @@ The protocol models need rumur (`make model-tools` installs it).
 | `make final-rdc_chan`, `make final-rdc_top` | final database (from the last ECO stage), GDS and picture (and the partition's views) |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off package of both levels under `build/handoff`, read back against sign-off; `make handoff-damaged` shows its check failing |
 | `make sim-monitors` | every bench run with the fill path's latency monitor (a line leaves at most 8 core cycles after its last fragment) |
+| `make sim-timeout-damaged` | test=timeout on a copy of the partition whose timeouts strike one tick late, which must fail the bench's timeout window |
 | `make sim-turnaround` | test=workload_110 with the monitors: read rate and each step of a tag's return loop per channel; `OUTSTANDING=N` builds the partition from a copy with that default |
 | `make check-gated-share` | share of clk_core flops behind a regional gate over both levels |
 | `make views-rdc_chan` | the partition's abstract LEF and one Liberty per corner, which the top reads |
